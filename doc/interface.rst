@@ -1,0 +1,360 @@
+Interface of ALEWIFE-LRX
+========================
+
+ALEWIFE-LRX receives eight ports of link traffic from the PCS and hands it to
+the on-die fabric. Each port takes one 256-bit word per port clock, splits the
+packets in it into three virtual channels, stores them in that port's queue and
+presents them, one 256-bit row at a time, on the port's egress. This document
+gives what is seen at the pins and in the ring registers. Port K's pins are
+bit or element K of each vector, and port 0 is the westmost partition.
+
+Word and packet format
+----------------------
+
+A word holds eight 4-byte slots. Slot ``i`` is bits ``32*i+31`` to ``32*i``
+of the word, and slot 0 is the first in stream order. A packet is a header of
+four slots followed by 0 to 64 data slots. Packets follow each other with no
+gap, or with idle slots between them, and may start in any slot, so a header
+or a data block may continue into the next word. One word therefore holds at
+most the tail of one packet and the starts of two more.
+
+The first slot of a header carries the fields below. The other three header
+slots and the data slots are not interpreted.
+
+========== ========= ==========================================================
+Bits       Field     Meaning
+========== ========= ==========================================================
+31:28      type      0 marks an idle slot (allowed only between packets)
+27:21      length    number of data slots, 0 to 64
+20:8       (opaque)  passed through unchanged
+7:0        tag       response tag, read only for response types
+========== ========= ==========================================================
+
+============ ================== ============================================
+Type         Channel            Notes
+============ ================== ============================================
+0            none               idle slot, not stored
+1 to 3       0 (request)
+4 to 7       1 (response)       tag checked by the response matcher
+8 to 11      2 (atomic)
+12 to 15     0 (request)        reserved, stored, and flagged as a bad type
+============ ================== ============================================
+
+A length above 64 is flagged as a bad length and the packet is taken to have
+64 data slots. A slot of type 0 inside a packet is data and is stored.
+
+Port pins
+---------
+
+Port K's PCS, neighbor, rate and reset pins belong to the muxed port clock of
+partition K, which is ``pclk_aK`` in rate A and ``pclk_bK`` in rate B. Egress
+pins belong to ``fclk`` and ring pins to ``rclk``.
+
+===================== ===== ======= =============================================
+Pin                   Dir   Width   Function
+===================== ===== ======= =============================================
+``pcs_rx_data``       in    8x256   received word
+``pcs_rx_valid``      in    8       word present in this cycle
+``pcs_rx_restart``    in    8       restart marker, qualified by valid
+``nbr_tag_valid``     in    8       neighbor enters a tag
+``nbr_tag``           in    8x8     tag of a read sent by the neighbor
+``nbr_match_valid``   out   8x2     a response retired the tag beside it
+``nbr_match_tag``     out   8x2x8   retired tags, element 0 the older
+``nbr_credit_slots``  out   8x3x6   credit returned this cycle, per channel
+``nbr_credit_restart`` out  8       the port has restarted, see below
+``eg_valid``          out   8       a row is presented
+``eg_ready``          in    8       the fabric takes the row
+``eg_data``           out   8x256   the row, slot 0 in bits 31:0
+``eg_channel``        out   8x2     channel of the row
+``eg_restart``        out   8       first row of this channel since the queue restarted
+``phy_rate_b``        in    8       1 selects ``pclk_bK`` for port K
+``rst_port_n``        in    8       port domain reset, active low
+``rst_fab_n``         in    1       fabric domain reset, active low
+``rst_ring_n``        in    1       ring reset, active low
+``ring_in_valid``     in    1       ring byte present
+``ring_in_first``     in    1       first byte of a frame
+``ring_in_data``      in    8       ring byte
+``ring_out_valid``    out   1       as the inputs, after the last node
+``ring_out_first``    out   1
+``ring_out_data``     out   8
+``test_mode``         in    1       test clocking and reset bypass
+``scan_en``           in    1       scan shift enable
+``scan_in``           in    8       chain inputs
+``scan_out``          out   8       chain outputs
+===================== ===== ======= =============================================
+
+Clock pins are ``fclk``, ``pclk_a0`` to ``pclk_a7``, ``pclk_b0`` to
+``pclk_b7``, ``rclk`` and ``scan_clk``. Every multi-port vector has the port
+index outermost, so ``pcs_rx_data[K]`` is port K's word.
+
+Receiving
+---------
+
+A word is taken in every cycle in which ``pcs_rx_valid`` is high, and is never
+refused. The port tracks packet boundaries across words from the header
+lengths, steers each packet by its type, and packs each channel's slots densely
+into 8-slot rows in arrival order. Idle slots between packets are dropped.
+A packet may therefore start in any slot of a row, and a row may hold the
+end of one packet and the start of the next.
+
+A sender must hold credit for every slot of a packet, header included, before
+it sends the packet's first slot, and must send the whole packet once it has
+started it. Idle slots need no credit.
+
+Rows and padding
+~~~~~~~~~~~~~~~~
+
+A row is written to the queue when its eight slots are filled. A channel whose
+last packet has ended inside a partly filled row has that row padded with idle
+slots and written (a flush) when all of the following hold in one cycle:
+
+* the channel receives no slot in that cycle,
+* no full row of any channel is waiting to be written,
+* the channel's reserve holds at least as many slots as the pad.
+
+The pad slots are paid from the reserve. When a channel receives a slot in the
+cycle in which it would otherwise be flushed, no flush takes place and the new
+slot continues the partial row. While other channels keep every slot of every
+word busy, a flush may be put off without bound. Rows on the egress therefore
+hold idle slots only after the last packet in the row, and only in a row that
+was flushed.
+
+Credit
+~~~~~~
+
+Credit counts slots, separately for each channel. Each channel keeps a reserve
+of 8 slots that is never granted to the sender, so that a partial row can be
+padded. A row read by the fabric frees 8 slots. These first refill the reserve
+up to 8 and the rest are returned.
+
+``nbr_credit_slots[K][c]`` carries the number of slots of channel ``c``
+returned in that cycle, 0 to 63. A slot is credited once only. The first
+return of a row's slots leaves the port no later than six port cycles after
+the port cycle in which the fabric reads that row.
+
+At all times, for each channel,
+
+  8 x (free rows of the region) = sender's credit + slots in flight +
+  slots held in the port's packers and write buffer + reserve
+
+where free rows are rows not holding unread data, and slots in flight are
+slots sent and not yet received, together with credit returned and not yet
+seen by the sender.
+
+After a restart (see below) each channel returns its initial credit, which is
+8 x (region rows) less the reserve of 8.
+
+Response tags
+~~~~~~~~~~~~~
+
+The neighbor enters a tag on ``nbr_tag`` each time it sends a read whose
+response will arrive on this port. The port keeps the tags in issue order in a
+table of ``MATCH_ENTRIES`` entries (32 in this design). Each response header
+(types 4 to 7) is compared with the oldest entry.
+
+* Equal: the entry is retired and its tag is returned on ``nbr_match_tag``.
+* Not equal: the mismatch is counted and flagged, no entry is retired.
+* Empty table: the orphan response is counted and flagged.
+
+Two response headers in one word are compared in their order: the first with
+the oldest entry, and the second with the oldest entry left after the first.
+Both may retire an entry in the same cycle, in which case element 0 of the
+match outputs holds the older tag. A tag entered with the table full is
+dropped and flagged as an overflow.
+
+A tag entered on ``nbr_tag`` in the same port cycle as, or before, the word
+that holds the first slot of its response arrives on ``pcs_rx_data`` is in the
+table when that response is compared. Responses are stored in the queue
+whatever the outcome of the compare.
+
+Egress
+------
+
+Each port presents its rows on a valid/ready interface clocked by ``fclk``.
+A row is taken in a cycle in which ``eg_valid`` and ``eg_ready`` are both high.
+Once ``eg_valid`` is high, it and ``eg_data``, ``eg_channel`` and
+``eg_restart`` hold until the row is taken, whatever happens to the port's
+own reset. ``eg_ready`` may be high or low in any cycle.
+
+Channels that hold complete rows are served round robin, one row per
+``fclk`` cycle at most. Rows of one channel leave in the order in which they
+were written. The order of rows of different channels is free.
+
+``eg_restart`` is high on the first row of each channel after a queue restart.
+The fabric drops any packet of that channel left open before it. After a
+restart, the first slot of the first row of each channel is the first slot of
+a packet.
+
+Restarts and resets
+-------------------
+
+Each domain has its own reset input. Every reset must be asserted at power-up,
+and each must be held for at least 16 ns. No port takes a word, tag or ring
+byte while the logic behind it is in reset.
+
+Port reset
+~~~~~~~~~~
+
+``rst_port_n[K]`` resets port K's receive logic. The port drops all framing,
+credit and tags, and drives ``nbr_credit_restart[K]`` high from the time the
+reset is asserted. While that output is high, the port discards every word
+and returns no credit.
+
+When the neighbor sees ``nbr_credit_restart`` high, it sets the sender's credit
+for every channel to zero, discards its outstanding tags, abandons any packet
+in progress, and sends words with ``pcs_rx_restart`` high and every slot idle
+until ``nbr_credit_restart`` falls. The first such word that arrives after the
+port has left reset ends the restart. ``nbr_credit_restart`` falls in the next
+port cycle, packet framing starts again at slot 0 of the next word, and the
+initial credit is returned once the queue is running. A word with
+``pcs_rx_restart`` high at any other time is an idle word.
+
+A port reset also restarts that port's queue (below), and the port takes a new
+region configuration from the ring registers when its queue restarts.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``rst_fab_n`` resets the read side of every queue, the egress and the top's
+ring node. It restarts every port's queue. The ports' delimiters, header
+decode, response matchers and credit counters go on running, so framing is
+kept and responses whose data is discarded still retire their tags.
+
+While a port's queue is restarting, received slots are discarded. Each port
+keeps count of the credit that its sender holds (credit returned less slots
+received). When the queue runs again, each channel returns its initial credit
+less that count. A packet that is still arriving when the queue starts again is
+discarded to its end, and its remaining slots are credited back as they arrive,
+so the first slot written to each channel is a header. The region
+configuration in use is kept.
+
+Ring reset
+~~~~~~~~~~
+
+``rst_ring_n`` clears frames on the ring, the status flags and the region
+registers. The configuration in use by the ports and the fabric is not changed.
+Counters in the port domain are cleared only by a port reset.
+
+Queue restart
+~~~~~~~~~~~~~
+
+A queue has a port side (write pointers, port clock) and a fabric side (read
+pointers, ``fclk``). A restart of either side restarts the whole queue. The two
+sides run a handshake so that neither clears a pointer while the other side
+can still read it.
+
+=========== ========= ==========================================================
+Signal      From      Meaning
+=========== ========= ==========================================================
+port_halt   port      the port has stopped writing
+port_clear  port      the port's write pointers are cleared
+fab_req     fabric    the fabric asks for a restart
+fab_ack     fabric    the fabric has stopped reading and has seen port_halt
+fab_clear   fabric    the fabric's read pointers are cleared
+=========== ========= ==========================================================
+
+Each is a level from a register and crosses through a two-stage synchronizer.
+
+1. A port reset, or ``fab_req``, takes the port from running to halted. The
+   port sets ``port_halt``, stops writing rows and returning credit, and holds
+   its published write pointers.
+2. The fabric, in reset or on seeing ``port_halt``, stops reading and holds its
+   published read pointers. Once it sees ``port_halt`` it sets ``fab_ack``.
+   ``fab_req`` is set by a fabric reset and cleared once the reset has ended
+   and ``port_halt`` is seen.
+3. On ``fab_ack``, and once out of its own reset, the port clears its write
+   pointers, packers and write buffer and sets ``port_clear``.
+4. On ``port_clear`` the fabric clears its read pointers and sets
+   ``fab_clear``.
+5. The port runs again when it has seen ``fab_clear`` for two port cycles and
+   ``fab_req`` is low and its own reset has ended. It clears ``port_halt`` and
+   ``port_clear``.
+6. The fabric, out of its own reset and seeing ``port_halt`` low, clears
+   ``fab_ack`` and ``fab_clear``, takes the region configuration from the
+   port, and runs.
+
+The first row of each channel read after step 6 carries ``eg_restart``.
+
+Rate switch
+~~~~~~~~~~~
+
+``phy_rate_b[K]`` may change only while ``rst_port_n[K]`` is low, and
+``rst_port_n[K]`` must stay low for at least 40 ns after the change. The PCS
+and the neighbor change to the new clock within that time. The clock mux
+switches without a pulse shorter than either clock's half period, and the
+port's reset is released only on the new clock.
+
+Ring
+----
+
+The ring is a chain of byte registers clocked by ``rclk``. It enters at
+``ring_in``, passes the top's node and then the nodes of ports 0 to 7 in order,
+and leaves at ``ring_out``. Each node adds one ``rclk`` cycle.
+
+A frame is three bytes on consecutive cycles, the first marked by
+``ring_in_first``.
+
+====== ========== ===============================================================
+Byte   Bits       Meaning
+====== ========== ===============================================================
+0      7          1 write, 0 read
+0      6          done, set by the node that served the frame
+0      5:4        zero
+0      3:0        node, 0 to 7 for ports, 8 for the top
+1      7:0        register address
+2      7:0        write data, or read data on return
+====== ========== ===============================================================
+
+A node whose number matches a frame with done clear serves it. A write stores
+byte 2 and a read replaces byte 2 with the register's value, and both set
+done. An address that the node does not have reads as 0 and ignores writes,
+and still sets done. Other frames pass unchanged.
+
+Port node registers
+~~~~~~~~~~~~~~~~~~~
+
+====== ================ ====== ========== ===========================================
+Addr   Name             Access Reset      Contents
+====== ================ ====== ========== ===========================================
+0x00   ID               RO     port       port number
+0x01   REGION0          RW     0x01       channel 0 region
+0x02   REGION1          RW     0x12       channel 1 region
+0x03   REGION2          RW     0x09       channel 2 region
+0x04   STATUS           W1C    0x00       sticky event flags
+0x05   MISMATCH_COUNT   RO     0x00       tag mismatches, saturating at 255
+0x06   ORPHAN_COUNT     RO     0x00       responses with no outstanding tag, saturating
+====== ================ ====== ========== ===========================================
+
+A region register holds the size in bits 1:0 (0 for 16 rows, 1 for 32, 2 for
+64) and the base in bits 4:2, in units of 16 rows. The reset values give
+channel 0 rows 0 to 31, channel 2 rows 32 to 63 and channel 1 rows 64 to 127.
+
+A configuration is valid when every size code is 0 to 2, every base is a
+multiple of its size, every region ends at or below row 128, and no two
+regions overlap. The port captures the three registers when its queue restarts
+after a port reset. An invalid configuration is not captured. The port keeps
+the one in use and sets STATUS bit 5. A ring write to a region register takes
+effect only at the next port reset.
+
+STATUS bits: 0 tag mismatch, 1 orphan response, 2 tag overflow, 3 bad type,
+4 bad length, 5 invalid configuration. Writing 1 clears a bit. The counters
+are cleared by a port reset only.
+
+Top node registers
+~~~~~~~~~~~~~~~~~~
+
+====== ================ ====== ========== ===========================================
+Addr   Name             Access Reset      Contents
+====== ================ ====== ========== ===========================================
+0x00   ID               RO     0x08       node number
+0x01   QUEUE_RUN        RO     0x00       bit K is 1 while port K's queue runs
+====== ================ ====== ========== ===========================================
+
+Test
+----
+
+With ``test_mode`` high every flip-flop, including those of the clock muxes,
+is clocked by ``scan_clk``, reset synchronizers are bypassed, and the queue
+memories are neither written nor read. With ``scan_en`` high as well, the
+eight chains shift from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes
+through ports 0 to 7 in order and then the top's own flip-flops.
