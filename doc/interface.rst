@@ -109,7 +109,7 @@ last packet has ended inside a partly filled row has that row padded with idle
 slots and written (a flush) when all of the following hold in one cycle:
 
 * the channel receives no slot in that cycle,
-* no full row of any channel is waiting to be written,
+* no row of any channel is waiting to be written or completes in that cycle,
 * the channel's reserve holds at least as many slots as the pad.
 
 The pad slots are paid from the reserve. When a channel receives a slot in the
@@ -160,11 +160,13 @@ Two response headers in one word are compared in their order: the first with
 the oldest entry, and the second with the oldest entry left after the first.
 Both may retire an entry in the same cycle, in which case element 0 of the
 match outputs holds the older tag. A tag entered with the table full is
-dropped and flagged as an overflow.
+dropped and flagged as an overflow, even if an entry retires in the same
+cycle.
 
 A tag entered on ``nbr_tag`` in the same port cycle as, or before, the word
 that holds the first slot of its response arrives on ``pcs_rx_data`` is in the
-table when that response is compared. Responses are stored in the queue
+table when that response is compared. So is a tag entered one port cycle after
+that word. A tag entered later than that is not. Responses are stored in the queue
 whatever the outcome of the compare.
 
 Egress
@@ -196,8 +198,8 @@ Port reset
 ~~~~~~~~~~
 
 ``rst_port_n[K]`` resets port K's receive logic. The port drops all framing,
-credit and tags, and drives ``nbr_credit_restart[K]`` high from the time the
-reset is asserted. While that output is high, the port discards every word
+credit and tags, and drives ``nbr_credit_restart[K]`` high within four port
+cycles of the reset being asserted. While that output is high, the port discards every word
 and returns no credit.
 
 When the neighbor sees ``nbr_credit_restart`` high, it sets the sender's credit
