@@ -149,7 +149,7 @@ Response tags
 
 The neighbor enters a tag on ``nbr_tag`` each time it sends a read whose
 response will arrive on this port. The port keeps the tags in issue order in a
-table of ``MATCH_ENTRIES`` entries (32 in this design). Each response header
+table of ``MATCH_ENTRIES`` entries (64 in this design). Each response header
 (types 4 to 7) is compared with the oldest entry.
 
 * Equal: the entry is retired and its tag is returned on ``nbr_match_tag``.

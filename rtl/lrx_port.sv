@@ -1,7 +1,7 @@
 module lrx_port
   import lrx_pkg::*;
 #(
-  parameter int MATCH_ENTRIES = 32
+  parameter int MATCH_ENTRIES = 64
 ) (
   // port clocks and rate
   input  logic                  pclk_a,
