@@ -1,0 +1,84 @@
+include = "signoff/alewife_lrx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/alewife_lrx/synth.v"
+def = "build/alewife_lrx/final.def"
+gds = "build/alewife_lrx/final.gds"
+
+[[mode]]
+name = "rate_a"
+sdc = ["constraints/alewife_lrx.sdc"]
+
+[[mode]]
+name = "rate_b"
+sdc = ["constraints/alewife_lrx.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/alewife_lrx.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.000]
+output_ns = [0.0, 4.000]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "lrx_port"
+lef = "build/lrx_port/views/lrx_port.lef"
+gds = "build/lrx_port/views/lrx_port.gds"
+lib = { slow = "build/lrx_port/views/lrx_port_slow.lib", typical = "build/lrx_port/views/lrx_port_typical.lib", fast = "build/lrx_port/views/lrx_port_fast.lib" }
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n", "rst_ring_n", "rst_port_n"]
+modes = ["rate_a", "rate_b"]
+reason = "each domain's reset is an asynchronous pin, taken through a two-stage reset synchronizer in that domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_rate_b"]
+reason = "the rate select is an asynchronous pin, synchronized inside each partition on both sides of its clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue*.u_write_stage.wptr_gray*"]
+reason = "write pointers in Gray code, synchronized in two stages on fclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue*.u_write_stage.port_halt*", "u_queue*.u_write_stage.port_clear*"]
+reason = "queue restart handshake levels from the port clock, synchronized in two stages on fclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue*.u_read.q_rptr_gray*"]
+reason = "read pointers in Gray code, synchronized in two stages on the port clock inside the partition"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue*.u_read.u_fabric_control.fab_req*", "u_queue*.u_read.u_fabric_control.fab_ack*", "u_queue*.u_read.u_fabric_control.fab_clear*"]
+reason = "queue restart handshake levels from fclk, synchronized in two stages on the port clock inside the partition"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue*.u_read.u_fabric_control.running*"]
+reason = "queue run flags from fclk, synchronized in two stages on rclk in the top's ring node"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.q_region*"]
+reason = "the region configuration is held from the port's queue restart until its next one, and the fabric copies it only on its synchronized start"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched by location after global placement"

@@ -1,0 +1,123 @@
+include = "signoff/lrx_port.limits.toml"
+design = "designs/lrx_port.json"
+
+[files]
+synth = "build/lrx_port/synth.v"
+def = "build/lrx_port/final.def"
+gds = "build/lrx_port/final.gds"
+
+[[mode]]
+name = "rate_a"
+sdc = ["constraints/lrx_port.sdc"]
+
+[[mode]]
+name = "rate_b"
+sdc = ["constraints/lrx_port.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/lrx_port.sdc"]
+
+# partition budgets
+[[timing.port]]
+name = "pcs_*"
+modes = ["rate_a"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "pcs_*"
+modes = ["rate_b"]
+input_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "nbr_*"
+modes = ["rate_a"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "nbr_*"
+modes = ["rate_b"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "q_*"
+modes = ["rate_a"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "q_*"
+modes = ["rate_b"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["rate_a", "rate_b"]
+input_ns = [0.0, 4.000]
+output_ns = [0.0, 4.000]
+
+[[timing.port]]
+name = "port_id*"
+modes = ["rate_a", "rate_b"]
+input_ns = [0.0, 4.000]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.000]
+output_ns = [0.0, 4.000]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_port_n", "rst_ring_n"]
+modes = ["rate_a", "rate_b"]
+reason = "port and ring resets are asynchronous pins, each taken through a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_rate_b"]
+reason = "the rate select is an asynchronous pin, synchronized on each side of the clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["q_rptr_gray"]
+reason = "read pointers in Gray code from the fabric clock, synchronized in two stages on the port clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["q_fab_req", "q_fab_ack", "q_fab_clear"]
+reason = "queue restart handshake levels from the fabric clock, synchronized in two stages on the port clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.enable_a", "u_clock_mux.enable_b"]
+reason = "each side of the clock mux synchronizes the other side's enable before it opens its own gate"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.config_stable*"]
+reason = "the ring's configuration-stable level, synchronized in two stages on the port clock before the port takes the region registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_region*", "u_ring_node.config_valid*"]
+gated_by = ["u_queue_port_control.u_sync_config_stable.stage2*"]
+reason = "region registers on rclk, captured by the port clock only while the synchronized stable level shows that no ring write is settling"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_toggle.event_toggle*"]
+reason = "status events cross to the ring as toggles, each synchronized in two stages on rclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_response_matcher.u_mismatch_count.count_gray*", "u_response_matcher.u_orphan_count.count_gray*"]
+reason = "error counts cross to the ring in Gray code that moves one step a cycle, synchronized in two stages on rclk"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched by location after global placement"
