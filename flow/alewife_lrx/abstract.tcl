@@ -1,0 +1,2 @@
+read_db $::env(PARTITION_DB)
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)

@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] settings.tcl]
+set stage $::env(IMAGE_STAGE)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_lef $partition_lef
+read_def $results/$stage.def
+
+# supply straps hidden, so that cells and pins show
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $results/$stage.png
