@@ -62,6 +62,14 @@ if {!$views} {
     set_clock_uncertainty -hold 8 [get_clocks qw_clk]
 }
 
+# The forwarded clock leaves as a clock, so its pin is timed as clock-as-data against the
+# port clock: the output delay holds its arrival within the 595 ps insertion target.
+if {!$views && $mode ne "scan_shift"} {
+    set insertion_margin [expr {[dict get {rate_a 1000 rate_b 2000} $mode] - 595}]
+    set_output_delay -clock $port_clock -max $insertion_margin [get_ports qw_clk]
+    set_output_delay -clock $port_clock -min 0 [get_ports qw_clk]
+}
+
 # drivers and loads
 if {!$views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -126,43 +134,43 @@ if {$rate_mode} {
     set_output_delay {*}$outside -min 0 [all_outputs]
 }
 
-if {!$rate_mode} {
-    return
+# the rest applies to the rate modes and the views
+if {$rate_mode} {
+
+    # asynchronous inputs
+    # Resets, the rate select and the fabric's queue pins (Gray read pointers, request,
+    # acknowledge and clear levels) are asynchronous to this partition and each enters a
+    # two-stage synchronizer. The partition takes 450 ps of the 900 ps crossing bound, and
+    # hold is not checked.
+    set async_inputs [get_ports {phy_rate_b rst_port_n rst_ring_n q_rptr_gray[*] q_fab_req q_fab_ack q_fab_clear}]
+    set_max_delay -ignore_clock_latency 450 -from $async_inputs
+    set_false_path -hold -from $async_inputs
+
+    # Scan pins carry data only in scan shift, where they are timed against scan_clk, so in
+    # the rate modes they are bounded like static pins. The chains are stitched in the layout,
+    # and until then the pins reach nothing.
+    set chain_heads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
+    if {!$views && [llength $chain_heads]} {
+        set_max_delay -ignore_clock_latency 450 -from [get_ports {scan_in[*]}]
+        set_false_path -hold -from [get_ports {scan_in[*]}]
+        set_max_delay -ignore_clock_latency 450 -to [get_ports {scan_out[*]}]
+        set_false_path -hold -to [get_ports {scan_out[*]}]
+    }
+
+    # clock mux
+    # The other side's enable, seen through each side's own synchronizer, is asynchronous to
+    # that side's clock. The rate select is bounded with the asynchronous inputs above.
+    set mux_first_stages [get_pins {u_clock_mux.u_sync_stopped_a.stage1*/D u_clock_mux.u_sync_stopped_b.stage1*/D}]
+    set_max_delay -ignore_clock_latency 900 -to $mux_first_stages
+    set_false_path -hold -to $mux_first_stages
+
+    # ring and port domain
+    # Ring configuration reaches the port domain as static levels qualified by a synchronized
+    # enable, and port events reach the ring as toggles and Gray counters through two-stage
+    # synchronizers, so every path between rclk and the port clocks is bounded and its hold
+    # check dropped.
+    set_max_delay -ignore_clock_latency 900 -from [get_clocks rclk] -to [get_clocks {pclk_a pclk_b}]
+    set_false_path -hold -from [get_clocks rclk] -to [get_clocks {pclk_a pclk_b}]
+    set_max_delay -ignore_clock_latency 900 -from [get_clocks {pclk_a pclk_b}] -to [get_clocks rclk]
+    set_false_path -hold -from [get_clocks {pclk_a pclk_b}] -to [get_clocks rclk]
 }
-
-# asynchronous inputs
-# Resets, the rate select and the fabric's queue pins (Gray read pointers, request,
-# acknowledge and clear levels) are asynchronous to this partition and each enters a
-# two-stage synchronizer. The partition takes 450 ps of the 900 ps crossing bound, and
-# hold is not checked.
-set async_inputs [get_ports {phy_rate_b rst_port_n rst_ring_n q_rptr_gray[*] q_fab_req q_fab_ack q_fab_clear}]
-set_max_delay -ignore_clock_latency 450 -from $async_inputs
-set_false_path -hold -from $async_inputs
-
-# Scan pins carry data only in scan shift, where they are timed against scan_clk, so in
-# the rate modes they are bounded like static pins. The chains are stitched in the layout,
-# and until then the pins reach nothing.
-set chain_heads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
-if {!$views && [llength $chain_heads]} {
-    set_max_delay -ignore_clock_latency 450 -from [get_ports {scan_in[*]}]
-    set_false_path -hold -from [get_ports {scan_in[*]}]
-    set_max_delay -ignore_clock_latency 450 -to [get_ports {scan_out[*]}]
-    set_false_path -hold -to [get_ports {scan_out[*]}]
-}
-
-# clock mux
-# The other side's enable, seen through each side's own synchronizer, is asynchronous to
-# that side's clock. The rate select is bounded with the asynchronous inputs above.
-set mux_first_stages [get_pins {u_clock_mux.u_sync_stopped_a.stage1*/D u_clock_mux.u_sync_stopped_b.stage1*/D}]
-set_max_delay -ignore_clock_latency 900 -to $mux_first_stages
-set_false_path -hold -to $mux_first_stages
-
-# ring and port domain
-# Ring configuration reaches the port domain as static levels qualified by a synchronized
-# enable, and port events reach the ring as toggles and Gray counters through two-stage
-# synchronizers, so every path between rclk and the port clocks is bounded and its hold
-# check dropped.
-set_max_delay -ignore_clock_latency 900 -from [get_clocks rclk] -to [get_clocks {pclk_a pclk_b}]
-set_false_path -hold -from [get_clocks rclk] -to [get_clocks {pclk_a pclk_b}]
-set_max_delay -ignore_clock_latency 900 -from [get_clocks {pclk_a pclk_b}] -to [get_clocks rclk]
-set_false_path -hold -from [get_clocks {pclk_a pclk_b}] -to [get_clocks rclk]

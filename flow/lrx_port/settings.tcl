@@ -1,0 +1,75 @@
+# modes, the first one is the main mode
+set modes {rate_a rate_b scan_shift}
+
+# floorplan
+set site_name asap7sc7p5t
+set core_utilization 0.61
+set utilization_limit 0.70
+set core_aspect_ratio 3.0
+set core_margin_sites 20
+set core_margin_rows 4
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing layers
+set signal_layers M2-M5
+set clock_layers M3-M5
+set top_routing_layer M5
+
+# pins
+# Each edge lists its ports in the order of the die's pins beside it, west to east on
+# the south and north edges and south to north on the west and east edges. Buses run
+# from bit 0 upwards. The two clocks sit at the middle of the south edge, beside the
+# clock mux, and are not part of the order.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.5
+set pin_min_tracks 2
+set south_pins {
+    pcs_rx_data pcs_rx_valid pcs_rx_restart
+    nbr_tag_valid nbr_tag nbr_match_valid nbr_match_tag nbr_credit_slots nbr_credit_restart
+    phy_rate_b rst_port_n
+}
+set south_clock_pins {pclk_a pclk_b}
+set north_pins {
+    qw_clk q_wen q_waddr q_wdata q_wptr_gray q_port_halt q_port_clear q_region
+    q_rptr_gray q_fab_req q_fab_ack q_fab_clear
+    rclk scan_clk test_mode scan_en rst_ring_n port_id
+}
+set west_pins {ring_in_valid ring_in_first ring_in_data}
+set east_pins {ring_out_valid ring_out_first ring_out_data}
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.2
+set supply_voltage 0.63
+set ir_drop_limit_pct 1.0
+
+# scan
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_swap {
+    DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set synchronizer_first_stage {(^|\.)u_(sync|reset)_[^.]*\.stage1(\\?\[|\$|$)}
+set synchronizer_last_stage {(^|\.)u_(sync|reset)_[^.]*\.stage2(\\?\[|\$|$)}
+
+# placement
+set clock_mux_pattern u_clock_mux.*
+set macro_orientations {R0 MX MY R180}
+set place_density 0.66
+set place_seed 1
+
+# timing
+# worst setup slack allowed after placement, by clock, in the rate modes
+set placed_slack_limits {pclk_a -50}
