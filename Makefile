@@ -27,7 +27,7 @@ $(PORT_BUILD)/checks.def: $(PORT_BUILD)/checks.odb ;
 
 # quick bench runs outside sign-off
 bench:
-	$(PYTHON) tb/run.py
+	$(PYTHON) tools/run_bench.py
 
 # protocol model checks, outside CI
 model:

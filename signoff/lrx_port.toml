@@ -6,6 +6,11 @@ synth = "build/lrx_port/synth.v"
 def = "build/lrx_port/final.def"
 gds = "build/lrx_port/final.gds"
 
+# the SRAMs stand in the rest of the RTL that the top's bench needs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "rate_a"
 sdc = ["constraints/lrx_port.sdc"]

@@ -1,0 +1,1020 @@
+`timescale 1ns / 1ps
+
+module alewife_lrx_tb;
+
+  import lrx_pkg::*;
+  import lrx_model_pkg::*;
+  import lrx_tb_pkg::*;
+
+  localparam real PCLK_A_PERIOD = 1.0;
+  localparam real PCLK_B_PERIOD = 2.0;
+  localparam real RCLK_PERIOD = 10.0;
+  localparam real SCAN_CLK_PERIOD = 10.0;
+  localparam real POWER_ON_RESET = 60.0;
+  localparam real WATCHDOG = 20000.0;
+
+  localparam logic [7:0] SPLIT_EVEN [3] = '{8'h00, 8'h04, 8'h08};
+  localparam logic [7:0] SPLIT_A [3] = '{8'h02, 8'h11, 8'h19};
+  localparam logic [7:0] SPLIT_B [3] = '{8'h11, 8'h02, 8'h19};
+  localparam logic [7:0] SPLIT_C [3] = '{8'h11, 8'h19, 8'h02};
+
+  // clocks
+  logic fclk;
+  logic pclk_a [PORTS];
+  logic pclk_b [PORTS];
+  logic rclk;
+  logic scan_clk;
+  wire port_clock [PORTS];
+  real fclk_period;
+
+  // resets and rate
+  logic rst_fab_n;
+  logic [7:0] rst_port_n;
+  logic rst_ring_n;
+  logic [7:0] phy_rate_b;
+
+  // ports of the design
+  wire [7:0][255:0] pcs_rx_data;
+  wire [7:0] pcs_rx_valid;
+  wire [7:0] pcs_rx_restart;
+  wire [7:0] nbr_tag_valid;
+  wire [7:0][7:0] nbr_tag;
+  wire [7:0][1:0] nbr_match_valid;
+  wire [7:0][1:0][7:0] nbr_match_tag;
+  wire [7:0][2:0][5:0] nbr_credit_slots;
+  wire [7:0] nbr_credit_restart;
+  wire [7:0] eg_valid;
+  logic [7:0] eg_ready;
+  wire [7:0][255:0] eg_data;
+  wire [7:0][1:0] eg_channel;
+  wire [7:0] eg_restart;
+  logic ring_in_valid;
+  logic ring_in_first;
+  logic [7:0] ring_in_data;
+  wire ring_out_valid;
+  wire ring_out_first;
+  wire [7:0] ring_out_data;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  // per-port drive
+  logic [255:0] word_data [PORTS];
+  logic word_valid [PORTS];
+  logic word_restart [PORTS];
+  logic tag_valid [PORTS];
+  logic [7:0] tag_value [PORTS];
+
+  lrx_port_agent agent [PORTS];
+  lrx_ring_agent ring;
+  string test;
+  int seed;
+  int trace_port = -1;
+
+  alewife_lrx dut (
+    .fclk(fclk),
+    .pclk_a0(pclk_a[0]),
+    .pclk_a1(pclk_a[1]),
+    .pclk_a2(pclk_a[2]),
+    .pclk_a3(pclk_a[3]),
+    .pclk_a4(pclk_a[4]),
+    .pclk_a5(pclk_a[5]),
+    .pclk_a6(pclk_a[6]),
+    .pclk_a7(pclk_a[7]),
+    .pclk_b0(pclk_b[0]),
+    .pclk_b1(pclk_b[1]),
+    .pclk_b2(pclk_b[2]),
+    .pclk_b3(pclk_b[3]),
+    .pclk_b4(pclk_b[4]),
+    .pclk_b5(pclk_b[5]),
+    .pclk_b6(pclk_b[6]),
+    .pclk_b7(pclk_b[7]),
+    .rclk(rclk),
+    .scan_clk(scan_clk),
+    .rst_fab_n(rst_fab_n),
+    .rst_port_n(rst_port_n),
+    .rst_ring_n(rst_ring_n),
+    .phy_rate_b(phy_rate_b),
+    .pcs_rx_data(pcs_rx_data),
+    .pcs_rx_valid(pcs_rx_valid),
+    .pcs_rx_restart(pcs_rx_restart),
+    .nbr_tag_valid(nbr_tag_valid),
+    .nbr_tag(nbr_tag),
+    .nbr_match_valid(nbr_match_valid),
+    .nbr_match_tag(nbr_match_tag),
+    .nbr_credit_slots(nbr_credit_slots),
+    .nbr_credit_restart(nbr_credit_restart),
+    .eg_valid(eg_valid),
+    .eg_ready(eg_ready),
+    .eg_data(eg_data),
+    .eg_channel(eg_channel),
+    .eg_restart(eg_restart),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_first(ring_in_first),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_first(ring_out_first),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clock generation
+  initial begin
+    fclk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", fclk_period))
+      fclk_period = 0.9412;
+    #0.31;
+    forever begin
+      fclk = 1'b1;
+      #(fclk_period / 2.0);
+      fclk = 1'b0;
+      #(fclk_period / 2.0);
+    end
+  end
+
+  initial begin
+    rclk = 1'b0;
+    #1.7;
+    forever begin
+      rclk = 1'b1;
+      #(RCLK_PERIOD / 2.0);
+      rclk = 1'b0;
+      #(RCLK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #3.9;
+    forever begin
+      scan_clk = 1'b1;
+      #(SCAN_CLK_PERIOD / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_CLK_PERIOD / 2.0);
+    end
+  end
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_clock
+    initial begin
+      pclk_a[k] = 1'b0;
+      #(0.05 + 0.113 * k);
+      forever begin
+        pclk_a[k] = 1'b1;
+        #(PCLK_A_PERIOD / 2.0);
+        pclk_a[k] = 1'b0;
+        #(PCLK_A_PERIOD / 2.0);
+      end
+    end
+
+    initial begin
+      pclk_b[k] = 1'b0;
+      #(0.17 + 0.227 * k);
+      forever begin
+        pclk_b[k] = 1'b1;
+        #(PCLK_B_PERIOD / 2.0);
+        pclk_b[k] = 1'b0;
+        #(PCLK_B_PERIOD / 2.0);
+      end
+    end
+
+    // the PCS and the neighbor run on the selected port clock
+    assign port_clock[k] = phy_rate_b[k] ? pclk_b[k] : pclk_a[k];
+  end
+
+  // static inputs
+  initial begin
+    rst_fab_n = 1'b0;
+    rst_port_n = '0;
+    rst_ring_n = 1'b0;
+    phy_rate_b = '0;
+    if ($test$plusargs("test=rate_b"))
+      phy_rate_b = '1;
+    eg_ready = '0;
+    ring_in_valid = 1'b0;
+    ring_in_first = 1'b0;
+    ring_in_data = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      word_data[k] = '0;
+      word_valid[k] = 1'b0;
+      word_restart[k] = 1'b0;
+      tag_valid[k] = 1'b0;
+      tag_value[k] = '0;
+    end
+  end
+
+  // port side: PCS and neighbor
+  for (genvar k = 0; k < PORTS; k++) begin : g_port
+    assign pcs_rx_data[k] = word_data[k];
+    assign pcs_rx_valid[k] = word_valid[k];
+    assign pcs_rx_restart[k] = word_restart[k];
+    assign nbr_tag_valid[k] = tag_valid[k];
+    assign nbr_tag[k] = tag_value[k];
+
+    always @(negedge port_clock[k])
+      if (agent[k] != null)
+        agent[k].port_cycle(rst_port_n[k], nbr_credit_restart[k], nbr_credit_slots[k], nbr_match_valid[k],
+                            nbr_match_tag[k], $realtime, word_valid[k], word_restart[k], word_data[k],
+                            tag_valid[k], tag_value[k]);
+  end
+
+  // fabric side: egress consumers
+  always @(negedge fclk) begin
+    logic ready;
+    for (int k = 0; k < PORTS; k++)
+      if (agent[k] != null) begin
+        agent[k].fabric_cycle(rst_fab_n, eg_valid[k], eg_data[k], eg_channel[k], eg_restart[k], $realtime, ready);
+        eg_ready[k] = ready;
+      end
+    if (error_count > 0 && $realtime > first_error_time + 30.0)
+      end_run();
+  end
+
+  // ring driver and monitor, held while the top's node is in reset
+  always @(negedge rclk)
+    if (ring != null)
+      ring.ring_cycle(rst_ring_n && rst_fab_n, ring_out_valid, ring_out_first, ring_out_data, ring_in_valid,
+                      ring_in_first, ring_in_data);
+
+  initial begin
+    #(WATCHDOG);
+    fail("watchdog: the run did not finish");
+    end_run();
+  end
+
+  function automatic void end_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test);
+    $finish;
+  endfunction
+
+  // waits
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic wait_ports_ready(logic [7:0] ports, bit full_credit, real timeout_ns);
+    realtime limit;
+    bit ready;
+    limit = $realtime + timeout_ns;
+    forever begin
+      ready = 1;
+      for (int k = 0; k < PORTS; k++)
+        if (ports[k] && (!agent[k].ready_to_send() || (full_credit && !agent[k].credit_full())))
+          ready = 0;
+      if (ready)
+        break;
+      if ($realtime > limit) begin
+        for (int k = 0; k < PORTS; k++)
+          if (ports[k] && (!agent[k].ready_to_send() || (full_credit && !agent[k].credit_full())))
+            agent[k].error($sformatf({"not running %0.0f ns after its restart: restarting %0b, ",
+                                      "credit %0d %0d %0d, expected %0d %0d %0d"},
+                                     timeout_ns, agent[k].restarting, agent[k].credit[0], agent[k].credit[1],
+                                     agent[k].credit[2], agent[k].model.initial_credit(0),
+                                     agent[k].model.initial_credit(1), agent[k].model.initial_credit(2)));
+        break;
+      end
+      @(negedge fclk);
+    end
+    if (full_credit) begin
+      wait_ns(40.0);
+      for (int k = 0; k < PORTS; k++)
+        if (ports[k] && !agent[k].credit_full())
+          agent[k].error($sformatf("initial credit %0d %0d %0d, expected %0d %0d %0d", agent[k].credit[0],
+                                   agent[k].credit[1], agent[k].credit[2], agent[k].model.initial_credit(0),
+                                   agent[k].model.initial_credit(1), agent[k].model.initial_credit(2)));
+    end
+  endtask
+
+  task automatic wait_senders_idle(logic [7:0] ports, real timeout_ns);
+    realtime limit;
+    bit idle;
+    limit = $realtime + timeout_ns;
+    forever begin
+      idle = 1;
+      for (int k = 0; k < PORTS; k++)
+        if (ports[k] && !agent[k].idle())
+          idle = 0;
+      if (idle)
+        break;
+      if ($realtime > limit) begin
+        for (int k = 0; k < PORTS; k++)
+          if (ports[k] && !agent[k].idle())
+            agent[k].error($sformatf("sender still busy after %0.0f ns, %0d packets scripted, credit %0d %0d %0d",
+                                     timeout_ns, agent[k].script.size(), agent[k].credit[0], agent[k].credit[1],
+                                     agent[k].credit[2]));
+        break;
+      end
+      @(negedge fclk);
+    end
+  endtask
+
+  task automatic ring_wait(real timeout_ns = 4000.0);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (ring.busy()) begin
+      if ($realtime > limit) begin
+        fail($sformatf("ring: %0d frames waiting and %0d in the ring after %0.0f ns, first %s", ring.waiting.size(),
+                       ring.flight.size(), timeout_ns,
+                       (ring.flight.size() > 0) ? ring.flight[0].describe() : "none"));
+        break;
+      end
+      @(negedge rclk);
+    end
+  endtask
+
+  function automatic void ring_write(int node, logic [7:0] address, logic [7:0] data);
+    void'(ring.post(1, node, address, data));
+  endfunction
+
+  function automatic void ring_read(int node, logic [7:0] address);
+    void'(ring.post(0, node, address, 8'h00));
+  endfunction
+
+  function automatic void write_regions(int port, logic [7:0] regions [3]);
+    for (int c = 0; c < 3; c++)
+      ring_write(port, ADDR_REGION0 + 8'(c), regions[c]);
+  endfunction
+
+  // reset pins move between clock edges
+  task automatic assert_port_reset(int port);
+    #0.013;
+    rst_port_n[port] = 1'b0;
+    agent[port].port_reset_asserted($realtime);
+  endtask
+
+  task automatic release_port_reset(int port);
+    #0.013;
+    rst_port_n[port] = 1'b1;
+  endtask
+
+  task automatic reset_ports(logic [7:0] ports, real hold_ns);
+    for (int k = 0; k < PORTS; k++)
+      if (ports[k])
+        assert_port_reset(k);
+    wait_ns(hold_ns);
+    for (int k = 0; k < PORTS; k++)
+      if (ports[k])
+        release_port_reset(k);
+  endtask
+
+  task automatic reset_fabric(real hold_ns);
+    @(negedge fclk);
+    #0.2;
+    rst_fab_n = 1'b0;
+    for (int k = 0; k < PORTS; k++)
+      agent[k].fabric_reset_asserted($realtime);
+    wait_ns(hold_ns);
+    rst_fab_n = 1'b1;
+    for (int k = 0; k < PORTS; k++)
+      agent[k].fabric_reset_released();
+  endtask
+
+  // traffic settings
+  function automatic void traffic(int port, int load, int gaps, int invalid, int ready);
+    agent[port].sending = 1;
+    agent[port].load_percent = load;
+    agent[port].gap_percent = gaps;
+    agent[port].gap_max = 12;
+    agent[port].invalid_percent = invalid;
+    agent[port].restart_word_percent = (invalid > 0) ? 2 : 0;
+    agent[port].ready_percent = ready;
+  endfunction
+
+  function automatic int type_of_channel(int channel, int choice);
+    return 1 + 4 * channel + (choice % 3);
+  endfunction
+
+  // final packets, drain and end checks
+  task automatic drain_and_check();
+    realtime limit;
+    bit done;
+    for (int k = 0; k < PORTS; k++)
+      agent[k].sending = 0;
+    wait_senders_idle('1, 3000.0);
+    wait_ports_ready('1, 0, 2000.0);
+    for (int k = 0; k < PORTS; k++) begin
+      agent[k].ready_percent = 100;
+      agent[k].invalid_percent = 0;
+      for (int c = 0; c < 3; c++)
+        agent[k].send(type_of_channel(c, k + c), agent[k].random.range(0, MAX_DATA_SLOTS), TAG_NEXT,
+                      agent[k].random.range(0, 9));
+    end
+    wait_senders_idle('1, 2000.0);
+    limit = $realtime + 3000.0;
+    forever begin
+      done = 1;
+      for (int k = 0; k < PORTS; k++)
+        if (agent[k].model.pending_packets() > 0)
+          done = 0;
+      if (done || $realtime > limit)
+        break;
+      @(negedge fclk);
+    end
+    wait_ns(60.0);
+    ring_wait();
+    for (int k = 0; k < PORTS; k++)
+      agent[k].final_check();
+  endtask
+
+  function automatic void report_ports();
+    for (int k = 0; k < PORTS; k++) begin
+      $display("port %0d: %0d packets delivered, %0d dropped at restarts, %0d rows, largest credit excess %0d slots",
+               k, agent[k].delivered(), agent[k].lost(), agent[k].rows_taken, agent[k].max_excess);
+    end
+  endfunction
+
+  function automatic void report_coverage(bit required);
+    int types[16];
+    int positions[8];
+    int zero;
+    int full;
+    int two;
+    int split;
+    string missing;
+    zero = 0;
+    full = 0;
+    two = 0;
+    split = 0;
+    for (int t = 0; t < 16; t++)
+      types[t] = 0;
+    for (int i = 0; i < 8; i++)
+      positions[i] = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      for (int t = 0; t < 16; t++)
+        types[t] += agent[k].model.type_count[t];
+      for (int i = 0; i < 8; i++)
+        positions[i] += agent[k].model.header_position_count[i];
+      zero += agent[k].model.zero_length_count;
+      full += agent[k].model.full_length_count;
+      two += agent[k].model.two_header_words;
+      split += agent[k].model.split_header_count;
+    end
+    missing = "";
+    for (int t = 1; t <= 11; t++)
+      if (types[t] == 0)
+        missing = {missing, $sformatf(" type %0d", t)};
+    for (int i = 0; i < 8; i++)
+      if (positions[i] == 0)
+        missing = {missing, $sformatf(" header in slot %0d", i)};
+    if (zero == 0)
+      missing = {missing, " length 0"};
+    if (full == 0)
+      missing = {missing, " length 64"};
+    if (two == 0)
+      missing = {missing, " two headers in a word"};
+    if (split == 0)
+      missing = {missing, " header across words"};
+    $display({"coverage: types 1-11 %0d..%0d, header slots %0d %0d %0d %0d %0d %0d %0d %0d, ",
+              "length 0 %0d, length 64 %0d, two headers %0d, split headers %0d"},
+             types[1], types[11], positions[0], positions[1], positions[2], positions[3], positions[4],
+             positions[5], positions[6], positions[7], zero, full, two, split);
+    if (required && missing != "")
+      fail({"coverage missing:", missing});
+  endfunction
+
+  // full load on every port
+  task automatic test_workload(bit rate_b);
+    real period;
+    real minimum;
+    real rate;
+    real payload;
+    real lowest;
+    real lowest_payload;
+    period = rate_b ? PCLK_B_PERIOD : PCLK_A_PERIOD;
+    minimum = rate_b ? 127.5 : 255.0;
+    for (int k = 0; k < PORTS; k++) begin
+      traffic(k, 100, 0, 0, 100);
+      agent[k].tag_percent = 60;
+    end
+    wait_ns(rate_b ? 400.0 : 300.0);
+    for (int k = 0; k < PORTS; k++) begin
+      agent[k].window_cycles = 0;
+      agent[k].window_slots = 0;
+      agent[k].window_payload = 0;
+      agent[k].window_open = 1;
+    end
+    wait_ns(rate_b ? 1400.0 : 1500.0);
+    for (int k = 0; k < PORTS; k++)
+      agent[k].window_open = 0;
+    drain_and_check();
+    lowest = 1.0e9;
+    lowest_payload = 1.0e9;
+    for (int k = 0; k < PORTS; k++) begin
+      rate = agent[k].window_rate(period, 0);
+      payload = agent[k].window_rate(period, 1);
+      $display("port %0d: %0.3f Gb/s accepted, %0.3f Gb/s payload over %0d cycles", k, rate, payload,
+               agent[k].window_cycles);
+      if (rate < minimum)
+        agent[k].error($sformatf("accepted %0.3f Gb/s, below %0.1f Gb/s", rate, minimum));
+      if (rate < lowest)
+        lowest = rate;
+      if (payload < lowest_payload)
+        lowest_payload = payload;
+    end
+    if (rate_b) begin
+      $display("FIGURE rate_b_gbps %0.3f", lowest);
+      $display("FIGURE rate_b_payload_gbps %0.3f", lowest_payload);
+    end else begin
+      $display("FIGURE rate_a_gbps %0.3f", lowest);
+      $display("FIGURE rate_a_payload_gbps %0.3f", lowest_payload);
+    end
+    report_coverage(!rate_b);
+  endtask
+
+  // stalled fabric and a filled 16-row region
+  task automatic test_backpressure();
+    int small_channel [3];
+    small_channel = '{0, 2, 1};
+    for (int k = 0; k < PORTS; k++)
+      traffic(k, 90, 20, 5, 0);
+    wait_ns(400.0);
+    for (int k = 0; k < PORTS; k++)
+      agent[k].ready_percent = 100;
+    wait_ns(150.0);
+    for (int k = 0; k < PORTS; k++)
+      agent[k].ready_percent = 50;
+    wait_ns(250.0);
+
+    for (int k = 0; k < 3; k++)
+      agent[k].sending = 0;
+    ring_write(0, ADDR_REGION0, 8'h00);
+    ring_write(1, ADDR_REGION2, 8'h08);
+    ring_write(2, ADDR_REGION1, 8'h10);
+    ring_wait();
+    wait_senders_idle(8'h07, 1000.0);
+    reset_ports(8'h07, 20.0);
+    wait_ports_ready(8'h07, 1, 1000.0);
+    for (int k = 0; k < 3; k++) begin
+      agent[k].ready_percent = 0;
+      agent[k].invalid_percent = 0;
+      agent[k].restart_word_percent = 0;
+      for (int i = 0; i < 48; i++) begin
+        agent[k].send(type_of_channel(small_channel[k], i), 0, TAG_FRESH, agent[k].random.range(4, 20));
+      end
+    end
+    wait_ns(500.0);
+    for (int k = 0; k < 3; k++)
+      agent[k].ready_percent = 100;
+    wait_ns(150.0);
+    for (int k = 0; k < 3; k++)
+      agent[k].ready_percent = 60;
+    drain_and_check();
+  endtask
+
+  // each port reset alone
+  task automatic test_port_reset();
+    realtime limit;
+    realtime asserted;
+    for (int k = 0; k < PORTS; k++) begin
+      traffic(k, 85, 15, 3, 70);
+      agent[k].zero_percent = 5;
+      agent[k].full_percent = 30;
+      agent[k].tag_on_restart_exit = 1;
+    end
+    wait_ns(200.0);
+    for (int k = 0; k < PORTS; k++) begin
+      agent[k].ready_percent = 0;
+      limit = $realtime + 300.0;
+      while (!(agent[k].active && agent[k].total - agent[k].index > 8 && eg_valid[k] === 1'b1) &&
+             $realtime < limit)
+        @(negedge fclk);
+      agent[k].restart_invalid_percent = (k % 2 == 1) ? 40 : 0;
+      $display("port %0d reset with %0d slots of a packet to send and %s", k,
+               agent[k].active ? agent[k].total - agent[k].index : 0,
+               (eg_valid[k] === 1'b1) ? "a row held on the egress" : "no row on the egress");
+      assert_port_reset(k);
+      asserted = $realtime;
+      if (k == 0) begin
+        wait_ns(30.0);
+        ring.model.queue_run = 8'hfe;
+        ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
+        ring.model.queue_run = 8'hff;
+        ring_wait();
+        wait_ns(20.0);
+      end else begin
+        wait_ns(16.5 + 3.0 * k);
+      end
+      if (k == 0)
+        $display("port 0 held in reset for %0.1f ns", $realtime - asserted);
+      release_port_reset(k);
+      wait_ns(20.0);
+      agent[k].ready_percent = 70;
+      wait_ports_ready(8'(1 << k), 0, 1000.0);
+      wait_ns(120.0);
+    end
+    ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
+    ring_wait();
+    drain_and_check();
+  endtask
+
+  // fabric reset alone
+  task automatic test_fabric_reset();
+    lrx_ring_request request;
+    for (int k = 0; k < PORTS; k++) begin
+      traffic(k, 90, 10, 2, 80);
+      for (int t = 4; t <= 7; t++)
+        agent[k].type_weight[t] = 3;
+      agent[k].tag_percent = 70;
+      agent[k].tag_limit = 30;
+    end
+    write_regions(0, SPLIT_A);
+    write_regions(1, SPLIT_EVEN);
+    ring_wait();
+    wait_ns(150.0);
+    reset_fabric(200.0);
+    request = ring.post(0, int'(TOP_NODE), ADDR_QUEUE_RUN, 8'h00);
+    request.expect_mask = 8'h00;
+    ring_wait();
+    wait_ns(200.0);
+    ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
+    ring_wait();
+    reset_fabric(18.0);
+    wait_ns(300.0);
+    drain_and_check();
+  endtask
+
+  // ring reset alone
+  task automatic test_ring_reset();
+    write_regions(0, SPLIT_A);
+    write_regions(1, SPLIT_B);
+    write_regions(2, SPLIT_C);
+    write_regions(3, SPLIT_A);
+    ring_wait();
+    reset_ports(8'h0f, 20.0);
+    wait_ports_ready(8'h0f, 1, 1000.0);
+    for (int k = 0; k < PORTS; k++)
+      traffic(k, 80, 10, 2, 80);
+    for (int k = 5; k <= 6; k++) begin
+      agent[k].tag_percent = 0;
+      for (int t = 4; t <= 7; t++)
+        agent[k].type_weight[t] = 0;
+    end
+    agent[5].send(13, 5, 0);
+    agent[6].enter_tag(8'h5a);
+    agent[6].send(4, 2, 8'ha5, 4);
+    agent[6].send(5, 1, 8'h5a);
+    wait_ns(250.0);
+    ring_read(5, ADDR_STATUS);
+    ring_read(6, ADDR_STATUS);
+    ring_read(6, ADDR_MISMATCH_COUNT);
+    ring_wait();
+
+    for (int k = 0; k < 6; k++)
+      void'(ring.post(0, k, ADDR_REGION0, 8'h00, 0, 1));
+    wait_ns(43.0);
+    @(negedge rclk);
+    #1.3;
+    rst_ring_n = 1'b0;
+    ring.model.ring_reset();
+    wait_ns(30.0);
+    rst_ring_n = 1'b1;
+    ring_read(3, ADDR_REGION1);
+    ring_wait();
+    for (int k = 0; k < PORTS; k++)
+      for (int c = 0; c < 3; c++)
+        ring_read(k, ADDR_REGION0 + 8'(c));
+    ring_read(5, ADDR_STATUS);
+    ring_read(6, ADDR_STATUS);
+    ring_read(6, ADDR_MISMATCH_COUNT);
+    ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
+    ring_wait();
+    wait_ns(100.0);
+    reset_ports(8'h01, 20.0);
+    wait_ports_ready(8'h01, 0, 1000.0);
+    wait_ns(150.0);
+    drain_and_check();
+  endtask
+
+  // matcher cases, one port each
+  task automatic test_matcher();
+    for (int k = 0; k < PORTS; k++) begin
+      agent[k].sending = 0;
+      agent[k].tag_percent = 0;
+      agent[k].ready_percent = 100;
+    end
+
+    // mismatch
+    agent[0].enter_tag(8'h11);
+    agent[0].enter_tag(8'h22);
+    agent[0].send(4, 3, 8'h33, 8);
+    agent[0].send(2, 5, 0);
+    agent[0].send(5, 0, 8'h11);
+    agent[0].send(6, 64, 8'h22);
+
+    // orphans
+    agent[1].send(4, 0, 8'h44);
+    agent[1].send(7, 2, 8'h45);
+    agent[1].send(5, 0, 8'h46);
+
+    // tag overflow
+    for (int i = 0; i <= MATCH_ENTRIES; i++)
+      agent[2].enter_tag(8'(8'h80 + i));
+    for (int i = 0; i <= MATCH_ENTRIES; i++) begin
+      agent[2].send(4 + i % 4, i % 2, 8'h80 + i, (i == 0) ? 8 * 40 : 0);
+    end
+
+    // bad types and lengths
+    agent[4].send(12, 3, 0);
+    agent[4].send(15, 0, 0);
+    agent[4].send(2, 65, 0);
+    agent[4].send(9, 127, 0);
+    agent[4].send(13, 100, 0, 3);
+
+    // counters saturate
+    agent[5].enter_tag(8'h77);
+    for (int i = 0; i < 260; i++) begin
+      agent[5].send(4 + i % 4, 0, 8'h78, (i == 0) ? 8 : 0);
+      agent[6].send(5, 0, 8'h10);
+    end
+
+    // ordinary responses beside them
+    traffic(7, 70, 10, 0, 100);
+
+    // response pairs and same-cycle tags
+    for (int i = 0; i < 16; i++) begin
+      agent[3].enter_tag(8'(8'h40 + i));
+      agent[3].send(4 + i % 4, 0, 8'h40 + i, 1 + i % 5, 1);
+      agent[3].send(7 - i % 4, 0, TAG_FRESH);
+      agent[3].send(1 + i % 3, i, 0, i % 8);
+      agent[3].send(5, i % 3, TAG_FRESH, 2, 1);
+      wait_senders_idle(8'h08, 300.0);
+    end
+
+    wait_senders_idle('1, 2000.0);
+    agent[7].sending = 0;
+    wait_ns(200.0);
+    for (int k = 0; k < PORTS; k++) begin
+      ring_read(k, ADDR_STATUS);
+      ring_read(k, ADDR_MISMATCH_COUNT);
+      ring_read(k, ADDR_ORPHAN_COUNT);
+    end
+    ring_wait();
+    ring_write(0, ADDR_STATUS, 8'h01);
+    ring_read(0, ADDR_STATUS);
+    ring_write(2, ADDR_STATUS, 8'h04);
+    ring_read(2, ADDR_STATUS);
+    ring_write(4, ADDR_STATUS, 8'hff);
+    ring_read(4, ADDR_STATUS);
+    ring_write(5, ADDR_MISMATCH_COUNT, 8'h00);
+    ring_read(5, ADDR_MISMATCH_COUNT);
+    ring_read(6, ADDR_ORPHAN_COUNT);
+    ring_wait();
+    reset_ports(8'h20, 20.0);
+    wait_ports_ready(8'h20, 1, 1000.0);
+    wait_ns(100.0);
+    ring_read(5, ADDR_MISMATCH_COUNT);
+    ring_read(5, ADDR_STATUS);
+    ring_wait();
+    drain_and_check();
+  endtask
+
+  // region splits and an invalid one
+  task automatic test_regions();
+    for (int k = 0; k < PORTS; k++) begin
+      traffic(k, 90, 10, 0, 70);
+      agent[k].zero_percent = 5;
+      agent[k].full_percent = 60;
+    end
+    for (int k = 0; k < 4; k++)
+      write_regions(k, SPLIT_EVEN);
+    write_regions(4, SPLIT_A);
+    write_regions(5, SPLIT_B);
+    write_regions(6, SPLIT_C);
+    write_regions(7, SPLIT_A);
+    for (int c = 0; c < 3; c++) begin
+      ring_read(0, ADDR_REGION0 + 8'(c));
+      ring_read(4, ADDR_REGION0 + 8'(c));
+    end
+    ring_wait();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < PORTS; k++)
+        agent[k].sending = 0;
+      wait_senders_idle('1, 1000.0);
+      reset_ports('1, 20.0);
+      wait_ports_ready('1, 1, 1000.0);
+      for (int k = 0; k < PORTS; k++)
+        agent[k].sending = 1;
+      if (round == 0) begin
+        write_regions(0, SPLIT_A);
+        write_regions(1, SPLIT_B);
+        write_regions(2, SPLIT_C);
+        write_regions(3, SPLIT_A);
+        for (int k = 4; k < PORTS; k++)
+          write_regions(k, SPLIT_EVEN);
+        ring_wait();
+      end
+      wait_ns(400.0);
+    end
+
+    ring_write(0, ADDR_REGION0, 8'h03);
+    ring_write(1, ADDR_REGION1, 8'h05);
+    ring_write(2, ADDR_REGION2, 8'h11);
+    ring_write(3, ADDR_REGION0, 8'h1a);
+    for (int k = 4; k < PORTS; k++)
+      ring_write(k, ADDR_REGION1, 8'h00);
+    ring_wait();
+    for (int k = 0; k < PORTS; k++)
+      agent[k].sending = 0;
+    wait_senders_idle('1, 1000.0);
+    reset_ports('1, 20.0);
+    wait_ports_ready('1, 1, 1000.0);
+    for (int k = 0; k < PORTS; k++)
+      agent[k].sending = 1;
+    wait_ns(100.0);
+    for (int k = 0; k < PORTS; k++)
+      ring_read(k, ADDR_STATUS);
+    for (int k = 0; k < PORTS; k++)
+      ring_write(k, ADDR_STATUS, 8'h20);
+    for (int k = 0; k < PORTS; k++)
+      ring_read(k, ADDR_STATUS);
+    ring_wait();
+    drain_and_check();
+  endtask
+
+  // flushes
+  task automatic test_flush();
+    int end_slot;
+    int length;
+    int channel;
+    for (int k = 0; k < PORTS; k++) begin
+      agent[k].sending = 0;
+      agent[k].ready_percent = 100;
+      agent[k].flush_deadline = 150.0;
+      for (int i = 0; i < 16; i++) begin
+        channel = agent[k].random.range(0, 2);
+        agent[k].send(type_of_channel(channel, i), agent[k].random.range(0, MAX_DATA_SLOTS), TAG_FRESH,
+                   agent[k].random.range(24, 40));
+      end
+    end
+    wait_senders_idle('1, 2000.0);
+    wait_ns(200.0);
+
+    // new packet one word after a packet end
+    for (int k = 0; k < PORTS; k++) begin
+      agent[k].flush_deadline = 0;
+      end_slot = k;
+      for (int i = 0; i < 16; i++) begin
+        channel = (i + k) % 3;
+        if (i % 3 == 0) begin
+          agent[k].send(type_of_channel(channel, i + 1), agent[k].random.range(0, 20), TAG_FRESH, 1);
+        end
+        length = ((end_slot + 1 - HEADER_SLOTS) % 8 + 8) % 8;
+        length += 8 * agent[k].random.range(0, (MAX_DATA_SLOTS - length) / 8);
+        agent[k].send(type_of_channel(channel, i), length, TAG_FRESH, 2, 1);
+        agent[k].send(type_of_channel(channel, i + 2), agent[k].random.range(0, MAX_DATA_SLOTS), TAG_FRESH,
+                   (SLOTS - 1 - end_slot) + 8 * (i / 8) + i % 8);
+      end
+    end
+    wait_senders_idle('1, 2000.0);
+
+    // short packets with gaps
+    for (int k = 0; k < PORTS; k++) begin
+      traffic(k, 60, 50, 0, 100);
+      agent[k].length_max = 12;
+      agent[k].zero_percent = 20;
+      agent[k].full_percent = 2;
+    end
+    wait_ns(300.0);
+    drain_and_check();
+  endtask
+
+  // rate switches
+  task automatic test_rate_switch();
+    for (int k = 0; k < PORTS; k++)
+      traffic(k, 90, 10, 2, 90);
+    wait_ns(250.0);
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        assert_port_reset(k);
+        wait_ns(1.1);
+      end
+      wait_ns(5.0);
+      for (int k = 0; k < PORTS; k++) begin
+        phy_rate_b[k] = ~phy_rate_b[k];
+        wait_ns(1.1);
+      end
+      wait_ns(45.0);
+      for (int k = 0; k < PORTS; k++) begin
+        release_port_reset(k);
+        wait_ns(1.1);
+      end
+      wait_ports_ready('1, 0, 1500.0);
+      wait_ns(300.0);
+    end
+    drain_and_check();
+  endtask
+
+  // ring registers and frames
+  task automatic test_ring();
+    for (int k = 0; k < PORTS; k++)
+      traffic(k, 40, 30, 5, 80);
+    ring.gap_percent = 25;
+    for (int n = 0; n <= int'(TOP_NODE); n++)
+      ring_read(n, ADDR_ID);
+    for (int a = 1; a < 8; a++) begin
+      ring_read(0, 8'(a));
+      ring_read(7, 8'(a));
+    end
+    ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
+    ring_read(int'(TOP_NODE), 8'h02);
+    ring_read(3, 8'h80);
+    ring_read(3, 8'hff);
+    ring_read(int'(TOP_NODE), 8'hff);
+    ring_wait();
+
+    ring.gap_percent = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      ring_write(k, ADDR_REGION0 + 8'(k % 3), 8'h15 ^ 8'(k));
+      ring_read(k, ADDR_REGION0 + 8'(k % 3));
+    end
+    ring_write(3, ADDR_ID, 8'h55);
+    ring_read(3, ADDR_ID);
+    ring_write(4, ADDR_MISMATCH_COUNT, 8'h12);
+    ring_read(4, ADDR_MISMATCH_COUNT);
+    ring_write(4, ADDR_ORPHAN_COUNT, 8'h13);
+    ring_read(4, ADDR_ORPHAN_COUNT);
+    ring_write(int'(TOP_NODE), ADDR_ID, 8'h00);
+    ring_read(int'(TOP_NODE), ADDR_ID);
+    ring_write(int'(TOP_NODE), ADDR_QUEUE_RUN, 8'h00);
+    ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
+    ring_write(5, 8'h07, 8'haa);
+    ring_read(5, 8'h07);
+    ring_write(int'(TOP_NODE), 8'h05, 8'h33);
+    ring_read(int'(TOP_NODE), 8'h05);
+    ring_write(1, ADDR_STATUS, 8'hff);
+    ring_read(1, ADDR_STATUS);
+    ring_wait();
+
+    ring.gap_percent = 10;
+    for (int n = 9; n < 16; n++) begin
+      ring_read(n, 8'(n));
+      ring_write(n, ADDR_REGION0, 8'h1c);
+    end
+    void'(ring.post(1, 2, ADDR_REGION0, 8'h1f, 1));
+    void'(ring.post(0, 6, ADDR_REGION1, 8'h5c, 1));
+    ring_read(2, ADDR_REGION0);
+    for (int k = 0; k < PORTS; k++)
+      ring_write(k, ADDR_REGION0 + 8'(k % 3), (k % 3 == 0) ? {3'b000, REGION0_RESET} :
+                                              (k % 3 == 1) ? {3'b000, REGION1_RESET} : {3'b000, REGION2_RESET});
+    for (int k = 0; k < PORTS; k++)
+      ring_read(k, ADDR_REGION0 + 8'(k % 3));
+    ring_wait();
+    wait_ns(100.0);
+    drain_and_check();
+  endtask
+
+  initial begin
+    realtime start;
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_port=%d", trace_port));
+    ring = new(seed);
+    for (int k = 0; k < PORTS; k++) begin
+      agent[k] = new(k, seed);
+      ring.model.ports[k] = agent[k].model;
+      agent[k].trace = (k == trace_port);
+    end
+
+    // power-on reset
+    wait_ns(POWER_ON_RESET);
+    rst_fab_n = 1'b1;
+    rst_port_n = '1;
+    rst_ring_n = 1'b1;
+    for (int k = 0; k < PORTS; k++)
+      agent[k].fabric_reset_released();
+    wait_ports_ready('1, 1, 1500.0);
+    start = $realtime;
+
+    case (test)
+      "workload": test_workload(0);
+      "rate_b": test_workload(1);
+      "backpressure": test_backpressure();
+      "port_reset": test_port_reset();
+      "fabric_reset": test_fabric_reset();
+      "ring_reset": test_ring_reset();
+      "matcher": test_matcher();
+      "regions": test_regions();
+      "flush": test_flush();
+      "rate_switch": test_rate_switch();
+      "ring": test_ring();
+      default: fail({"unknown test ", test});
+    endcase
+
+    report_ports();
+    $display("test %s: %0.0f ns after reset, %0d ring frames checked", test, $realtime - start, ring.frames_checked);
+    end_run();
+  end
+
+endmodule
