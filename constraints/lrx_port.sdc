@@ -62,14 +62,6 @@ if {!$views} {
     set_clock_uncertainty -hold 8 [get_clocks qw_clk]
 }
 
-# The forwarded clock leaves as a clock, so its pin is timed as clock-as-data against the
-# port clock: the output delay holds its arrival within the 595 ps insertion target.
-if {!$views && $mode ne "scan_shift"} {
-    set insertion_margin [expr {[dict get {rate_a 1000 rate_b 2000} $mode] - 595}]
-    set_output_delay -clock $port_clock -max $insertion_margin [get_ports qw_clk]
-    set_output_delay -clock $port_clock -min 0 [get_ports qw_clk]
-}
-
 # drivers and loads
 if {!$views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

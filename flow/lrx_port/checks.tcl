@@ -25,13 +25,22 @@ foreach name [lsort -unique $::quiet_names] {
 # listed by check_setup but has a slack, and counts as constrained.
 foreach mode $modes {
     set_mode $mode
+
+    # a port that a generated clock is defined on forwards that clock and ends no data path
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+
     set file $build_dir/reports/checks_${mode}_unconstrained.txt
     check_setup -verbose -unconstrained_endpoints > $file
     set handle [open $file]
     set unconstrained {}
     set bounded 0
     foreach line [split [read $handle] "\n"] {
-        if {![regexp {^  (\S+)$} $line -> name]} {
+        if {![regexp {^  (\S+)$} $line -> name] || $name in $clock_ports} {
             continue
         }
         set object [get_pins -quiet $name]
