@@ -43,10 +43,44 @@ if {$mode eq "scan_shift"} {
     # scan shift: the test muxes pass scan_clk to every clock root and the flip-flops take their scan inputs
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+
+    # With test_mode high, the fabric, port and ring clocks reach no register, but the
+    # partition views still carry arcs from their clock pins. They are held low so that
+    # no path starts there.
+    set_case_analysis 0 [get_ports {fclk rclk pclk_a* pclk_b*}]
 } else {
     # rate modes are functional: the test muxes pass the fabric, port and ring clocks, and no flip-flop shifts
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+
+    # With test_mode low, scan_clk reaches no clock root, but the partition views are written
+    # without that case analysis and still carry arcs from their scan_clk pins. It is held
+    # low so that no path starts there.
+    set_case_analysis 0 [get_ports scan_clk]
+
+    # The views carry the arcs of both port clocks, as they are written without the case
+    # analysis on the clock mux. In a rate mode the mux passes one of them, and the other
+    # clocks only the synchronizer of the asynchronous rate select, so its arcs at the
+    # partition's data pins are disabled. Its path through the mux to qw_clk is kept, and
+    # the two clocks meet at the write stage, where they are logically exclusive.
+    set idle_clock [dict get {rate_a pclk_b rate_b pclk_a} $mode]
+    foreach k $ports {
+        set partition [get_cells u_port$k]
+        foreach pin [get_pins -of_objects $partition] {
+            set name [get_property $pin lib_pin_name]
+            if {$name ni {pclk_a pclk_b rclk scan_clk qw_clk}} {
+                set_disable_timing -from $idle_clock -to $name $partition
+            }
+        }
+    }
+
+    # Sign-off takes exclusive clocks as meeting only at a register that both reach, so the
+    # idle clock is also stopped at the write stage's clock gates and at the SRAM write
+    # clocks, and reaches only the write stage's ungated registers.
+    foreach k $ports {
+        set_sense -type clock -stop_propagation -clocks [get_clocks $idle_clock$k] \
+            [get_pins [list u_queue$k.u_write_stage.u_data_gate.u_cell*/CLK u_queue$k.u_ram.u_sram*/wclk]]
+    }
 }
 
 # drivers and loads
@@ -112,45 +146,55 @@ if {$mode ne "scan_shift"} {
     set_output_delay {*}$outside -min 0 [all_outputs]
 }
 
-if {$mode eq "scan_shift"} {
-    return
+# the rest applies to the rate modes
+if {$mode ne "scan_shift"} {
+
+    # asynchronous inputs
+    # Resets and the rate select are asynchronous and each passes a two-stage synchronizer
+    # in its own domain, so the path to the first stage is bounded and its hold check dropped.
+    set_max_delay -ignore_clock_latency 900 -from [get_ports {rst_fab_n rst_ring_n rst_port_n[*] phy_rate_b[*]}]
+    set_false_path -hold -from [get_ports {rst_fab_n rst_ring_n rst_port_n[*] phy_rate_b[*]}]
+
+    # Scan pins carry data only in scan shift, where they are timed against scan_clk, so in
+    # the rate modes they are bounded like static pins.
+    set_max_delay -ignore_clock_latency 900 -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    set_max_delay -ignore_clock_latency 900 -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+
+    # clock domain crossings
+    # The clocks of different ports, fclk and rclk are asynchronous to each other. No clock
+    # group is declared between them, because it would remove the bound: each pair that a
+    # path joins is bounded at 900 ps without clock latency instead, and its hold check dropped.
+    foreach k $ports {
+        set port_clocks [get_clocks [list pclk_a$k pclk_b$k]]
+
+        # Write pointers in Gray code and the halt and clear levels leave the write stage for
+        # two-stage synchronizers on fclk. The region configuration is static from the port's
+        # queue restart on, and the fabric copies it only on its synchronized start.
+        set_max_delay -ignore_clock_latency 900 -from $port_clocks -to [get_clocks fclk]
+        set_false_path -hold -from $port_clocks -to [get_clocks fclk]
+
+        # Read pointers in Gray code and the fabric's request, acknowledge and clear levels
+        # leave fclk registers for two-stage synchronizers on the port clock in the partition.
+        set_max_delay -ignore_clock_latency 900 -from [get_clocks fclk] -to $port_clocks
+        set_false_path -hold -from [get_clocks fclk] -to $port_clocks
+    }
+
+    # The queue run flags change on fclk and enter a two-stage synchronizer on rclk in the
+    # top's ring node.
+    set_max_delay -ignore_clock_latency 900 -from [get_clocks fclk] -to [get_clocks rclk]
+    set_false_path -hold -from [get_clocks fclk] -to [get_clocks rclk]
+
+    # scan chains between partitions
+    # A chain leaves partition k on a port clock or rclk and enters partition k + 1 on its
+    # port clock. The link carries data only in scan shift. With scan_en low no chain head
+    # takes its scan input, but the kit's scan flip-flops keep an unconditional check on SI
+    # beside the conditional ones, so the link stays timed here and is bounded like a crossing.
+    foreach k [lrange $ports 0 end-1] {
+        set chain_clocks [get_clocks [list pclk_a$k pclk_b$k rclk]]
+        set next_clocks [get_clocks [list pclk_a[expr {$k + 1}] pclk_b[expr {$k + 1}]]]
+        set_max_delay -ignore_clock_latency 900 -from $chain_clocks -to $next_clocks
+        set_false_path -hold -from $chain_clocks -to $next_clocks
+    }
 }
-
-# asynchronous inputs
-# Resets and the rate select are asynchronous and each passes a two-stage synchronizer
-# in its own domain, so the path to the first stage is bounded and its hold check dropped.
-set_max_delay -ignore_clock_latency 900 -from [get_ports {rst_fab_n rst_ring_n rst_port_n[*] phy_rate_b[*]}]
-set_false_path -hold -from [get_ports {rst_fab_n rst_ring_n rst_port_n[*] phy_rate_b[*]}]
-
-# Scan pins carry data only in scan shift, where they are timed against scan_clk, so in
-# the rate modes they are bounded like static pins.
-set_max_delay -ignore_clock_latency 900 -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 900 -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
-
-# queue crossings, port to fabric
-# Write pointers (Gray code) and the port's halt and clear levels leave the write stage on
-# the port clock and enter two-stage synchronizers on fclk.
-set fabric_first_stages [get_pins {u_queue*.u_read.u_sync_*.stage1*/D}]
-set_max_delay -ignore_clock_latency 900 -to $fabric_first_stages
-set_false_path -hold -to $fabric_first_stages
-
-# The region configuration is static while the queue is stopped, and the fabric takes it
-# only on its synchronized start, so the path is bounded and its hold check dropped.
-set_max_delay -ignore_clock_latency 900 -through [get_pins {u_port*/q_region[*]}]
-set_false_path -hold -through [get_pins {u_port*/q_region[*]}]
-
-# queue crossings, fabric to port
-# Read pointers (Gray code) and the fabric's request, acknowledge and clear levels leave
-# fclk registers and enter two-stage synchronizers on the port clock inside the partition.
-set port_queue_pins [get_pins {u_port*/q_rptr_gray[*] u_port*/q_fab_req u_port*/q_fab_ack u_port*/q_fab_clear}]
-set_max_delay -ignore_clock_latency 900 -to $port_queue_pins
-set_false_path -hold -to $port_queue_pins
-
-# ring status
-# The queue run flags change on fclk and enter a two-stage synchronizer on rclk in the top's
-# ring node.
-set ring_first_stages [get_pins {u_ring_node.u_sync_queue_run.stage1*/D}]
-set_max_delay -ignore_clock_latency 900 -to $ring_first_stages
-set_false_path -hold -to $ring_first_stages

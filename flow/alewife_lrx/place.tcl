@@ -66,15 +66,17 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Legalizing can move repair buffers away from the long nets of the partitions' outputs,
+# which once left 345 ps of slew against 320 ps at the last ring output, so slew is
+# repaired again on the legal placement.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 
-# placed timing
+# limits
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 1 -digits 3 > $reports/place_timing.txt
-report_checks -path_delay min -group_path_count 1 -digits 3 >> $reports/place_timing.txt
-report_worst_slack -max -digits 3 >> $reports/place_timing.txt
-report_worst_slack -min -digits 3 >> $reports/place_timing.txt
-report_tns -digits 3 >> $reports/place_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 report_design_area > $reports/place_area.txt
 

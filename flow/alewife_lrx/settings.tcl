@@ -11,6 +11,7 @@ set sram_lef $::env(KIT_SRAM_LEF)
 set partition_lef $::env(PARTITION_LEF)
 set slow_libs $::env(KIT_SLOW_LIBS)
 set partition_libs [expr {[info exists ::env(PARTITION_LIBS)] ? $::env(PARTITION_LIBS) : ""}]
+set partition_clocks [expr {[info exists ::env(PARTITION_CLOCKS)] ? $::env(PARTITION_CLOCKS) : ""}]
 set rc_script $::env(KIT_RC_TCL)
 set tracks_script $::env(KIT_DIR)/openRoad/make_tracks.tcl
 
@@ -62,3 +63,14 @@ set dont_use_cells $::env(KIT_DONT_USE)
 set signal_layers M2-M7
 set clock_layers M4-M7
 set port_logic_pattern {^u_queue(\d+)\.}
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set tree_stages {cts}
+set hold_margin 10
+set write_gate_cell ICGx4_ASAP7_75t_R
+set write_cluster_size 32
+set write_column_width 10.0
+set write_leaf_buffer BUFx16f_ASAP7_75t_R
+set write_root_buffer BUFx24_ASAP7_75t_R
