@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. Each row gives a case that failed on the plan
+as first written, its severity, the fix that the specification now carries,
+and the testbench run or flow run that covers it. Bench runs are named by
+their plusargs (``+test=NAME``) in ``tb/alewife_lrx_tb.sv``. A second round,
+on the plan and the first specification, added rows S1 to S6.
+
+First round
+-----------
+
+===== ======== ============================================== ================================================ ==================================
+Id    Severity Failing case                                   Fix                                              Test or run
+===== ======== ============================================== ================================================ ==================================
+R1    serious  With the fabric stalled, a 16-row channel      A partial row is flushed only while the           ``backpressure``, with the credit
+               receiving spaced header-only packets pads      reserve covers the pad, and the pad is paid      check of every cycle
+               each into its own row. The reserve pays for    from it. Freed rows refill the reserve first.
+               two, and the write pointer then overruns
+               unread rows while the sender holds credit.
+R2    serious  A payload-only throughput figure cannot        The figure counts accepted non-idle slots,       ``workload`` (``rate_a_gbps``),
+               exceed 240.9 Gb/s with 16-byte headers.        headers included. Payload rate printed beside.   ``rate_b`` (``rate_b_gbps``)
+R3    serious  An 8-row region grants 56 slots, less than     The smallest region is 16 rows.                  ``regions``
+               the 68 slots of the largest packet, so the
+               channel hangs.
+R4    serious  A fabric reset alone either doubles or loses   The port keeps framing, matcher and credit       ``fabric_reset``
+               the sender's credit, and a response dropped    through a fabric reset and returns the initial
+               in the reset leaves its tag at the head.       credit less what the sender still holds.
+R5    serious  A port reset while the fabric holds part of    A presented row stays until taken, and the       ``port_reset``
+               a packet drops ``eg_valid`` and misframes      first row of each channel after a restart
+               the rest.                                      carries ``eg_restart``.
+R6    serious  A ring reset moves region bases and sizes      The configuration in use is captured at a        ``ring_reset``
+               under live pointers.                           queue restart and held. A ring reset clears
+                                                              only ring transport, status and registers.
+R7    serious  With no top register on the port clock,        The SRAM write stage is in the top on the        top placement timing in both rate
+               port budgets count from the ideal edge, and    muxed port clock carried through the             modes, flat timing
+               the partition's insertion consumes them.       partition's view to ``qw_clk``.
+R8    minor    Partition pins all on M5 leave the west and    West and east pins on M4.                        floorplan check script
+               east edges without a legal layer.
+R9    minor    The clock mux's own flip-flops have no         Test muxes on both mux inputs select             scan shift simulation
+               clock in scan shift.                           ``scan_clk``.
+R10   minor    At 1 GHz any rise and fall mismatch shows a    The judged switch-over run uses functional       switch-over simulation
+               pulse under 500 ps at every cycle.             cell models. A second run with delays reports
+                                                              duty-cycle distortion.
+R11   minor    A flush decided at the write stage can         The flush is decided where the fill offset is    ``flush``
+               empty a packer while the aligner has already   kept, only in a cycle in which the channel
+               rotated new slots to the old offset.           receives no slot.
+R12   minor    Logic channels between facing SRAMs have       Taps are placed into those row segments by a     top placement, tap rule of the
+               rows under 14 um, which get no taps.           script that finds them by query.                 early sign-off run
+===== ======== ============================================== ================================================ ==================================
+
+Second round
+------------
+
+===== ======== ============================================== ================================================ ==================================
+Id    Severity Failing case                                   Fix                                              Test or run
+===== ======== ============================================== ================================================ ==================================
+S1    serious  After a port reset, words sent under the old   The port discards words until a restart word     ``port_reset``
+               credit still arrive. The delimiter decodes     (``pcs_rx_restart``, all slots idle) arrives,
+               payload as headers, and initial credit         and returns the initial credit only then.
+               returned at once lets 160 slots into a
+               128-slot region.
+S2    serious  After a fabric reset alone, the tail of a      The port discards the rest of the packet open    ``fabric_reset``
+               packet open at the restart is written as the   at the restart and credits its slots back, so
+               first rows of the channel, so the fabric       the first slot written is a header.
+               reads payload as a header.
+S3    serious  A rate switch under traffic samples words      ``phy_rate_b`` may change only while the port    ``rate_switch``
+               twice or loses them, and a credit pulse can    is held in reset, for at least 40 ns after the
+               fall between the neighbor's clock edges.       change.
+S4    serious  A ring write of a smaller region followed by   Region configuration is taken only at a port     ``regions``, ``fabric_reset``
+               a fabric reset alone activates it while the    reset, and the fabric side takes the port's
+               sender holds credit for the larger one.        held copy.
+S5    serious  A fabric reset shorter than a port cycle       A four-phase restart handshake. Each side        ``fabric_reset`` (two-cycle pulses
+               clears the read pointer without the port       holds its published pointer until the other      in rate B), message model
+               knowing, which returns false credit and        side has stopped, and clears it only then.
+               sends stale rows.
+S6    minor    A late enable at the clock mux gate can cut    Open. The mux gates are kit clock-gating cells   not built yet (switch-over
+               the first pulse after a switch, and case       whose setup and hold arcs are timed in the       simulation with delays, gating
+               analysis removes the gating check.             merged view constraints without case analysis.   checks at both corners)
+===== ======== ============================================== ================================================ ==================================

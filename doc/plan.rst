@@ -1,0 +1,206 @@
+ALEWIFE-LRX design plan
+=======================
+
+ALEWIFE-LRX is the eight-port receive demultiplexer of a GPU-to-GPU coherent
+link. It takes one 256-bit word per port clock from each of eight PCS
+instances, splits the packets into three virtual channels, queues them in
+two-clock SRAMs and presents them to the on-die fabric on eight 256-bit
+valid/ready egress ports. It is built in ASAP7 as one port partition,
+``lrx_port``, hardened once and placed eight times (``u_port0`` to
+``u_port7``), under the top ``alewife_lrx``, which holds the 32 queue SRAMs,
+the read side of every queue, the egress and the top's ring node. Sign-off is
+at the SS corner (0.63 V, 100 C) with OCV, and hold also at FF.
+
+The pins, packet format, credit, tags, resets and ring registers are given in
+the interface specification (``interface.rst``). This document gives the
+clocking, the micro-architecture, the sizes and the floorplan.
+
+Clocks and modes
+----------------
+
+========== ================== ================ ========================================
+Clock      Period             Setup/hold unc.  Reaches
+========== ================== ================ ========================================
+fclk       941.2 ps           30 / 8 ps        read side, egress, SRAM ``rclk``
+pclk_aK    1000 ps            30 / 8 ps        partition K through its clock mux, SRAM ``wclk``
+pclk_bK    2000 ps            60 / 8 ps        the same, in rate B
+rclk       10 ns              300 / 8 ps       ring registers in the top and every partition
+scan_clk   10 ns              300 / 8 ps       every flip-flop and SRAM clock pin in scan shift
+========== ================== ================ ========================================
+
+All clocks are asynchronous to each other. The design is signed off in three
+modes on one layout: ``rate_a`` (main), ``rate_b`` and ``scan_shift``.
+
+Each partition has one glitch-free clock mux (``u_clock_mux``). The rate
+select ``phy_rate_b`` passes a two-stage synchronizer on each side, and each
+side's enable is set only after the other side's enable has been seen low
+through its own synchronizer. Each enable gates its clock through a kit
+clock-gating cell, whose latch changes the enable only while that clock is
+low. The two gated clocks are ORed. Test muxes on both inputs and on the
+output select ``scan_clk`` when ``test_mode`` is high, so the mux's own
+flip-flops shift and the port domain is on ``scan_clk`` whatever the enables
+hold. The muxed clock drives the whole port domain and leaves the partition
+on ``qw_clk`` to the four SRAM write clocks and the write stage in the top.
+
+Both port clocks are defined in both rate modes, because each side of the mux
+has its own synchronizer flip-flops. The mode constraints hold the other
+side's gate enable at 0, so only the selected clock reaches the port domain.
+The partition's timing views are written from a merged constraint set without
+that case analysis, so the top sees the clock arcs from ``pclk_a`` and
+``pclk_b`` to ``qw_clk``, and the two clocks of one port are declared
+logically exclusive at the top. Flat timing across the hierarchy checks that
+this abstraction holds.
+
+Port budgets count from the mean clock arrival at the registers of the port's
+interface. At the top those are the write-stage registers on the muxed port
+clock, so ``pcs_`` and ``nbr_`` budgets are measured against the clock that
+the partition's own registers see, within the 100 ps skew target.
+
+Receive pipeline
+----------------
+
+======= ============================ ==================================================
+Cycle   Unit                         Work
+======= ============================ ==================================================
+1       input register               word, valid and restart marker, no logic in front
+2       ``lrx_delimiter``            remaining length across words, up to two header starts
+3       ``lrx_header_decode``        type to channel, flags, response tags to the matcher
+4       ``lrx_aligner``              per-channel compaction and rotation to the fill offset
+5       ``lrx_channel_packer`` (3)   partial rows, full and flushed rows
+6       ``lrx_queue_write``          three-row write buffer, pointers, write outputs
+7       write stage (top)            SRAM data, address and enable registers on ``qw_clk``
+8       SRAM                         row written
+======= ============================ ==================================================
+
+The matcher, the credit counters, the restart handshake and the ring node
+run beside this pipeline.
+
+Write buffer depth
+~~~~~~~~~~~~~~~~~~
+
+Let ``S`` be the slots held in the three packers and the write buffer. A
+packer holds at most 7 slots, so with an empty buffer ``S`` is at most 21. A
+cycle adds at most 8 received slots, and one row (8 slots) leaves in every
+cycle in which the buffer is not empty. A flush is taken only with the buffer
+empty and only for a channel that receives nothing in that cycle, and it adds
+at most 7 pad slots to a packer that held at least 1, while the other two
+packers hold at most 14. Hence ``S`` never exceeds 30, so the buffer never holds
+more than three rows. Three rows can complete in one cycle (one per channel),
+so three entries are needed and suffice.
+
+Credit
+~~~~~~
+
+Each channel has a reserve of 8 slots for padding. Its initial credit is 8 x
+rows less 8:
+
+============= ========= ==============
+Region rows   Slots     Initial credit
+============= ========= ==============
+16            128       120
+32            256       248
+64            512       504
+============= ========= ==============
+
+The largest packet needs 68 slots, so a 16-row region holds it with the
+reserve. A freed row returns 8 slots, of which the reserve takes first what it
+has paid for pads.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+A slot sent at the PCS pins is written to the SRAM 8 port cycles later, or
+later still while its row is filling. The write pointer passes two
+write-stage registers and a two-stage synchronizer on ``fclk``, the read is
+issued in the next cycle, and the read pointer passes a two-stage synchronizer
+back on the port clock. The credit return leaves at most six port cycles after
+the read. With a full row waiting, the internal round trip is therefore about
+20 port cycles, which at 8 slots a cycle is 160 slots. The sender and the
+neighbor outside add their own latency. With the default split
+(32/64/32 rows) a channel carrying a third of the traffic covers a round trip
+of 93 cycles, and a channel carrying all of it covers 31 cycles with 32 rows
+and 63 cycles with 64 rows. A 16-row region (120 slots) runs at full rate only
+while its traffic is at most 6 slots a cycle over a 20-cycle loop. That is the
+cost of small regions, and the configuration chooses it.
+
+Throughput
+~~~~~~~~~~
+
+A port accepts every word (256 Gb/s in rate A, 128 Gb/s in rate B). The read
+side reads one row per ``fclk`` cycle, 6.25% faster than a port at full load in
+rate A, so the queue drains while ``eg_ready`` stays high.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is split 1% to the partition and 2% to
+the top, because the drops of the two levels add. Each SRAM counts 1.5 mW.
+
+Sizes
+-----
+
+The first synthesis of the partition at the slow corner (RVT with LVT, registers
+kept, no inferred clock gates) gave the counts below. ``MATCH_ENTRIES`` may be 16
+to 64. The planned 26,000 cells per partition is not reached at any setting,
+and 64 entries come nearest, so the design uses 64. No function was added or cut
+to approach the plan.
+
+================= =============== =========== ============ ===========
+Netlist           MATCH_ENTRIES   Cells       Flip-flops   Clock gates
+================= =============== =========== ============ ===========
+``lrx_port``      32              16,534      4,346        46
+``lrx_port``      64              16,986      4,667        78
+``alewife_lrx``   (own cells)     31,140      14,363
+================= =============== =========== ============ ===========
+
+The partition holds more flip-flops than the 3,300 estimated, because six
+256-bit registers sit on the data path (input, delimiter and decode stages,
+the aligner windows, the partial rows and the three-row write buffer). The
+top's own logic is about twice the 16,000 estimated. Each port's read side
+needs five row buffers (capture register, three skid entries and the egress
+register) to read one row per ``fclk`` cycle with ``eg_ready`` registered,
+because a row takes four cycles from the read to the egress register and
+its place is freed one cycle after it is taken.
+
+Floorplan
+---------
+
+The partition's outline follows from its cell area after the scan swap
+(3,094 um2) at 61% utilization, in a rectangle of about 1:3. The core is
+41.148 x 123.390 um (762 sites by 457 rows) and the outline 43.308 x 125.550
+um. PCS, neighbor, rate, reset and port-clock pins are on the south edge on M5,
+in the order of the die's own pins below them. The queue interface and the
+broadcast test and reset pins are on the north edge on M5, the ring and scan
+inputs on the west edge and the outputs on the east edge on M4. The clock mux
+cells are fixed at the middle of the south edge next to the clock pins. The
+partition routes on M1 to M5 with supply straps on M5, which are also its
+supply pins.
+
+The top places the eight partitions abreast on the south edge, port 0 at the
+west, at a pitch of 49.344 um, which leaves channels of 6.036 um between them
+(the limit is 10 um). The 32 SRAMs form one row 4.338 um above the partitions.
+Each port's four SRAMs make a quad of 47.408 um: two facing pairs, the west
+memory of each pair mirrored, around a logic channel of 6.984 um that holds the
+pair's write stage and read capture registers. With the 1 um halo the channel
+rows are 4.98 um long, so every row segment gets its own taps. The egress band
+above the SRAM row is 20.11 um high and holds each port's read side above its
+own column, with that port's ``eg_`` pins on the north edge above it. ``fclk``
+enters at the middle of the north edge, and the ring, reset and test pins are
+on the west edge.
+
+=================== ========================
+Item                Size
+=================== ========================
+die                 399.114 x 187.920 um (2.12:1)
+core inset          2.160 um
+partition           43.308 x 125.550 um
+partition pitch     49.344 um
+channel             6.036 um
+SRAM                8.360 x 33.600 um
+SRAM quad           47.408 um
+egress band         20.110 um
+=================== ========================
+
+The top routes on M1 to M7 and crosses the partitions on M6 and M7 only. Its
+grid has M5 straps at 2.7 um, M6 at 5.4 um and M7 at 10.8 um, and joins the
+partitions' M5 pins from M6 and the SRAMs' M4 supply stripes from M5.
