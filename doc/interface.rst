@@ -132,14 +132,17 @@ returned in that cycle, 0 to 63. A slot is credited once only. The first
 return of a row's slots leaves the port no later than six port cycles after
 the port cycle in which the fabric reads that row.
 
-At all times, for each channel,
+While the queue runs and no port restart is in progress, for each channel,
 
   8 x (free rows of the region) = sender's credit + slots in flight +
-  slots held in the port's packers and write buffer + reserve
+  slots held in the port's packers and write buffer + credit freed and not
+  yet returned + reserve
 
-where free rows are rows not holding unread data, and slots in flight are
-slots sent and not yet received, together with credit returned and not yet
-seen by the sender.
+where free rows are rows not holding unread data as the port sees the read
+pointer through its synchronizer, and slots in flight are slots sent and not
+yet received, together with credit returned and not yet seen by the sender.
+Counted from the fabric's own read pointer, the balance can be off for the
+few port cycles that a read takes to cross.
 
 After a restart (see below) each channel returns its initial credit, which is
 8 x (region rows) less the reserve of 8.
@@ -191,7 +194,8 @@ Restarts and resets
 -------------------
 
 Each domain has its own reset input. Every reset must be asserted at power-up,
-and each must be held for at least 16 ns. No port takes a word, tag or ring
+and each must be held for at least 16 ns, which covers a round trip through
+the restart handshake's synchronizers in either rate. No port takes a word, tag or ring
 byte while the logic behind it is in reset.
 
 Port reset
@@ -210,6 +214,13 @@ port has left reset ends the restart. ``nbr_credit_restart`` falls in the next
 port cycle, packet framing starts again at slot 0 of the next word, and the
 initial credit is returned once the queue is running. A word with
 ``pcs_rx_restart`` high at any other time is an idle word.
+
+A restart word still in flight from one restart would end the next one early,
+so ``rst_port_n[K]`` must not be asserted again until the neighbor can have
+stopped sending restart words, that is one link round trip (from
+``nbr_credit_restart`` at the pin to ``pcs_rx_data`` at the pin) after
+``nbr_credit_restart`` falls. The neighbor enters no tag while
+``nbr_credit_restart`` is high.
 
 A port reset also restarts that port's queue (below), and the port takes a new
 region configuration from the ring registers when its queue restarts.
