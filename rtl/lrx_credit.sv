@@ -5,6 +5,7 @@ module lrx_credit
   input  logic                                  reset,
   input  logic                                  restart_word,
   input  logic                                  accept,
+  input  logic                                  run,
   input  logic [CHANNELS-1:0][3:0]              receive_count,
   input  logic [CHANNELS-1:0][3:0]              refund_count,
   input  logic [CHANNELS-1:0][2:0]              pad_slots,
@@ -20,7 +21,8 @@ module lrx_credit
   logic [CHANNELS-1:0][PTR_BITS-1:0]  read_seen;
   logic [CHANNELS-1:0][PTR_BITS-1:0]  read_step;
   logic [CHANNELS-1:0][3:0]           freed_rows;
-  logic                               accept_last;
+  logic                               active;
+  logic                               active_last;
   logic                               start;
 
   logic [CHANNELS-1:0][9:0]           held;
@@ -67,7 +69,10 @@ module lrx_credit
   end
 
   // credit update and return
-  assign start = accept && !accept_last;
+  // slots are counted two stages after they are taken, but credit stops in the
+  // same cycle as the queue halts
+  assign active = accept && run;
+  assign start = active && !active_last;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -96,16 +101,16 @@ module lrx_credit
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      accept_last <= 1'b0;
+      active_last <= 1'b0;
       held <= '0;
       pending <= '0;
       reserve <= {CHANNELS{4'd8}};
       credit_slots <= '0;
     end else begin
-      accept_last <= accept;
+      active_last <= active;
       for (int c = 0; c < CHANNELS; c++) begin
         held[c] <= held[c] + {4'b0, credit_slots[c]} - {6'b0, receive_count[c]};
-        if (accept) begin
+        if (active) begin
           pending[c] <= total[c] - {4'b0, leaving[c]};
           reserve[c] <= reserve_next[c];
           credit_slots[c] <= leaving[c];

@@ -321,6 +321,7 @@ module lrx_port
     .reset         (port_reset),
     .restart_word  (in_valid && in_restart),
     .accept        (decode_accept),
+    .run           (write_enable),
     .receive_count (receive_count),
     .refund_count  (refund_count),
     .pad_slots     (pad_slots),
