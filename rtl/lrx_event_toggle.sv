@@ -3,6 +3,7 @@ module lrx_event_toggle #(
 ) (
   input  logic              clk,
   input  logic              reset,
+  input  logic              toggle_reset,
   input  logic [EVENTS-1:0] event_pulse,
   output logic [EVENTS-1:0] event_toggle
 );
@@ -19,10 +20,8 @@ module lrx_event_toggle #(
     if (reset) begin
       pending <= '0;
       holdoff <= '0;
-      event_toggle <= '0;
     end else begin
       if (send) begin
-        event_toggle <= event_toggle ^ pending;
         pending <= event_pulse;
         holdoff <= 4'd15;
       end else begin
@@ -31,6 +30,14 @@ module lrx_event_toggle #(
           holdoff <= holdoff - 4'd1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (toggle_reset) begin
+      event_toggle <= '0;
+    end else if (send && !reset) begin
+      event_toggle <= event_toggle ^ pending;
     end
   end
 

@@ -62,6 +62,7 @@ module lrx_port
   logic                                  port_reset;
   logic                                  ring_clk;
   logic                                  ring_reset;
+  logic                                  toggle_reset;
 
   logic [WORD_BITS-1:0]                  in_data;
   logic                                  in_valid;
@@ -138,6 +139,15 @@ module lrx_port
     .rst_n     (rst_port_n),
     .test_mode (test_mode),
     .reset     (port_reset)
+  );
+
+  // the status toggles follow the ring reset, not the port reset, so that a port
+  // reset does not show the ring node a toggle edge that no event made
+  lrx_reset_sync u_reset_ring_port (
+    .clk       (port_clk),
+    .rst_n     (rst_ring_n),
+    .test_mode (test_mode),
+    .reset     (toggle_reset)
   );
 
   lrx_clock_select u_test_rclk (
@@ -360,6 +370,7 @@ module lrx_port
   ) u_event_toggle (
     .clk          (port_clk),
     .reset        (port_reset),
+    .toggle_reset (toggle_reset),
     .event_pulse  ({invalid_event, bad_length_event, bad_type_event, overflow_event, orphan_event, mismatch_event}),
     .event_toggle (event_toggle)
   );
