@@ -138,6 +138,7 @@ package lrx_model_pkg;
   class lrx_matcher_model;
     logic [7:0] entries[$];
     logic [7:0] retired[$];
+    bit retired_beside[$];
     int mismatch_count;
     int orphan_count;
     bit mismatch_seen;
@@ -159,24 +160,31 @@ package lrx_model_pkg;
         entries.push_back(tag);
     endfunction
 
-    function void compare(logic [7:0] tag);
+    // A tag retired by the second response of a word, after the first also
+    // retired one, is marked to be reported beside it in the same cycle.
+    function bit compare(logic [7:0] tag, bit beside = 0);
       if (entries.size() == 0) begin
         orphan_seen = 1;
         if (orphan_count < COUNTER_MAX)
           orphan_count++;
-      end else if (entries[0] == tag) begin
-        retired.push_back(entries.pop_front());
-      end else begin
-        mismatch_seen = 1;
-        if (mismatch_count < COUNTER_MAX)
-          mismatch_count++;
+        return 0;
       end
+      if (entries[0] == tag) begin
+        retired.push_back(entries.pop_front());
+        retired_beside.push_back(beside);
+        return 1;
+      end
+      mismatch_seen = 1;
+      if (mismatch_count < COUNTER_MAX)
+        mismatch_count++;
+      return 0;
     endfunction
 
     // port reset
     function void port_reset();
       entries.delete();
       retired.delete();
+      retired_beside.delete();
       mismatch_count = 0;
       orphan_count = 0;
     endfunction
@@ -214,6 +222,7 @@ package lrx_model_pkg;
     bit bad_length_seen;
     bit bad_config_seen;
     logic [5:0] status_unknown;
+    logic [5:0] raised_since_reset;
     logic [7:0] region_registers[3];
     logic [7:0] region_in_use[3];
     realtime reset_time;
@@ -222,6 +231,8 @@ package lrx_model_pkg;
 
     int type_count[16];
     int header_position_count[8];
+    int reserved_position_count[8];
+    int pair_count;
     int zero_length_count;
     int full_length_count;
     int two_header_words;
@@ -239,6 +250,7 @@ package lrx_model_pkg;
       bad_length_seen = 0;
       bad_config_seen = 0;
       status_unknown = '0;
+      raised_since_reset = '0;
       region_registers[0] = {3'b000, REGION0_RESET};
       region_registers[1] = {3'b000, REGION1_RESET};
       region_registers[2] = {3'b000, REGION2_RESET};
@@ -249,8 +261,11 @@ package lrx_model_pkg;
       restart_done_known = 0;
       for (int i = 0; i < 16; i++)
         type_count[i] = 0;
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < 8; i++) begin
         header_position_count[i] = 0;
+        reserved_position_count[i] = 0;
+      end
+      pair_count = 0;
       zero_length_count = 0;
       full_length_count = 0;
       two_header_words = 0;
@@ -279,6 +294,9 @@ package lrx_model_pkg;
     endfunction
 
     function void clear_status(logic [7:0] mask);
+      logic [7:0] current;
+      current = status();
+      raised_since_reset |= current[5:0];
       if (mask[STATUS_MISMATCH])
         matcher.mismatch_seen = 0;
       if (mask[STATUS_ORPHAN])
@@ -301,7 +319,9 @@ package lrx_model_pkg;
       logic [3:0] packet_type;
       int channel;
       int headers;
+      int hits;
       headers = 0;
+      hits = 0;
       for (int i = 0; i < SLOTS; i++) begin
         slot = word[SLOT_BITS*i +: SLOT_BITS];
         if (remaining == 0) begin
@@ -309,12 +329,17 @@ package lrx_model_pkg;
           if (packet_type == 4'd0)
             continue;
           channel = channel_of_type(packet_type);
-          if (packet_type >= 4'd12)
+          if (packet_type >= 4'd12) begin
             bad_type_seen = 1;
+            reserved_position_count[i]++;
+          end
           if (length_field(slot) > MAX_DATA_SLOTS)
             bad_length_seen = 1;
-          if (is_response(packet_type))
-            matcher.compare(slot[TAG_MSB:TAG_LSB]);
+          if (is_response(packet_type) && matcher.compare(slot[TAG_MSB:TAG_LSB], hits > 0)) begin
+            hits++;
+            if (hits == 2)
+              pair_count++;
+          end
           open_packet = new(channel, slot, now);
           record = channels[channel];
           record.packets.push_back(open_packet);
@@ -360,8 +385,12 @@ package lrx_model_pkg;
           record.packets[i].old = 1;
         record.outstanding = 0;
       end
+      // The port reset clears the port's side of each flag's crossing, which
+      // raises again any flag that had an event since the previous port reset,
+      // even one cleared since.
       current = status();
-      status_unknown = current[5:0];
+      status_unknown = current[5:0] | raised_since_reset;
+      raised_since_reset = '0;
     endfunction
 
     // queue restart begins

@@ -10,6 +10,7 @@ module alewife_lrx_tb;
   localparam real PCLK_B_PERIOD = 2.0;
   localparam real RCLK_PERIOD = 10.0;
   localparam real SCAN_CLK_PERIOD = 10.0;
+  localparam real SCAN_CLK_PHASE = 8.53;
   localparam real POWER_ON_RESET = 60.0;
   localparam real WATCHDOG = 20000.0;
 
@@ -147,14 +148,20 @@ module alewife_lrx_tb;
     end
   end
 
+  // Hold scan_clk low except in the ring run, so that a functional clock fed
+  // from it stops. The ring run rises it while rclk is low, so that scan_clk
+  // reaching the ring clock with test_mode low moves the ring's edges.
   initial begin
+    string name;
     scan_clk = 1'b0;
-    #3.9;
-    forever begin
-      scan_clk = 1'b1;
-      #(SCAN_CLK_PERIOD / 2.0);
-      scan_clk = 1'b0;
-      #(SCAN_CLK_PERIOD / 2.0);
+    if ($value$plusargs("test=%s", name) && name == "ring") begin
+      #(SCAN_CLK_PHASE);
+      forever begin
+        scan_clk = 1'b1;
+        #(SCAN_CLK_PERIOD / 2.0);
+        scan_clk = 1'b0;
+        #(SCAN_CLK_PERIOD / 2.0);
+      end
     end
   end
 
@@ -366,16 +373,25 @@ module alewife_lrx_tb;
         release_port_reset(k);
   endtask
 
-  task automatic reset_fabric(real hold_ns);
+  task automatic assert_fabric_reset();
     @(negedge fclk);
     #0.2;
     rst_fab_n = 1'b0;
     for (int k = 0; k < PORTS; k++)
       agent[k].fabric_reset_asserted($realtime);
-    wait_ns(hold_ns);
+  endtask
+
+  task automatic release_fabric_reset();
+    #0.013;
     rst_fab_n = 1'b1;
     for (int k = 0; k < PORTS; k++)
       agent[k].fabric_reset_released();
+  endtask
+
+  task automatic reset_fabric(real hold_ns);
+    assert_fabric_reset();
+    wait_ns(hold_ns);
+    release_fabric_reset();
   endtask
 
   // traffic settings
@@ -639,6 +655,59 @@ module alewife_lrx_tb;
     ring_wait();
     reset_fabric(18.0);
     wait_ns(300.0);
+
+    // Port and fabric resets overlap in three orders while rows are unread
+    // and the senders hold less than their initial credit. Ports 0 to 3 see
+    // both resets, ports 4 to 7 the fabric reset alone.
+    for (int order = 0; order < 3; order++) begin
+      for (int k = 0; k < PORTS; k++)
+        agent[k].ready_percent = 0;
+      wait_ns(100.0);
+      for (int k = 0; k < PORTS; k++)
+        agent[k].sending = 0;
+      wait_senders_idle('1, 1000.0);
+      case (order)
+        0: begin
+          assert_fabric_reset();
+          wait_ns(10.0);
+          for (int k = 0; k < 4; k++)
+            assert_port_reset(k);
+          wait_ns(20.0);
+          release_fabric_reset();
+          for (int k = 0; k < 4; k++) begin
+            wait_ns(3.0 + 4.0 * k);
+            release_port_reset(k);
+          end
+        end
+        1: begin
+          for (int k = 0; k < 4; k++)
+            assert_port_reset(k);
+          wait_ns(8.0);
+          assert_fabric_reset();
+          wait_ns(12.0);
+          for (int k = 0; k < 4; k++)
+            release_port_reset(k);
+          wait_ns(9.0);
+          release_fabric_reset();
+        end
+        default: begin
+          reset_fabric(20.0);
+          for (int k = 0; k < 4; k++) begin
+            wait_ns(2.0 + 3.0 * k);
+            assert_port_reset(k);
+          end
+          wait_ns(18.0);
+          for (int k = 0; k < 4; k++)
+            release_port_reset(k);
+        end
+      endcase
+      for (int k = 0; k < PORTS; k++)
+        agent[k].ready_percent = 100;
+      wait_ports_ready('1, 1, 1500.0);
+      for (int k = 0; k < PORTS; k++)
+        agent[k].sending = 1;
+      wait_ns(60.0);
+    end
     drain_and_check();
   endtask
 
@@ -777,8 +846,32 @@ module alewife_lrx_tb;
     drain_and_check();
   endtask
 
+  // one region write that turns the port's invalid registers into a valid
+  // configuration with a region size other than the one in use
+  function automatic void completing_write(int port, output int channel, output logic [7:0] value);
+    logic [7:0] regions [3];
+    for (int c = 0; c < 3; c++)
+      for (int v = 0; v < 32; v++) begin
+        regions = agent[port].model.region_registers;
+        regions[c] = 8'(v);
+        if (region_config_valid(regions[0], regions[1], regions[2]) &&
+            region_rows(regions[c]) != region_rows(agent[port].model.region_in_use[c])) begin
+          channel = c;
+          value = 8'(v);
+          return;
+        end
+      end
+    fail($sformatf("port %0d: no single region write gives a new valid configuration", port));
+    channel = 0;
+    value = agent[port].model.region_registers[0];
+  endfunction
+
   // region splits and an invalid one
   task automatic test_regions();
+    lrx_ring_request request [PORTS];
+    int channel;
+    logic [7:0] value;
+    logic [PORTS-1:0] released;
     for (int k = 0; k < PORTS; k++) begin
       traffic(k, 90, 10, 0, 70);
       agent[k].zero_percent = 5;
@@ -838,6 +931,30 @@ module alewife_lrx_tb;
     for (int k = 0; k < PORTS; k++)
       ring_read(k, ADDR_STATUS);
     ring_wait();
+
+    // Complete a valid configuration with one region write while the port
+    // is in reset, and release the reset 1 ns after the write has passed the
+    // port's node. The new configuration must be taken at that reset.
+    for (int k = 0; k < PORTS; k++)
+      agent[k].sending = 0;
+    wait_senders_idle('1, 1000.0);
+    for (int k = 0; k < PORTS; k++) begin
+      completing_write(k, channel, value);
+      assert_port_reset(k);
+      request[k] = ring.post(1, k, ADDR_REGION0 + 8'(channel), value);
+    end
+    // node k takes the data byte on the rclk edge after ring cycle sent + 3 + k
+    released = '0;
+    while (released != '1) begin
+      @(posedge rclk);
+      for (int k = 0; k < PORTS; k++)
+        if (!released[k] && request[k].sent_cycle > 0 && ring.cycle == request[k].sent_cycle + 3 + k) begin
+          wait_ns(1.0);
+          release_port_reset(k);
+          released[k] = 1'b1;
+        end
+    end
+    wait_ports_ready('1, 1, 1000.0);
     drain_and_check();
   endtask
 
@@ -846,6 +963,12 @@ module alewife_lrx_tb;
     int end_slot;
     int length;
     int channel;
+    logic [7:0] first;
+    logic [7:0] second;
+    logic [7:0] second_tags [PORTS][MATCH_ENTRIES];
+    int entry;
+    bit single;
+    string missing;
     for (int k = 0; k < PORTS; k++) begin
       agent[k].sending = 0;
       agent[k].ready_percent = 100;
@@ -877,15 +1000,67 @@ module alewife_lrx_tb;
     end
     wait_senders_idle('1, 2000.0);
 
+    // Two responses retire in one word, the second compared with every table
+    // entry in turn. Each entry sees one tag in the first sweep and its
+    // complement in the second. After each half table a single response
+    // moves the pairs to the entries of the other parity.
+    for (int k = 0; k < PORTS; k++)
+      for (int e = 0; e < MATCH_ENTRIES; e++)
+        second_tags[k][e] = 8'(agent[k].random.next());
+    entry = 0;
+    for (int sweep = 0; sweep < 2; sweep++)
+      for (int step = 0; step < MATCH_ENTRIES + 2; step++) begin
+        single = step % (MATCH_ENTRIES / 2 + 1) == MATCH_ENTRIES / 2;
+        for (int k = 0; k < PORTS; k++) begin
+          first = 8'(agent[k].random.next());
+          agent[k].enter_tag(first);
+          agent[k].send(4 + step % 4, 0, first, SLOTS, 1);
+          if (!single) begin
+            second = second_tags[k][(entry + 1) % MATCH_ENTRIES] ^ {8{sweep[0]}};
+            agent[k].enter_tag(second);
+            agent[k].send(4 + (step + 1) % 4, agent[k].random.range(0, 8), second);
+          end
+        end
+        entry += single ? 1 : 2;
+        wait_senders_idle('1, 300.0);
+      end
+
+    // reserved types with the header in every slot
+    for (int k = 0; k < PORTS; k++)
+      for (int i = 0; i < SLOTS; i++) begin
+        agent[k].send(8 + i % 4, 4, TAG_FRESH, 1, 1);
+        agent[k].send(12 + (i + k) % 4, agent[k].random.range(0, 20), 0, i);
+      end
+    wait_senders_idle('1, 2000.0);
+
     // short packets with gaps
     for (int k = 0; k < PORTS; k++) begin
       traffic(k, 60, 50, 0, 100);
       agent[k].length_max = 12;
       agent[k].zero_percent = 20;
       agent[k].full_percent = 2;
+      for (int t = 12; t < 16; t++)
+        agent[k].type_weight[t] = 1;
     end
     wait_ns(300.0);
     drain_and_check();
+
+    for (int k = 0; k < PORTS; k++) begin
+      missing = "";
+      for (int i = 0; i < SLOTS; i++)
+        if (agent[k].model.reserved_position_count[i] == 0)
+          missing = {missing, $sformatf(" %0d", i)};
+      if (missing != "")
+        agent[k].error({"no reserved type sent in slot", missing});
+      if (agent[k].model.pair_count < 2 * MATCH_ENTRIES)
+        agent[k].error($sformatf("only %0d words retired two tags, expected %0d", agent[k].model.pair_count,
+                                 2 * MATCH_ENTRIES));
+    end
+
+    // bad type flag on every port
+    for (int k = 0; k < PORTS; k++)
+      ring_read(k, ADDR_STATUS);
+    ring_wait();
   endtask
 
   // rate switches

@@ -551,7 +551,14 @@ package lrx_tb_pkg;
           end else begin
             if (match_tag[e] !== model.matcher.retired[0])
               error($sformatf("nbr_match_tag[%0d] is %02h, expected %02h", e, match_tag[e], model.matcher.retired[0]));
+            if (model.matcher.retired_beside[0] && e == 0)
+              error($sformatf("tag %02h of the second response in a word is not on nbr_match_tag[1] beside the first",
+                              model.matcher.retired[0]));
+            else if (!model.matcher.retired_beside[0] && e == 1)
+              error($sformatf("nbr_match_tag[1] holds %02h, but no other response of its word retired a tag",
+                              model.matcher.retired[0]));
             void'(model.matcher.retired.pop_front());
+            void'(model.matcher.retired_beside.pop_front());
           end
         end
       end
