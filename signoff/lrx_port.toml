@@ -11,6 +11,12 @@ gds = "build/lrx_port/final.gds"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# the partition alone, with a model of the top's side of the queue
+[[extra_bench]]
+top = "lrx_port_tb"
+files = ["model/lrx_model_pkg.sv", "tb/lrx_tb_pkg.sv", "tb/lrx_port_tb_pkg.sv", "tb/lrx_port_tb.sv"]
+plusargs = ["+test=stream", "+test=rate_b", "+test=restart", "+test=credit_latency"]
+
 [[mode]]
 name = "rate_a"
 sdc = ["constraints/lrx_port.sdc"]
