@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 
 include flow/lrx_port.mk
 include flow/alewife_lrx.mk
+include flow/checks.mk
 
 LEVELS := lrx_port alewife_lrx
 

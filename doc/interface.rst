@@ -179,7 +179,9 @@ Each port presents its rows on a valid/ready interface clocked by ``fclk``.
 A row is taken in a cycle in which ``eg_valid`` and ``eg_ready`` are both high.
 Once ``eg_valid`` is high, it and ``eg_data``, ``eg_channel`` and
 ``eg_restart`` hold until the row is taken, whatever happens to the port's
-own reset. ``eg_ready`` may be high or low in any cycle.
+own reset. ``eg_data``, ``eg_channel`` and ``eg_restart`` describe the
+presented row and are undefined while ``eg_valid`` is low. ``eg_ready`` may be
+high or low in any cycle.
 
 Channels that hold complete rows are served round robin, one row per
 ``fclk`` cycle at most. Rows of one channel leave in the order in which they

@@ -1,0 +1,94 @@
+include flow/common/kit.mk
+include tools/sim.mk
+
+BUILD ?= build
+CHECKS_DIR := $(BUILD)/checks
+
+# routed partition, top and top RTL
+CHECK_PORT_NETLIST ?= $(BUILD)/lrx_port/final.v
+CHECK_PORT_CHAINS ?= $(BUILD)/lrx_port/scan_chains.txt
+CHECK_PORT_DATABASE ?= $(BUILD)/lrx_port/final.odb
+CHECK_PORT_PARASITICS ?= $(BUILD)/lrx_port/final.spef
+CHECK_PORT_VIEW_SDC ?= constraints/lrx_port_views.sdc
+CHECK_TOP_NETLIST ?= $(BUILD)/alewife_lrx/final.v
+CHECK_TOP_CHAINS ?= $(BUILD)/alewife_lrx/scan_chains.txt
+CHECK_TOP_RTL ?= rtl/alewife_lrx.f
+CHECK_PORT_RTL ?= rtl/lrx_port.f
+CHECK_SRAM_MODEL ?= tb/models/fakeregfile_128x64.sv
+
+.PHONY: checks checks-port checks-top check-cases
+.PHONY: check-scan-port check-scan-top check-reset-port check-reset-top-rtl check-reset-top
+.PHONY: check-rate-switch-port check-rate-switch-port-timed check-rate-switch-top
+
+checks: checks-port checks-top
+checks-port: check-scan-port check-reset-port check-reset-top-rtl check-rate-switch-port check-rate-switch-port-timed
+checks-top: check-scan-top check-reset-top check-rate-switch-top
+
+# scan shift through every chain
+SCAN_CHECK = $(PYTHON) scripts/check_scan_shift.py --bench tb/check_scan_shift.sv --simulator "$(NETLIST_SIM)"
+
+check-scan-port:
+	$(SCAN_CHECK) --netlist $(CHECK_PORT_NETLIST) --chains $(CHECK_PORT_CHAINS) \
+	  --work $(CHECKS_DIR)/scan_shift_port --result $(CHECKS_DIR)/scan_shift_port.txt
+
+check-scan-top:
+	$(SCAN_CHECK) --netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) --top-level \
+	  --partition-netlist $(CHECK_PORT_NETLIST) --partition-chains $(CHECK_PORT_CHAINS) --extra $(CHECK_SRAM_MODEL) \
+	  --work $(CHECKS_DIR)/scan_shift_top --result $(CHECKS_DIR)/scan_shift_top.txt
+
+# no control output unknown after reset, from an unknown start
+RESET_CHECK = $(PYTHON) scripts/check_reset_unknown.py --simulator "$(NETLIST_SIM)"
+RESET_PORT_BENCH = --level port --bench tb/check_known.sv tb/check_reset_port.sv --run rate_a --run rate_b:+rate_b
+RESET_TOP_BENCH = --level top --bench tb/check_known.sv tb/check_reset_top.sv --run rate_a --run rate_b:+rate_b
+
+check-reset-port:
+	$(RESET_CHECK) $(RESET_PORT_BENCH) --sources $(CHECK_PORT_NETLIST) \
+	  --work $(CHECKS_DIR)/reset_port --result $(CHECKS_DIR)/reset_port.txt
+
+check-reset-top-rtl:
+	$(RESET_CHECK) $(RESET_TOP_BENCH) --source-list $(CHECK_TOP_RTL) --sources $(CHECK_SRAM_MODEL) \
+	  --work $(CHECKS_DIR)/reset_top_rtl --result $(CHECKS_DIR)/reset_top_rtl.txt
+
+check-reset-top:
+	$(RESET_CHECK) $(RESET_TOP_BENCH) --sources $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_SRAM_MODEL) \
+	  --work $(CHECKS_DIR)/reset_top --result $(CHECKS_DIR)/reset_top.txt
+
+# clock mux switch-over, 50 switches each way on every port
+SWITCH_CHECK = $(PYTHON) scripts/check_rate_switch.py --simulator "$(NETLIST_SIM)"
+SWITCH_PORT_BENCH = --bench tb/check_pulses.sv tb/check_overlap.sv tb/check_rate_switch.sv
+SWITCH_TOP_BENCH = --bench tb/check_pulses.sv tb/check_overlap.sv tb/check_rate_switch_top.sv
+
+check-rate-switch-port:
+	$(SWITCH_CHECK) $(SWITCH_PORT_BENCH) --netlist $(CHECK_PORT_NETLIST) \
+	  --work $(CHECKS_DIR)/rate_switch_port --result $(CHECKS_DIR)/rate_switch_port.txt
+
+check-rate-switch-port-timed: $(CHECKS_DIR)/sdf/lrx_port_slow.sdf $(CHECKS_DIR)/sdf/lrx_port_fast.sdf
+	$(SWITCH_CHECK) $(SWITCH_PORT_BENCH) --netlist $(CHECK_PORT_NETLIST) --sdf $(CHECKS_DIR)/sdf/lrx_port_slow.sdf \
+	  --work $(CHECKS_DIR)/rate_switch_port_slow --result $(CHECKS_DIR)/rate_switch_port_slow.txt
+	$(SWITCH_CHECK) $(SWITCH_PORT_BENCH) --netlist $(CHECK_PORT_NETLIST) --sdf $(CHECKS_DIR)/sdf/lrx_port_fast.sdf \
+	  --work $(CHECKS_DIR)/rate_switch_port_fast --result $(CHECKS_DIR)/rate_switch_port_fast.txt
+
+check-rate-switch-top:
+	$(SWITCH_CHECK) $(SWITCH_TOP_BENCH) --top-level --netlist $(CHECK_TOP_NETLIST) \
+	  --partition-netlist $(CHECK_PORT_NETLIST) --extra $(CHECK_SRAM_MODEL) \
+	  --work $(CHECKS_DIR)/rate_switch_top --result $(CHECKS_DIR)/rate_switch_top.txt
+
+# delays of the routed partition with its parasitics, one corner a session
+$(CHECKS_DIR)/sdf/lrx_port_%.sdf: $(CHECK_PORT_DATABASE) scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	SDF_DATABASE=$(CHECK_PORT_DATABASE) SDF_PARASITICS=$(CHECK_PORT_PARASITICS) SDF_CONSTRAINTS=$(CHECK_PORT_VIEW_SDC) \
+	SDF_FILE=$@ CORNER_LIBS="$(KIT_$(shell echo $* | tr a-z A-Z)_LIBS)" \
+	  $(call layout_session,scripts/write_sdf.tcl,$(@D)/write_sdf_$*.log)
+
+# each check must fail on its own test case
+expect_failure = ! $(1) > /dev/null && tail -1 $(2) | grep '^FAIL:'
+
+check-cases:
+	@$(call expect_failure,$(SCAN_CHECK) --netlist $(CHECK_PORT_NETLIST) --chains $(CHECK_PORT_CHAINS) \
+	  --edits tests/cases/scan_si_swapped.edits --work $(CHECKS_DIR)/case_scan_si_swapped \
+	  --result $(CHECKS_DIR)/case_scan_si_swapped.txt,$(CHECKS_DIR)/case_scan_si_swapped.txt)
+	@$(call expect_failure,$(RESET_CHECK) --level port --bench tb/check_known.sv tb/check_reset_port.sv --run rate_a \
+	  --source-list $(CHECK_PORT_RTL) --patch tests/cases/reset_removed_port_state.patch \
+	  --work $(CHECKS_DIR)/case_reset_removed --result $(CHECKS_DIR)/case_reset_removed.txt,$(CHECKS_DIR)/case_reset_removed.txt)
+	@$(call expect_failure,$(SWITCH_CHECK) $(SWITCH_PORT_BENCH) --netlist $(CHECK_PORT_NETLIST) --edits tests/cases/clock_mux_gates_open.edits \
+	  --work $(CHECKS_DIR)/case_gates_open --result $(CHECKS_DIR)/case_gates_open.txt,$(CHECKS_DIR)/case_gates_open.txt)
