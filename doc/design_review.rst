@@ -75,7 +75,10 @@ S5    serious  A fabric reset shorter than a port cycle       A four-phase resta
                clears the read pointer without the port       holds its published pointer until the other      in rate B), message model
                knowing, which returns false credit and        side has stopped, and clears it only then.
                sends stale rows.
-S6    minor    A late enable at the clock mux gate can cut    Open. The mux gates are kit clock-gating cells   not built yet (switch-over
-               the first pulse after a switch, and case       whose setup and hold arcs are timed in the       simulation with delays, gating
-               analysis removes the gating check.             merged view constraints without case analysis.   checks at both corners)
+S6    minor    A late enable at the clock mux gate can cut    The mux gates are kit clock-gating cells. Case   sign-off slack at every corner,
+               the first pulse after a switch, and case       analysis holds only the idle side's enable at    ``check-rate-switch-port-timed``
+               analysis removes the gating check.             0, so each gate's setup and hold arcs are timed  at both corners
+                                                              in the mode where it is live. The timed
+                                                              switch-over run fails on a pulse narrower
+                                                              than the steady clock's less 10 ps.
 ===== ======== ============================================== ================================================ ==================================
