@@ -40,19 +40,20 @@ endef
 # A stage reads $(3)'s database (the netlist after synthesis) and writes its own
 # .odb and .def. Its stamp hashes its scripts, the sections of the settings named by
 # $(1)_$(2)_SECTIONS (all of them if none are named) and the stamp of the stage before.
+# $(1)_LAYOUT_HOOKS names the file of this tool's own commands that later stages source.
 define layout_stage
 $(BUILD)/$(1)/stamp/$(2): $(BUILD)/$(1)/stamp/$(3) FORCE
 	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(KIT_VTS) $$($(1)_LAYOUT_TEXT)" \
 	  $(BUILD)/$(1)/stamp/$(3) flow/$(1)/$(2).tcl \
 	  $$(if $$($(1)_$(2)_SECTIONS),--sections flow/$(1)/settings.tcl:$$($(1)_$(2)_SECTIONS),flow/$(1)/settings.tcl) \
-	  $$(wildcard flow/common/*.tcl) $$($(1)_SDC) $$($(1)_SDC_DEPS)
+	  $$(wildcard flow/common/*.tcl) $$($(1)_SDC) $$($(1)_SDC_DEPS) $$($(1)_LAYOUT_HOOKS)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamp/$(2) | $(BUILD)/$(1)/$(if $(filter synth,$(3)),synth.v,$(3).odb)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "layout stage $(2) of $(1)"
 	@start=$$$$(date +%s); \
 	DESIGN=$(1) STAGE=$(2) PREVIOUS=$(3) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) \
-	TOOL_THREADS=$$(TOOL_THREADS) \
+	TOOL_THREADS=$$(TOOL_THREADS) LAYOUT_HOOKS=$$($(1)_LAYOUT_HOOKS) \
 	  $$(LAYPNR) -threads $$(TOOL_THREADS) -no_splash -exit -log $(BUILD)/$(1)/logs/$(2).log \
 	  flow/$(1)/$(2).tcl > /dev/null 2>&1 \
 	  || { grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(2).log | tail -5; exit 1; }; \
