@@ -73,3 +73,46 @@ set place_seed 1
 # timing
 # worst setup slack allowed after placement, by clock, in the rate modes
 set placed_slack_limits {pclk_a -50}
+
+# clock tree
+# The mux's two inner sides clock only its own synchronizers and enables, so they are
+# left out of the balance and get a buffer of their own after the tree.
+set port_clock_root u_clock_mux.u_test_out.u_cell/Y
+set port_clock_net_name port_clk
+set ring_clock_root u_test_rclk.u_cell/Y
+set clock_mux_sides {u_clock_mux.u_test_a.u_cell/Y u_clock_mux.u_test_b.u_cell/Y}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_max_skew 50
+set clock_mend_buffer BUFx4f_ASAP7_75t_R
+
+# forwarded clock
+# qw_clk leaves from the ungated tree net whose arrival at the pin comes nearest the
+# partition's mean register arrival less the delay of the top's buffers to the four
+# SRAM write clocks and the write stage.
+set forwarded_clock_port qw_clk
+set forwarded_clock_buffer BUFx6f_ASAP7_75t_R
+set forwarded_clock_lead 60
+set forwarded_clock_trials 16
+
+# repair
+# Hold is repaired at the slow and the fast corner in every mode, shift paths included,
+# with a margin for the change from estimated to extracted wires. Slew has a margin for
+# sign-off's own extraction.
+set repair_corners {slow fast}
+set setup_margin 30
+set hold_margin 15
+set slew_margin 20
+set static_ports {scan_en test_mode}
+set port_buffer BUFx2_ASAP7_75t_R
+
+# route
+set detailed_route_layers {M1 M5}
+set route_calls 2
+set marker_reach 1.0
+set marker_padding 2
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set final_corners {slow typical fast}

@@ -1,0 +1,85 @@
+# constraints of every mode, each mode timed at each corner in a scene named MODE_CORNER;
+# corners is a list of names and Liberty files, and spef names parasitics read with -name
+proc read_scenes {modes sdc_file corners {spef ""}} {
+    foreach mode $modes {
+        if {$mode ni [get_modes]} {
+            set ::env(SIGNOFF_MODE) $mode
+            read_sdc -mode $mode $sdc_file
+        }
+    }
+    foreach {corner libs} $corners {
+        foreach mode $modes {
+            if {$spef eq ""} {
+                define_scene ${mode}_$corner -mode $mode -liberty $libs
+            } else {
+                define_scene ${mode}_$corner -mode $mode -liberty $libs -spef $spef
+            }
+        }
+    }
+    set_mode [lindex $modes 0]
+}
+
+# Liberty files of a corner that the session has not read yet
+proc read_corner_libs {libs} {
+    set read {}
+    foreach lib [get_libs *] {
+        lappend read [get_property $lib filename]
+    }
+    foreach lib $libs {
+        if {$lib ni $read} {
+            read_liberty $lib
+        }
+    }
+}
+
+# worst slack and failing endpoints of a scene: max for setup, min for hold
+proc scene_slack {scene side} {
+    set worst ""
+    with_output_to_variable text [list report_checks -scenes $scene -path_delay $side -group_path_count 1 -format end]
+    foreach line [split $text "\n"] {
+        if {[regexp {(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    with_output_to_variable text [list report_checks -scenes $scene -path_delay $side -group_path_count 100000 -slack_max 0 -format end]
+    set failing [regexp -all -line {\(VIOLATED\)\s*$} $text]
+    return [list $worst $failing]
+}
+
+# setup at the slow corner and hold at every corner, a line each
+proc report_scenes {modes corners file_name} {
+    set handle [open $file_name w]
+    puts $handle [format "%-22s %12s %8s %12s %8s" scene "setup (ps)" failing "hold (ps)" failing]
+    foreach corner $corners {
+        foreach mode $modes {
+            set scene ${mode}_$corner
+            lassign [scene_slack $scene max] setup setup_failing
+            lassign [scene_slack $scene min] hold hold_failing
+            puts $handle [format "%-22s %12s %8s %12s %8s" $scene $setup $setup_failing $hold $hold_failing]
+        }
+    }
+    close $handle
+    set handle [open $file_name]
+    puts [read $handle]
+    close $handle
+}
+
+# constraints of every mode once the tree is built, at the named corners; parasitics
+# must be in place, as port budgets count from the mean register arrival
+proc read_built_constraints {modes sdc_file corner_names {spef ""}} {
+    set ::clock_tree_built 1
+    set corners {}
+    foreach corner $corner_names {
+        set libs $::env(KIT_[string toupper $corner]_LIBS)
+        read_corner_libs $libs
+        lappend corners $corner $libs
+    }
+    read_scenes $modes $sdc_file $corners $spef
+    foreach mode $modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $modes 0]
+}
