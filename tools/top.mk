@@ -6,7 +6,18 @@ TOP_RTL = $(wildcard $(shell cat $(TOP_FILES)))
 TOP_STAGE_ENV = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   TOP_MODE=$(TOP_MODE) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIBS="$(PARTITION_LIBS)" \
   PARTITION_CLOCKS="$(PARTITION_CLOCKS)" \
-  KIT_DIR=$(KIT_DIR) KIT_DONT_USE="$(KIT_DONT_USE)"
+  KIT_DIR=$(KIT_DIR) KIT_DONT_USE="$(KIT_DONT_USE)" \
+  CTS_SKEW_OPTION="$(TOP_CTS_SKEW_OPTION)" HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" \
+  ROUTE_FINISH="$(TOP_ROUTE_FINISH)" WIRING_CHECK="$(TOP_WIRING_CHECK)"
+
+# the layout tool's own commands and options that the top's stages use where given:
+# the tree builder's skew limit, hold repair that ends at its buffer limit with a
+# warning, the command that mends the router's last markers and returns the count
+# left, and the wiring check that returns the faults
+TOP_CTS_SKEW_OPTION := -max_skew
+TOP_HOLD_OPTIONS := -warn_on_max_buffer_count
+TOP_ROUTE_FINISH := finish_route
+TOP_WIRING_CHECK := check_wiring
 
 # synthesis of the top, partitions as black boxes
 # The stamp hashes the sources that this checkout has, so that a top-only checkout
