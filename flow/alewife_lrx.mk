@@ -1,5 +1,5 @@
 .DEFAULT_GOAL := place-top
-TOOL_THREADS := 4
+TOOL_THREADS := 6
 
 include flow/common/kit.mk
 include tools/tools.mk
@@ -27,23 +27,65 @@ PARTITION_DB ?= $(firstword $(shell ls -t $(PARTITION_BUILD)/*.odb 2>/dev/null))
 PARTITION_LEF ?= $(firstword $(wildcard $(PARTITION_VIEWS)/lrx_port.lef) $(TOP_BUILD)/lrx_port_abstract.lef)
 PARTITION_LIBS ?= $(wildcard $(PARTITION_VIEWS)/lrx_port_slow.lib)
 PARTITION_CLOCKS ?= $(wildcard $(PARTITION_BUILD)/reports/cts_clocks.txt)
+PARTITION_CORNER_LIBS ?= $(wildcard $(PARTITION_VIEWS)/lrx_port_*.lib)
+PARTITION_ARRIVALS ?= $(wildcard $(PARTITION_BUILD)/reports/final_arrivals_*.tsv)
 
 # stages and the files that each one reads besides its script and the settings
 TOP_floorplan_INPUTS = $(PARTITION_LEF) $(addprefix $(TOP_SCRIPTS)/,macros.tcl pins.tcl taps.tcl pdn.tcl)
+TOP_scan_swap_INPUTS = flow/common/scan.tcl
 TOP_place_INPUTS = $(PARTITION_LIBS) $(TOP_SDC) $(TOP_SDC_DEPS) flow/common/power.tcl
-TOP_cts_INPUTS = $(PARTITION_LIBS) $(TOP_SDC) $(TOP_SDC_DEPS)
+TOP_scan_stitch_INPUTS = $(PARTITION_LIBS) $(TOP_SDC) $(TOP_SDC_DEPS) flow/common/scan.tcl $(TOP_SCRIPTS)/clocks.tcl
+TOP_cts_INPUTS = $(PARTITION_LIBS) $(PARTITION_ARRIVALS) $(TOP_SDC) $(TOP_SDC_DEPS) $(TOP_SCRIPTS)/clocks.tcl $(TOP_SCRIPTS)/modes.tcl
+TOP_repair_INPUTS = $(PARTITION_CORNER_LIBS) $(TOP_SDC) $(TOP_SDC_DEPS) $(TOP_SCRIPTS)/clocks.tcl $(TOP_SCRIPTS)/modes.tcl
+TOP_route_INPUTS = $(TOP_repair_INPUTS)
+TOP_finish_INPUTS = $(TOP_repair_INPUTS) $(PARTITION_ARRIVALS)
 TOP_timing_INPUTS = $(PARTITION_LIBS) $(PARTITION_CLOCKS) $(TOP_SDC) $(TOP_SDC_DEPS) $(TOP_SCRIPTS)/budgets.tcl
 
 include tools/top.mk
 
 $(eval $(call top_stage,floorplan,synth))
-$(eval $(call top_stage,place,floorplan))
-$(eval $(call top_stage,cts,place))
+$(eval $(call top_stage,scan_swap,floorplan))
+$(eval $(call top_stage,place,scan_swap))
+$(eval $(call top_stage,scan_stitch,place))
+$(eval $(call top_stage,cts,scan_stitch))
+$(eval $(call top_stage,repair,cts))
+$(eval $(call top_stage,route,repair))
+$(eval $(call top_stage,finish,route))
 $(eval $(call top_timing,place))
 $(eval $(call top_timing,cts))
+SIGNOFF ?= signoff
 
-.PHONY: synth-top floorplan-top place-top cts-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top signoff-top-layout
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.png
 place-top: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png $(TOP_BUILD)/reports/place_summary.txt
 cts-top: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/reports/cts_summary.txt
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+# final files, written by the last layout stage
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/finish.odb ;
+
+# layout stream
+# KLayout merges the kit's cell layouts and the partition's own layout into the
+# routed top. The kit has no layout of the SRAM, whose cell stays empty.
+TOP_CELL_GDS := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(call kit_vt_tag,$(vt))_220121a.gds)
+TOP_PIN_DATATYPE := 251
+PARTITION_GDS ?= $(firstword $(wildcard $(PARTITION_VIEWS)/lrx_port.gds $(PARTITION_BUILD)/final.gds))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/common/merge_gds.py $(PARTITION_GDS)
+	@echo "layout stream of $(TOP)"
+	@$(PYTHON) flow/common/merge_gds.py --def $< --top $(TOP) --lyt $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(PARTITION_LEF),--lef $(lef)) \
+	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) --block $(PARTITION_GDS) \
+	  --allow-empty '$(TOP_SRAM_CELLS)' --pin-datatype $(TOP_PIN_DATATYPE) --out $@
+TOP_SRAM_CELLS := fakeregfile_.*
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_SCRIPTS)/image.tcl
+	@$(TOP_STAGE_ENV) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit $(TOP_SCRIPTS)/image.tcl > $(TOP_BUILD)/logs/image_final.log 2>&1
+
+# sign-off of the layout, without the design rule and layout checks
+TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+signoff-top-layout: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(TOP_LAYOUT_CHECKS) --out $(BUILD)/signoff/$(TOP)_layout

@@ -10,7 +10,15 @@ read_lef $partition_lef
 read_def $results/$stage.def
 
 # supply straps hidden, so that cells and pins show
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+set image $results/$stage.png
+if {[info exists ::env(IMAGE_OUT)]} {
+  set image $::env(IMAGE_OUT)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $results/$stage.png
+  $image

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # design
-read_db $results/floorplan.odb
+read_db $results/scan_swap.odb
 foreach lib [concat $slow_libs $partition_libs] {
   read_liberty $lib
 }

@@ -1,4 +1,5 @@
 set design alewife_lrx
+set modes {rate_a rate_b scan_shift}
 set flow_dir [file dirname [file normalize [info script]]]
 set results $::env(TOP_RESULTS)
 set reports $results/reports
@@ -11,9 +12,20 @@ set sram_lef $::env(KIT_SRAM_LEF)
 set partition_lef $::env(PARTITION_LEF)
 set slow_libs $::env(KIT_SLOW_LIBS)
 set partition_libs [expr {[info exists ::env(PARTITION_LIBS)] ? $::env(PARTITION_LIBS) : ""}]
+set partition_views [file dirname $partition_lef]
+set partition_reports [file normalize [file join $partition_views .. reports]]
 set partition_clocks [expr {[info exists ::env(PARTITION_CLOCKS)] ? $::env(PARTITION_CLOCKS) : ""}]
 set rc_script $::env(KIT_RC_TCL)
 set tracks_script $::env(KIT_DIR)/openRoad/make_tracks.tcl
+
+# the layout tool's own commands and options, from its make include
+proc tool_setting {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+set cts_skew_option [tool_setting CTS_SKEW_OPTION]
+set hold_options [tool_setting HOLD_OPTIONS]
+set route_finish [tool_setting ROUTE_FINISH]
+set wiring_check [tool_setting WIRING_CHECK]
 
 # floorplan
 set partition_master lrx_port
@@ -57,6 +69,18 @@ set sram_power 1.5e-3
 set partition_power 20e-3
 set bump_pitch 50.0
 
+# scan
+# Top chain k runs from scan_in[k] through the partitions, which the netlist already
+# chains, and on through the top's own flip-flops to scan_out[k].
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set synchronizer_first_stage {(^|\.)u_(sync|reset)_[^.]*\.stage1(\\?\[|\$|$)}
+set scan_strip_width 4.0
+set static_ports {scan_en test_mode}
+
 # placement
 set place_density 0.55
 set dont_use_cells $::env(KIT_DONT_USE)
@@ -65,12 +89,56 @@ set clock_layers M4-M7
 set port_logic_pattern {^u_queue(\d+)\.}
 
 # clock tree
+# fclk enters at the middle of the north edge and runs along the egress band as a
+# trunk of equal branches to one tap over each port column. Below each tap a buffer
+# level feeds copies of the clock gates and leaf buffers, one for each cluster of
+# registers. Each port's write stage is built the same way from its partition's
+# qw_clk. The tree builder takes rclk and scan_clk.
+set fabric_clock_port fclk
+set fabric_clock_root u_test_fclk.u_cell/Y
+set ring_clock_root u_test_rclk.u_cell/Y
+set write_clock_pin qw_clk
+set clock_wire_layer M5
+set trunk_buffer BUFx24_ASAP7_75t_R
+set trunk_branches {2 4}
+set tap_buffer BUFx16f_ASAP7_75t_R
+set branch_buffer BUFx12f_ASAP7_75t_R
+set branch_size 8
+set leaf_buffer BUFx8_ASAP7_75t_R
+set gate_cell ICGx8DC_ASAP7_75t_R
+set cluster_size 24
+set cluster_column 10.0
+set cluster_span 24.0
+set write_root_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set tree_stages {cts}
-set hold_margin 10
-set write_gate_cell ICGx4_ASAP7_75t_R
-set write_cluster_size 32
-set write_column_width 10.0
-set write_leaf_buffer BUFx16f_ASAP7_75t_R
-set write_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_max_skew 40
+set scan_balance_buffer BUFx4f_ASAP7_75t_R
+set scan_balance_step 20
+# In shift the partitions' port registers spread over more than the hold window of
+# their ports, so the top's registers are set this much behind the partitions' mean
+# arrival, where the PCS inputs and the neighbor outputs miss hold about equally.
+set scan_balance_offset 45
+set scan_balance_limit 30
+set tree_stages {cts repair route finish}
+
+# repair
+# Hold is repaired at the slow and the fast corner in every mode, shift paths
+# included, with a margin for the change from estimated to extracted wires.
+set repair_corners {slow fast}
+set setup_margin 20
+set hold_margin 15
+set hold_buffer_percent 30
+set slew_margin 20
+set port_buffer BUFx2_ASAP7_75t_R
+
+# route
+set route_bottom_layer M1
+set route_top_layer M7
+set sram_pin_via_layer V4
+set sram_pin_reach 0.2
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set final_corners {slow typical fast}

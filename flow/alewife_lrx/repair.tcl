@@ -1,0 +1,170 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/clocks.tcl
+source $flow_dir/modes.tcl
+
+# design
+read_db $results/cts.odb
+read_corner_libs [corner_libs slow]
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# clock networks kept
+# The trees are built by hand or by the tree builder with a skew limit; repairs leave
+# every cell on them as it is.
+set clock_cells {}
+set roots [list [driven_net $fabric_clock_root] [driven_net $ring_clock_root]]
+foreach name {fclk rclk scan_clk} {
+  lappend roots [[$block findBTerm $name] getNet]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend roots [[$inst findITerm $write_clock_pin] getNet]
+  }
+}
+foreach root $roots {
+  foreach net [dict get [clock_network $root] nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
+        lappend clock_cells [$inst getName]
+      }
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+set_dont_touch [get_cells $clock_cells]
+puts "clock networks: [llength $clock_cells] cells kept"
+
+# port nets of the partitions
+# A port wired straight to a partition pin below it has no row to hold a buffer: the
+# partition fills the space up to the die edge. Repairs leave these nets as they are.
+set partition_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getMaster] eq [[ord::get_db] findMaster $partition_master]} {
+    lappend partition_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $partition_nets]
+puts "partition port nets: [llength $partition_nets] kept"
+
+# write stage inputs
+# The partition forwards qw_clk too little ahead of its own registers for the write
+# stage's tree, so hold on the partition's outputs into the write stage misses by up
+# to the tree's delay in every mode. Buffering each of those inputs for it would put
+# several thousand delay cells into the SRAM channels, so these nets are kept as they
+# are until the partition forwards its clock earlier.
+set write_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    foreach iterm [dict get [clock_network [[$inst findITerm $write_clock_pin] getNet]] registers] {
+      dict set write_registers [[$iterm getInst] getName] 1
+    }
+  }
+}
+set boundary_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set path {}
+    set nets [list [$iterm getNet]]
+    set reaches 0
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      lappend path [$net getName]
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[dict exists $write_registers [$load_inst getName]]} {
+          set reaches 1
+        } elseif {[$load isInputSignal] && [is_repeater [$load_inst getMaster]]} {
+          lappend nets [[$load_inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$reaches} {
+      lappend boundary_nets {*}$path
+    }
+  }
+}
+set_dont_touch [get_nets $boundary_nets]
+puts "write stage inputs: [llength $boundary_nets] nets kept"
+
+# constraints after the tree
+estimate_parasitics -placement
+read_built_modes $modes $repair_corners
+estimate_parasitics -placement
+report_scenes $modes $repair_corners $reports/repair_before.txt
+
+# port buffers
+# Every port that meets the top's own logic gets a buffer of its own. Ports wired
+# straight to a partition pin have the partition's buffer behind that pin.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $static_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![is_repeater $master]} {
+      set logic 1
+    }
+  }
+  if {!$logic || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+      -buffer_name port_buffer -net_name port_buffer
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port_buffer
+  }
+  incr buffered
+}
+puts "port buffers: $buffered ports buffered"
+if {$buffered} {
+  set_dont_touch [get_cells port_buffer*]
+}
+
+# setup, then hold in every mode at both corners
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
+
+# legalize
+detailed_placement
+global_connect
+check_placement -verbose
+
+# results
+write_db $results/repair.odb
+write_def $results/repair.def
+estimate_parasitics -placement
+report_scenes $modes $repair_corners $reports/repair_after.txt
+foreach corner $repair_corners {
+  foreach mode $modes {
+    report_checks -scenes ${mode}_$corner -path_delay max -group_path_count 5 -format end > $reports/repair_${mode}_${corner}_setup.txt
+    report_checks -scenes ${mode}_$corner -path_delay min -group_path_count 5 -format end > $reports/repair_${mode}_${corner}_hold.txt
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_limits.txt
+report_design_area > $reports/repair_area.txt
+report_cell_usage -verbose > $reports/repair_cells.txt
