@@ -5,10 +5,11 @@ SIGNOFF ?= signoff
 include flow/lrx_port.mk
 include flow/alewife_lrx.mk
 include flow/checks.mk
+include flow/flat.mk
 
 LEVELS := lrx_port alewife_lrx
 
-.PHONY: test bench model signoff-ci early floorplan-checks port top clean
+.PHONY: test bench model signoff-ci early port top signoff signoff-top picture clean
 
 # continuous integration: sources, bench and mutants at both levels, the
 # partition's flow through global placement with its checks and equivalence,
@@ -33,6 +34,24 @@ bench:
 # protocol model checks, outside CI
 model:
 	bash model/run_models.sh
+
+# every level from a clean checkout to GDS, the sign-off command on each, then
+# the project's own checks; a failing step does not stop the ones after it
+signoff:
+	-$(MAKE) signoff-port
+	-$(MAKE) views-port final-top
+	-$(MAKE) signoff-top
+	-$(MAKE) checks check-clocks-port check-vt-port flat-timing
+	@for result in $(BUILD)/checks/*.txt; do echo "$$result: $$(tail -1 $$result)"; done
+
+signoff-top: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+	$(SIGNOFF) run signoff/alewife_lrx.toml --out $(BUILD)/signoff/alewife_lrx
+
+# the README's picture of the routed top
+picture: $(TOP_BUILD)/final.def
+	@mkdir -p doc/images
+	$(TOP_STAGE_ENV) IMAGE_STAGE=final IMAGE_RESOLUTION=0.5 IMAGE_OUT=doc/images/alewife_lrx_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(TOP_SCRIPTS)/image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 port: place-port
 top: place-top
