@@ -14,7 +14,7 @@ First round
 ===== ======== ============================================== ================================================ ==================================
 Id    Severity Failing case                                   Fix                                              Test or run
 ===== ======== ============================================== ================================================ ==================================
-R1    serious  With the fabric stalled, a 16-row channel      A partial row is flushed only while the           ``backpressure``, with the credit
+R1    serious  With the fabric stalled, a 16-row channel      A partial row is flushed only while the          ``backpressure``, with the credit
                receiving spaced header-only packets pads      reserve covers the pad, and the pad is paid      check of every cycle
                each into its own row. The reserve pays for    from it. Freed rows refill the reserve first.
                two, and the write pointer then overruns

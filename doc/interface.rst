@@ -50,38 +50,38 @@ Port K's PCS, neighbor, rate and reset pins belong to the muxed port clock of
 partition K, which is ``pclk_aK`` in rate A and ``pclk_bK`` in rate B. Egress
 pins belong to ``fclk`` and ring pins to ``rclk``.
 
-===================== ===== ======= =============================================
-Pin                   Dir   Width   Function
-===================== ===== ======= =============================================
-``pcs_rx_data``       in    8x256   received word
-``pcs_rx_valid``      in    8       word present in this cycle
-``pcs_rx_restart``    in    8       restart marker, qualified by valid
-``nbr_tag_valid``     in    8       neighbor enters a tag
-``nbr_tag``           in    8x8     tag of a read sent by the neighbor
-``nbr_match_valid``   out   8x2     a response retired the tag beside it
-``nbr_match_tag``     out   8x2x8   retired tags, element 0 the older
-``nbr_credit_slots``  out   8x3x6   credit returned this cycle, per channel
-``nbr_credit_restart`` out  8       the port has restarted, see below
-``eg_valid``          out   8       a row is presented
-``eg_ready``          in    8       the fabric takes the row
-``eg_data``           out   8x256   the row, slot 0 in bits 31:0
-``eg_channel``        out   8x2     channel of the row
-``eg_restart``        out   8       first row of this channel since the queue restarted
-``phy_rate_b``        in    8       1 selects ``pclk_bK`` for port K
-``rst_port_n``        in    8       port domain reset, active low
-``rst_fab_n``         in    1       fabric domain reset, active low
-``rst_ring_n``        in    1       ring reset, active low
-``ring_in_valid``     in    1       ring byte present
-``ring_in_first``     in    1       first byte of a frame
-``ring_in_data``      in    8       ring byte
-``ring_out_valid``    out   1       as the inputs, after the last node
-``ring_out_first``    out   1
-``ring_out_data``     out   8
-``test_mode``         in    1       test clocking and reset bypass
-``scan_en``           in    1       scan shift enable
-``scan_in``           in    8       chain inputs
-``scan_out``          out   8       chain outputs
-===================== ===== ======= =============================================
+====================== ===== ======= =============================================
+Pin                    Dir   Width   Function
+====================== ===== ======= =============================================
+``pcs_rx_data``        in    8x256   received word
+``pcs_rx_valid``       in    8       word present in this cycle
+``pcs_rx_restart``     in    8       restart marker, qualified by valid
+``nbr_tag_valid``      in    8       neighbor enters a tag
+``nbr_tag``            in    8x8     tag of a read sent by the neighbor
+``nbr_match_valid``    out   8x2     a response retired the tag beside it
+``nbr_match_tag``      out   8x2x8   retired tags, element 0 the older
+``nbr_credit_slots``   out   8x3x6   credit returned this cycle, per channel
+``nbr_credit_restart`` out   8       the port has restarted, see below
+``eg_valid``           out   8       a row is presented
+``eg_ready``           in    8       the fabric takes the row
+``eg_data``            out   8x256   the row, slot 0 in bits 31:0
+``eg_channel``         out   8x2     channel of the row
+``eg_restart``         out   8       first row of this channel since the queue restarted
+``phy_rate_b``         in    8       1 selects ``pclk_bK`` for port K
+``rst_port_n``         in    8       port domain reset, active low
+``rst_fab_n``          in    1       fabric domain reset, active low
+``rst_ring_n``         in    1       ring reset, active low
+``ring_in_valid``      in    1       ring byte present
+``ring_in_first``      in    1       first byte of a frame
+``ring_in_data``       in    8       ring byte
+``ring_out_valid``     out   1       as the inputs, after the last node
+``ring_out_first``     out   1
+``ring_out_data``      out   8
+``test_mode``          in    1       test clocking and reset bypass
+``scan_en``            in    1       scan shift enable
+``scan_in``            in    8       chain inputs
+``scan_out``           out   8       chain outputs
+====================== ===== ======= =============================================
 
 Clock pins are ``fclk``, ``pclk_a0`` to ``pclk_a7``, ``pclk_b0`` to
 ``pclk_b7``, ``rclk`` and ``scan_clk``. Every multi-port vector has the port

@@ -21,9 +21,9 @@ port paths in rate A:
 =================== =========== ===========
 Path                Setup (ps)  Hold (ps)
 =================== =========== ===========
-pcs_ input          +136.5      +147.9
-nbr_ input          +85.6       +167.1
-nbr_ output         +192.9      +28.8
+``pcs_`` input          +136.5      +147.9
+``nbr_`` input          +85.6       +167.1
+``nbr_`` output         +192.9      +28.8
 =================== =========== ===========
 
 R7 holds at placement in both rate modes, with 14 to 16 ps to spare on the

@@ -6,19 +6,20 @@ reached, in the main mode unless noted, at the slow corner for setup and the
 fast corner for hold. A dash means the run did not reach or report that
 figure.
 
-==== ============================== ========= ======================== ========== ========== ========== ======== ===== ===============
-No.  Run                            Level     Stage reached            WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
-==== ============================== ========= ======================== ========== ========== ========== ======== ===== ===============
-001  trial synthesis, 32 entries    partition synthesis                +1 (est.)  -          -          -        -     16,534 cells
-001  trial synthesis, 64 entries    partition synthesis                +4 (est.)  -          -          -        -     16,986 cells
-002  first placement                partition detailed placement       +44.8      0          -          0        -     62.6% util.
-003  CI path                        partition global placement         -          -          -          -        -     -
-004  first top placement            top       placement                -1844      -31,300    -7.1       0        -     31,140 cells
-004  top placement, constraints     top       placement                -68.3      -197       +8.9       0        -     -
-005  measurement clock tree         top       clock tree (estimate)    -15.6      -35.1      +8.9       -        -     -
-008  full sign-off                  partition GDS                      +112       0          +8.1       0        0     68.0% util.
-009  full sign-off, recorded       partition GDS, SIGNOFF PASS        +112       0          +8.1       0        0     68.0% util.
-==== ============================== ========= ======================== ========== ========== ========== ======== ===== ===============
+=== =========================== ========= ===================== ========= ======== =========== ======== === ============
+No. Run                         Level     Stage reached         WNS (ps)  TNS (ps) Hold (ps)   Overflow DRC Area
+=== =========================== ========= ===================== ========= ======== =========== ======== === ============
+001 trial synthesis, 32 entries partition synthesis             +1 (est.) -        -           -        -   16,534 cells
+001 trial synthesis, 64 entries partition synthesis             +4 (est.) -        -           -        -   16,986 cells
+002 first placement             partition detailed placement    +44.8     0        -           0        -   62.6% util.
+003 CI path                     partition global placement      -         -        -           -        -   -
+004 first top placement         top       placement             -1844     -31,300  -7.1        0        -   31,140 cells
+004 top placement, constraints  top       placement             -68.3     -197     +8.9        0        -   -
+005 measurement clock tree      top       clock tree (estimate) -15.6     -35.1    +8.9        -        -   -
+008 full sign-off               partition GDS                   +112      0        +8.1        0        0   68.0% util.
+009 full sign-off, recorded     partition GDS, SIGNOFF PASS     +112      0        +8.1        0        0   68.0% util.
+010 first routed top            top       detailed route        +31.1     0        -124 (scan) 4        3   -
+=== =========================== ========= ===================== ========= ======== =========== ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
 not layout runs.
