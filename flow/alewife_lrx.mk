@@ -85,6 +85,18 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_SCRIPTS)/image.tcl
 	@$(TOP_STAGE_ENV) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit $(TOP_SCRIPTS)/image.tcl > $(TOP_BUILD)/logs/image_final.log 2>&1
 
+# own checks: clock targets and scan chains
+TOP_FABRIC_SKEW_PS := 80
+TOP_FABRIC_INSERTION_PS := 350
+TOP_WRITE_OFFSET_PS := 100
+.PHONY: check-clocks-top check-chains-top
+check-clocks-top: $(TOP_BUILD)/finish.odb
+	$(PYTHON) scripts/top_clocks.py $(wildcard $(TOP_BUILD)/reports/final_clocks_*.txt) \
+	  --fabric-skew $(TOP_FABRIC_SKEW_PS) --fabric-insertion $(TOP_FABRIC_INSERTION_PS) --write-offset $(TOP_WRITE_OFFSET_PS)
+
+check-chains-top: $(TOP_BUILD)/scan_stitch.odb
+	$(PYTHON) scripts/top_chains.py $(TOP_BUILD)/scan_chains.txt --count 8 --partitions 8
+
 # sign-off of the layout, without the design rule and layout checks
 TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 signoff-top-layout: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
