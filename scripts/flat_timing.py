@@ -39,10 +39,8 @@ def digest(path):
     return sha.hexdigest()[:12]
 
 
-def stamp(path):
-    info = os.stat(path)
-    written = time.strftime("%Y-%m-%d %H:%M", time.localtime(info.st_mtime))
-    return f"{path} ({written}, sha1 {digest(path)})"
+def written(path):
+    return time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(path)))
 
 
 def signoff_parasitics(build, design, layout_def, corner):
@@ -75,16 +73,17 @@ def top_inputs(build, corners):
     final_def = os.path.join(root, "final.def")
     final_netlist = os.path.join(root, "final.v")
     if os.path.isfile(final_def) and os.path.isfile(final_netlist):
-        # The layout writes the DEF, the netlist and then its parasitics, so files
-        # in any other order are from two runs.
+        # The layout writes the DEF, the netlist and then its parasitics. Parasitics
+        # older than the netlist are from an earlier run and are not used.
+        if os.path.getmtime(final_netlist) < os.path.getmtime(final_def):
+            raise InputError(f"{final_netlist} is older than {final_def}")
         final_spef = os.path.join(root, "final.spef")
-        written = [os.path.getmtime(path) for path in (final_def, final_netlist, final_spef) if os.path.isfile(path)]
-        if written != sorted(written):
-            raise InputError(f"the top's final files in {root} are from different layout runs")
+        if os.path.isfile(final_spef) and os.path.getmtime(final_spef) < os.path.getmtime(final_netlist):
+            final_spef = None
         inputs = {"stage": "final", "def": final_def, "netlist": final_netlist, "spef": {}}
         for corner in corners:
             spef = signoff_parasitics(build, "alewife_lrx", final_def, corner)
-            if spef is None and os.path.isfile(final_spef):
+            if spef is None and final_spef and os.path.isfile(final_spef):
                 spef = final_spef
             if spef is None:
                 return {"stage": "final", "def": final_def, "routed": True}
@@ -108,13 +107,18 @@ def run(command, env, log, timeout):
 
 
 def prepare_top(args, top, partition, env):
-    """Netlist and parasitics of the top from a DEF, kept while the DEF and SDC are unchanged."""
-    key = hashlib.sha1(f"{digest(top['def'])} {digest(args.sdc)} {top['routed']}".encode()).hexdigest()[:12]
+    """Netlist and parasitics of the top from a copy of a DEF, kept while the DEF and
+    the constraints are unchanged."""
+    layout = os.path.join(args.work, args.prefix + "_top.def")
+    when = written(top["def"])
+    shutil.copyfile(top["def"], layout)
+    layout_digest = digest(layout)
+    key = hashlib.sha1(f"{layout_digest} {digest(args.sdc)} {top['routed']}".encode()).hexdigest()[:12]
     work = os.path.join(args.work, "top_" + key)
     netlist, spef = os.path.join(work, "top.v"), os.path.join(work, "top.spef")
     if not (os.path.isfile(netlist) and os.path.isfile(spef)):
         os.makedirs(work, exist_ok=True)
-        session = dict(env, FLAT_STEP="prepare", FLAT_WORK=work, FLAT_TOP_DEF=top["def"],
+        session = dict(env, FLAT_STEP="prepare", FLAT_WORK=work, FLAT_TOP_DEF=layout,
                        FLAT_ROUTED="1" if top["routed"] else "0", FLAT_SDC=args.sdc,
                        FLAT_PARTITION_LEF=partition["lef"], FLAT_PARTITION_VIEW=partition["view"],
                        FLAT_LIBS=env["KIT_SLOW_LIBS"], FLAT_PHYSICAL_CELLS=PHYSICAL_CELLS)
@@ -126,8 +130,10 @@ def prepare_top(args, top, partition, env):
                 if os.path.exists(path):
                     os.remove(path)
             raise InputError(f"preparing the top from {top['def']} failed ({failure}), see {log}")
+    os.remove(layout)
     kind = "extracted" if top["routed"] else "estimated"
-    return dict(top, netlist=netlist, spef={corner: spef for corner in args.corners}, made=kind)
+    return dict(top, netlist=netlist, spef={corner: spef for corner in args.corners},
+                made=f"{top['def']} ({when}, sha1 {layout_digest}), parasitics {kind}")
 
 
 def corner_libs(args, env, corner):
@@ -169,19 +175,19 @@ def snapshot(args, top, partition):
     meanwhile changes nothing. Returns lines naming each original and its copy's hash."""
     folder = os.path.join(args.work, args.prefix + "_inputs")
     os.makedirs(folder, exist_ok=True)
-    copies, lines = {}, []
+    copies, names, lines = {}, {}, []
 
     def take(path, name, label):
         if path not in copies:
-            written = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(path)))
+            when = written(path)
             copies[path] = os.path.join(folder, name)
             shutil.copyfile(path, copies[path])
-            copies[path + " stamp"] = f"{path} ({written}, sha1 {digest(copies[path])})"
-        lines.append(f"{label:<28} {copies[path + ' stamp']}")
+            names[path] = f"{path} ({when}, sha1 {digest(copies[path])})"
+        lines.append(f"{label:<28} {names[path]}")
         return copies[path]
 
     if "made" in top:
-        lines.append(f"{'top layout':<28} {stamp(top['def'])}, parasitics {top['made']}")
+        lines.append(f"{'top layout':<28} {top['made']}")
     top["netlist"] = take(top["netlist"], "top.v", f"top netlist ({top['stage']})")
     for corner in args.corners:
         top["spef"][corner] = take(top["spef"][corner], f"top_{corner}.spef", f"top parasitics, {corner}")
@@ -202,39 +208,46 @@ def read_facts(path):
 
 
 def judge(facts, failure, log):
-    """The first reason to fail a session, or None."""
+    """The reasons to fail a session, empty if it passes. A session that could not
+    be trusted gets one reason and no figures."""
     names = [fact[0] for fact in facts]
     values = {fact[0]: fact[1:] for fact in facts}
     if "sdc_error" in values:
-        return f"constraints stopped: {values['sdc_error'][0]}"
+        return [f"constraints stopped at {values['sdc_error'][0]}"]
     if failure or "end" not in names:
-        return f"timing session ended early ({failure or 'no end of report'}), see {log}"
+        return [f"timing session ended early ({failure or 'no end of report'}), see {log}"]
     if int(values["partitions"][0]) != 8:
-        return f"{values['partitions'][0]} partitions linked to the netlist, not 8"
+        return [f"{values['partitions'][0]} partitions linked to the netlist, not 8"]
     if int(values["unannotated_loaded"][0]):
-        return f"{values['unannotated_loaded'][0]} loaded nets without parasitics"
+        return [f"{values['unannotated_loaded'][0]} loaded nets without parasitics"]
     if int(values["sdc_warnings"][0]):
         first = next(fact for fact in facts if fact[0] == "sdc_warning")
-        return f"{values['sdc_warnings'][0]} warnings while reading the constraints, first: {first[1]}"
+        return [f"{values['sdc_warnings'][0]} warnings while reading the constraints, first: {first[1]}"]
     if int(values["unclocked"][0]):
-        return f"{values['unclocked'][0]} registers without a clock"
+        return [f"{values['unclocked'][0]} registers without a clock"]
+    idle = [fact for fact in facts if fact[0] == "idle_registers" and int(fact[2])]
+    if idle:
+        return [f"{idle[0][1]} reaches {idle[0][2]} registers behind its closed clock mux"]
     missing = [fact for fact in facts if fact[0] == "missing_sinks"]
     if missing:
-        return f"no {missing[0][2]} sinks of {missing[0][1]} found"
+        return [f"no {missing[0][2]} sinks of {missing[0][1]} found"]
+
+    reasons = []
     check, worst, total, count = values["total"]
     if worst and float(worst) < 0:
         groups = [fact for fact in facts if fact[0] == "group" and float(fact[3]) < 0]
-        group = min(groups, key=lambda fact: float(fact[3]))[2] if groups else "?"
-        return f"{check} WNS {float(worst):.1f} ps in {group}, TNS {float(total):.1f} ps over {count} endpoints"
+        group = min(groups, key=lambda fact: float(fact[3]))[2]
+        reasons.append(f"{check} WNS {float(worst):.1f} ps in {group}, TNS {float(total):.1f} ps over {count} endpoints")
     skews = [fact for fact in facts if fact[0] == "port_skew"]
     worst_port = max(skews, key=lambda fact: float(fact[2]), default=None)
     if worst_port and float(worst_port[2]) > PORT_SKEW_PS:
-        return f"{worst_port[1]} skew {worst_port[2]} ps over the partition, write stage and SRAM wclk, target {PORT_SKEW_PS:.0f} ps"
+        reasons.append(f"{worst_port[1]} skew {worst_port[2]} ps between the partition and its write stage and SRAMs, "
+                       f"target {PORT_SKEW_PS:.0f} ps")
     if "fclk_skew" in values and float(values["fclk_skew"][0]) > FABRIC_SKEW_PS:
-        return f"fclk skew {values['fclk_skew'][0]} ps, target {FABRIC_SKEW_PS:.0f} ps"
+        reasons.append(f"fclk skew {values['fclk_skew'][0]} ps, target {FABRIC_SKEW_PS:.0f} ps")
     if "fclk_insertion" in values and float(values["fclk_insertion"][0]) > FABRIC_INSERTION_PS:
-        return f"fclk insertion {values['fclk_insertion'][0]} ps, target {FABRIC_INSERTION_PS:.0f} ps"
-    return None
+        reasons.append(f"fclk insertion {values['fclk_insertion'][0]} ps, target {FABRIC_INSERTION_PS:.0f} ps")
+    return reasons
 
 
 def session(args, env, sources, mode, corner, top, partition, libs):
@@ -253,23 +266,23 @@ def session(args, env, sources, mode, corner, top, partition, libs):
                        FLAT_PARTITION_SPEF=partition["spef"][corner], FLAT_FACTS=facts_file, FLAT_REPORT=report_file),
                   log, args.timeout)
     facts = read_facts(facts_file)
-    reason = judge(facts, failure, log)
+    reasons = judge(facts, failure, log)
     text = open(report_file).read() if os.path.isfile(report_file) else ""
     with open(os.path.join(args.out, name + ".txt"), "w") as handle:
         handle.write("\n".join(sources) + "\n\n")
         handle.write(text.rstrip("\n") + "\n\n" if text else "")
         handle.write(f"wall time {time.time() - started:.0f} s\n")
-        handle.write("PASS\n" if reason is None else f"FAIL: {reason}\n")
-    return mode, corner, facts, reason, time.time() - started
+        handle.write("FAIL: " + "; ".join(reasons) + "\n" if reasons else "PASS\n")
+    return mode, corner, facts, reasons, time.time() - started
 
 
-def summary_row(mode, corner, facts, reason, seconds):
+def summary_row(mode, corner, facts, reasons, seconds):
     values = {fact[0]: fact[1:] for fact in facts}
     check, worst, total, count = values.get("total", ["-", "-", "-", "-"])
     skews = [float(fact[2]) for fact in facts if fact[0] == "port_skew"]
     port = f"{max(skews):.1f}" if skews else "-"
     fabric = "/".join(values.get(key, ["-"])[0] for key in ("fclk_skew", "fclk_insertion"))
-    verdict = "PASS" if reason is None else "FAIL"
+    verdict = "FAIL" if reasons else "PASS"
     return f"{mode:<11} {corner:<5} {check:<6} {worst or '-':>9} {total:>11} {count:>6} {port:>10} {fabric:>13} {seconds:>6.0f}  {verdict}"
 
 
@@ -316,9 +329,11 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda job: session(args, env, sources, *job, top, partition, libs[job[1]]), jobs))
 
+    shutil.rmtree(os.path.join(args.work, args.prefix + "_inputs"))
+
     rows = [f"{'mode':<11} {'corner':<5} {'check':<6} {'WNS (ps)':>9} {'TNS (ps)':>11} {'ends':>6} {'port skew':>10} {'fclk sk/ins':>13} {'time':>6}"]
     rows += [summary_row(*result) for result in results]
-    failed = [f"{mode} {corner}: {reason}" for mode, corner, facts, reason, seconds in results if reason]
+    failed = [f"{mode} {corner}: {'; '.join(reasons)}" for mode, corner, facts, reasons, seconds in results if reasons]
     verdict = "PASS" if not failed else f"FAIL: {failed[0]}" + (f" (and {len(failed) - 1} more)" if len(failed) > 1 else "")
     text = "\n".join(sources + [""] + rows + ["", f"wall time {time.time() - started:.0f} s", verdict]) + "\n"
     with open(summary, "w") as handle:

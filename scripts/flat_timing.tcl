@@ -145,8 +145,11 @@ if {[catch {
     set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
     if {[catch {source $::env(FLAT_SDC)} message]} {
-        regexp {\(file "([^"]*)" line (\d+)\)} $::errorInfo -> file number
-        fact sdc_error "[file tail $::env(FLAT_SDC)]: $message"
+        set place [file tail $::env(FLAT_SDC)]
+        if {[regexp {\(file "([^"]*)" line (\d+)\)} $::errorInfo -> file number]} {
+            set place "[file tail $file]:$number"
+        }
+        fact sdc_error "$place: $message"
         error "constraints: $message"
     }
     fact view_arcs_skipped $skipped
@@ -310,6 +313,8 @@ if {[catch {
         return $arrivals
     }
 
+    # this sta has no update_timing, and path iterators read only arrivals already found
+    sta::worst_slack_cmd max
     set sinks [all_registers -clock_pins -edge_triggered]
     set unclocked 0
     set arrivals {}
@@ -321,12 +326,12 @@ if {[catch {
                 fact unclocked_register [get_full_name $pin]
             }
         }
-        dict set arrivals $pin $found
+        dict set arrivals [get_full_name $pin] $found
     }
     foreach sram [get_cells -filter "ref_name == fakeregfile_128x64"] {
         foreach name {rclk wclk} {
             set pin [get_pins [get_full_name $sram]/$name]
-            dict set arrivals $pin [rising_arrivals $pin]
+            dict set arrivals [get_full_name $pin] [rising_arrivals $pin]
         }
     }
     fact unclocked $unclocked
@@ -337,8 +342,7 @@ if {[catch {
     proc clock_sinks {clock pattern {excluded ""}} {
         set middles {}
         set latest ""
-        dict for {pin found} $::arrivals {
-            set name [get_full_name $pin]
+        dict for {name found} $::arrivals {
             if {![dict exists $found $clock] || ![string match $pattern $name] || ($excluded ne "" && [string match $excluded $name])} {
                 continue
             }
@@ -364,6 +368,13 @@ if {[catch {
     # are left out.
     if {$mode ne "scan_shift"} {
         set active [dict get {rate_a a rate_b b} $mode]
+
+        # The idle clock must stop at the closed side of each clock mux.
+        foreach k $ports {
+            set summary [clock_sinks pclk_$idle$k u_port$k/* u_port$k/u_clock_mux.*]
+            fact idle_registers pclk_$idle$k [expr {[llength $summary] ? [lindex $summary 0] : 0}]
+        }
+
         line ""
         line [format "%-9s %-16s %6s %8s %8s %8s %8s" clock sinks count mean earliest latest "late max"]
         foreach k $ports {
