@@ -45,7 +45,7 @@ set logic_channel [expr {[snap_up $sram_channel $track_pitch] - $track_pitch / 2
 set quad_width [expr {4 * $sram_width + 2 * $logic_channel}]
 set partition_pitch [snap_up [expr {max($partition_width + $partition_channel, $quad_width + 2 * $track_pitch)}] $track_pitch]
 set core_width [snap_up [expr {8 * $partition_pitch}] $site_width]
-set sram_y [snap_up [expr {$core_margin + $partition_height + $sram_gap}] $track_pitch]
+set sram_y [snap_up [expr {$core_margin + $port_row_band + $partition_height + $sram_gap}] $track_pitch]
 set core_top [snap_up [expr {$sram_y + $sram_height + $egress_band}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_top + $core_margin}]

@@ -81,14 +81,15 @@ if {[dict size $partitions] != 8} {
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
+set partition_y [expr {$core_y + $port_row_band}]
 set partition_x0 [expr {$core_x + [snap_down [expr {($partition_pitch - $partition_width) / 2}] $track_pitch]}]
 set placement [open $reports/macros.txt w]
 for {set k 0} {$k < 8} {incr k} {
   set inst [dict get $partitions $k]
   set x [expr {$partition_x0 + $k * $partition_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  puts $placement [format "%-40s %9.3f %9.3f R0" [$inst getName] $x $core_y]
+  puts $placement [format "%-40s %9.3f %9.3f R0" [$inst getName] $x $partition_y]
 }
 
 # SRAMs by port
@@ -141,5 +142,5 @@ close $placement
 
 set outline [open $reports/outline.txt a]
 puts $outline [format "SRAM row at y %.3f um, %.3f um above the partitions; quad %.3f um wide, logic channel %.3f um" \
-  $sram_y [expr {$sram_y - $core_y - $partition_height}] $quad_width $logic_channel]
+  $sram_y [expr {$sram_y - $partition_y - $partition_height}] $quad_width $logic_channel]
 close $outline

@@ -13,8 +13,9 @@ set block [ord::get_db_block]
 
 # clock networks kept
 # The trees are built by hand or by the tree builder with a skew limit; repairs leave
-# every cell on them as it is.
+# every cell and net on them as they are.
 set clock_cells {}
+set clock_nets {}
 set roots [list [driven_net $fabric_clock_root] [driven_net $ring_clock_root]]
 foreach name {fclk rclk scan_clk} {
   lappend roots [[$block findBTerm $name] getNet]
@@ -26,6 +27,7 @@ foreach inst [$block getInsts] {
 }
 foreach root $roots {
   foreach net [dict get [clock_network $root] nets] {
+    lappend clock_nets [$net getName]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
@@ -36,31 +38,16 @@ foreach root $roots {
 }
 set clock_cells [lsort -unique $clock_cells]
 set_dont_touch [get_cells $clock_cells]
-puts "clock networks: [llength $clock_cells] cells kept"
-
-# port nets of the partitions
-# A port wired straight to a partition pin below it has no row to hold a buffer: the
-# partition fills the space up to the die edge. Repairs leave these nets as they are.
-set partition_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getMaster] eq [[ord::get_db] findMaster $partition_master]} {
-    lappend partition_nets [$net getName]
-  }
-}
-set_dont_touch [get_nets $partition_nets]
-puts "partition port nets: [llength $partition_nets] kept"
+set_dont_touch [get_nets [lsort -unique $clock_nets]]
+puts "clock networks: [llength $clock_cells] cells and [llength [lsort -unique $clock_nets]] nets kept"
 
 # write stage inputs
 # The partition forwards qw_clk too little ahead of its own registers for the write
 # stage's tree, so hold on the partition's outputs into the write stage misses by up
 # to the tree's delay in every mode. Buffering each of those inputs for it would put
 # several thousand delay cells into the SRAM channels, so these nets are kept as they
-# are until the partition forwards its clock earlier.
+# are until the partition forwards its clock earlier. A net that also feeds other
+# logic, such as the write enable into the clock gates, stays free for repair.
 set write_registers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -81,20 +68,25 @@ foreach inst [$block getInsts] {
     set path {}
     set nets [list [$iterm getNet]]
     set reaches 0
+    set others 0
     while {[llength $nets]} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
       lappend path [$net getName]
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
-        if {[dict exists $write_registers [$load_inst getName]]} {
+        if {![$load isInputSignal]} {
+          continue
+        } elseif {[dict exists $write_registers [$load_inst getName]]} {
           set reaches 1
-        } elseif {[$load isInputSignal] && [is_repeater [$load_inst getMaster]]} {
+        } elseif {[is_repeater [$load_inst getMaster]]} {
           lappend nets [[$load_inst findITerm Y] getNet]
+        } else {
+          set others 1
         }
       }
     }
-    if {$reaches} {
+    if {$reaches && !$others} {
       lappend boundary_nets {*}$path
     }
   }
@@ -109,8 +101,8 @@ estimate_parasitics -placement
 report_scenes $modes $repair_corners $reports/repair_before.txt
 
 # port buffers
-# Every port that meets the top's own logic gets a buffer of its own. Ports wired
-# straight to a partition pin have the partition's buffer behind that pin.
+# Every port that meets logic or a partition pin gets a buffer of its own, in the
+# rows below the partitions for the ports of the south edge.
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -120,7 +112,7 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![is_repeater $master]} {
+    if {![is_repeater $master]} {
       set logic 1
     }
   }

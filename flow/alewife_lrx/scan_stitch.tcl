@@ -235,10 +235,39 @@ close $file
 
 # chain heads
 # The link from the last partition to the first flip-flop of each chain is bounded at
-# 900 ps in the rate modes, of which the partition's own arc takes about 600. Left
-# without buffers, the wire can run over the partition on M6 and M7; buffers would pull
-# it down into the narrow rows east of the partition, which once cost 300 ps.
-set_dont_touch [get_nets $head_nets]
+# 900 ps in the rate modes, of which the partition's own arc takes about 600. One strong
+# buffer beside the partition pin drives the rest, so that the wire can run over the
+# partition on M6 and M7. The repeater chain that repairs once put into the narrow rows
+# east of the partition cost 300 ps, and the bare wire broke the slew limit.
+set index 0
+foreach name $head_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  lassign [$driver getAvgXY] found x y
+  set cell scan_head[incr index]
+  insert_buffer -buffer_cell $scan_head_buffer -load_pins [get_pins $loads] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $cell -net_name ${cell}_net
+}
+set head_cells {}
+set kept_nets $head_nets
+foreach name $head_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      lappend head_cells [$inst getName]
+      lappend kept_nets [[[$inst findITerm Y] getNet] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $head_cells]
+set_dont_touch [get_nets $kept_nets]
 
 # scan enable and test mode trees
 # Case analysis holds both pins in every mode, so repairs under the constraints leave

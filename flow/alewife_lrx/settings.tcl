@@ -35,6 +35,11 @@ set core_margin 2.16
 set partition_channel 6.0
 set sram_channel 7.0
 set sram_gap 4.3
+# Rows between the die's south edge and the partitions hold a buffer for each port
+# that meets a partition pin, and the delay cells of those ports. The band is a
+# multiple of both the row height and the M4 and M5 track pitch, so the partitions'
+# pins stay on the top's tracks.
+set port_row_band 4.32
 set egress_band 20.0
 set macro_halo 1.0
 set row_min_width 3.0
@@ -79,6 +84,7 @@ set scan_out_port scan_out
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set synchronizer_first_stage {(^|\.)u_(sync|reset)_[^.]*\.stage1(\\?\[|\$|$)}
 set scan_strip_width 4.0
+set scan_head_buffer BUFx12f_ASAP7_75t_R
 set static_ports {scan_en test_mode}
 
 # placement
