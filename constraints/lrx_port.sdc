@@ -53,6 +53,16 @@ if {!$views && $mode eq "rate_a"} {
     set_case_analysis 0 [get_pins u_clock_mux.u_gate_a.u_cell/ENA]
 }
 
+# test mux sides in the views
+if {$views} {
+    # scan_clk passes the mux's sides only while test_mode is 1, when the test mux at the
+    # mux's output takes scan_clk straight from the pin and closes the sides. Without case
+    # analysis the views would take the sides' path as scan_clk's arc to qw_clk, 130 ps
+    # late at SS, so that path is cut at the sides' test muxes. The views then lose only
+    # the setup check of phy_rate_b on scan_clk, an asynchronous input.
+    set_disable_timing -from B1 -to Y [get_cells {u_clock_mux.u_test_a.u_cell u_clock_mux.u_test_b.u_cell}]
+}
+
 # forwarded queue write clock
 # qw_clk carries the muxed port clock to the memories' write stage in the top.
 if {!$views} {

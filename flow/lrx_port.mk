@@ -108,7 +108,9 @@ views-port: $(LRX_PORT_VIEWS)
 # own checks: muxed port clock and threshold voltages
 lrx_port_CLOCK_SKEW_PS := 80
 lrx_port_CLOCK_INSERTION_PS := 595
-lrx_port_FORWARDED_LEAD_PS := 40 80
+# qw_clk must lead the registers by about the top's write-stage tree, so that the write
+# stage is clocked with the partition's registers (flow/lrx_port/settings.tcl)
+lrx_port_FORWARDED_LEAD_PS := 150 200
 lrx_port_SLVT_PERCENT := 28
 lrx_port_ARRIVALS := $(foreach mode,rate_a rate_b,$(foreach corner,slow typical fast,\
   $(PORT_BUILD)/reports/final_arrivals_$(mode)_$(corner).tsv))

@@ -56,6 +56,23 @@ dict for {net_name pins} $register_pins {
 }
 puts "clock nets: [dict size $register_pins] nets clock registers, $mended mended"
 
+# root delay
+# Buffers between the mux's output net and the tree's root delay every register of the
+# port clock and leave the mux's output net, the earliest tap, where it is.
+proc root_loads {net} {
+    return [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        sta::db_to_sta_pin $iterm
+    }]
+}
+foreach cell $port_clock_root_delay {
+    insert_buffer -buffer_cell $cell -load_pins [root_loads $port_clock_net] \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+}
+set delay_cells [get_cells port_clock_delay*]
+puts "root delay: [llength $delay_cells] buffers between $port_clock_net_name and the tree"
+set_dont_touch $delay_cells
+
 # forwarded clock tap
 estimate_parasitics -placement
 lassign [arrival_summary rate_a_slow pclk_a $port_clock_root] count mean spread latest

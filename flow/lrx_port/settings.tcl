@@ -90,10 +90,18 @@ set clock_mend_buffer BUFx4f_ASAP7_75t_R
 # forwarded clock
 # qw_clk leaves from the ungated tree net whose arrival at the pin comes nearest the
 # partition's mean register arrival less the delay of the top's buffers to the four
-# SRAM write clocks and the write stage.
+# SRAM write clocks and the write stage. The top's write-stage tree takes about 150 ps
+# at SS and 90 ps at FF from the qw_clk pin to its registers, while the partition's
+# outputs reach them about 50 ps (SS) and 36 ps (FF) after the partition's registers
+# are clocked (top sign-off, record 011). A lead of about 60 ps left the write stage
+# 100 ps (SS) and 87 ps (FF) after those registers and missed hold by 81 and 60 ps.
+# The tree from the mux's output to the registers is only about 125 ps at SS, so the
+# lead comes from a tap on the mux's output net and from delay buffers between that
+# net and the tree's root, which move the registers later and the tap not at all.
 set forwarded_clock_port qw_clk
 set forwarded_clock_buffer BUFx6f_ASAP7_75t_R
-set forwarded_clock_lead 60
+set forwarded_clock_lead 180
+set port_clock_root_delay {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set forwarded_clock_trials 16
 
 # repair
