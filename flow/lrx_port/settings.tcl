@@ -116,7 +116,9 @@ set static_ports {scan_en test_mode}
 set port_buffer BUFx2_ASAP7_75t_R
 
 # route
-set detailed_route_layers {M1 M5}
+# Signal wires start on M2, as in the kit's own flow. With M1 open to the router, a wire
+# along a cell's M1 pin changed the metal over the cell's own V0 and broke V0.M1.AUX.3.
+set detailed_route_layers {M2 M5}
 set route_calls 2
 set marker_reach 1.0
 set marker_padding 2
