@@ -109,9 +109,11 @@ last packet has ended inside a partly filled row has that row padded with idle
 slots and written (a flush) when all of the following hold in one cycle:
 
 * the channel receives no slot in that cycle,
-* no row of any channel is waiting to be written or completes in that cycle,
+* no row of any channel is waiting to be written at the start of that cycle,
 * the channel's reserve holds at least as many slots as the pad.
 
+Rows that complete in the same cycle as a flush enter the write buffer with it,
+so the buffer can take up to three rows in one cycle and writes one a cycle.
 The pad slots are paid from the reserve. When a channel receives a slot in the
 cycle in which it would otherwise be flushed, no flush takes place and the new
 slot continues the partial row. While other channels keep every slot of every

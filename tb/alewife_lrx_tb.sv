@@ -12,6 +12,7 @@ module alewife_lrx_tb;
   localparam real SCAN_CLK_PERIOD = 10.0;
   localparam real SCAN_CLK_PHASE = 8.53;
   localparam real POWER_ON_RESET = 60.0;
+  localparam real MIN_RESET = 16.0;
   localparam real WATCHDOG = 20000.0;
 
   localparam logic [7:0] SPLIT_EVEN [3] = '{8'h00, 8'h04, 8'h08};
@@ -66,6 +67,8 @@ module alewife_lrx_tb;
   logic word_restart [PORTS];
   logic tag_valid [PORTS];
   logic [7:0] tag_value [PORTS];
+
+  realtime restart_fall [PORTS];
 
   lrx_port_agent agent [PORTS];
   lrx_ring_agent ring;
@@ -224,6 +227,9 @@ module alewife_lrx_tb;
     assign nbr_tag_valid[k] = tag_valid[k];
     assign nbr_tag[k] = tag_value[k];
 
+    always @(negedge nbr_credit_restart[k])
+      restart_fall[k] = $realtime;
+
     always @(negedge port_clock[k])
       if (agent[k] != null)
         agent[k].port_cycle(rst_port_n[k], nbr_credit_restart[k], nbr_credit_slots[k], nbr_match_valid[k],
@@ -354,6 +360,12 @@ module alewife_lrx_tb;
   // reset pins move between clock edges
   task automatic assert_port_reset(int port);
     #0.013;
+    // The neighbor model answers nbr_credit_restart at the next falling edge
+    // of its port clock, so until it has seen the fall, restart words are
+    // still on the link and one of them would end the new restart.
+    if (rst_port_n[port] && nbr_credit_restart[port] === 1'b0 && agent[port].restarting)
+      fail($sformatf("rst_port_n[%0d] asserted %0.3f ns after nbr_credit_restart[%0d] fell, within one link round trip",
+                     port, $realtime - restart_fall[port], port));
     rst_port_n[port] = 1'b0;
     agent[port].port_reset_asserted($realtime);
   endtask
@@ -361,6 +373,30 @@ module alewife_lrx_tb;
   task automatic release_port_reset(int port);
     #0.013;
     rst_port_n[port] = 1'b1;
+  endtask
+
+  // Assert the reset again for exactly the minimum time as soon as the first
+  // credit after a restart shows on the pins, the earliest sign there that
+  // port_halt has fallen. The pin is polled every 10 ps.
+  task automatic reset_after_restart(int port);
+    realtime limit;
+    realtime asserted;
+    realtime released;
+    limit = $realtime + 1000.0;
+    while (nbr_credit_slots[port] === '0 && $realtime < limit)
+      #0.01;
+    if (nbr_credit_slots[port] === '0) begin
+      agent[port].error("no credit 1000 ns after the reset was released");
+      return;
+    end
+    assert_port_reset(port);
+    asserted = $realtime;
+    agent[port].fresh_rows_after = asserted;
+    // 16 ns between the pin edges
+    wait_ns(MIN_RESET - 0.013);
+    release_port_reset(port);
+    released = $realtime;
+    $display("port %0d reset again at its first credit after a restart, for %0.3f ns", port, released - asserted);
   endtask
 
   task automatic reset_ports(logic [7:0] ports, real hold_ns);
@@ -511,7 +547,16 @@ module alewife_lrx_tb;
       traffic(k, 100, 0, 0, 100);
       agent[k].tag_percent = 60;
     end
+    // shortest port reset after a restart, under load
+    if (rate_b) begin
+      wait_ns(50.0);
+      reset_ports(8'h01, MIN_RESET);
+      reset_after_restart(0);
+      wait_ports_ready(8'h01, 0, 1000.0);
+    end
     wait_ns(rate_b ? 400.0 : 300.0);
+    if (rate_b)
+      ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
     for (int k = 0; k < PORTS; k++) begin
       agent[k].window_cycles = 0;
       agent[k].window_slots = 0;
@@ -586,6 +631,46 @@ module alewife_lrx_tb;
     drain_and_check();
   endtask
 
+  // Tags entered in the last cycle before a port reset and in its first cycle
+  // are dropped with it, so a response to a tag entered after the restart
+  // retires that tag.
+  task automatic tags_around_reset(int port);
+    lrx_ring_request request;
+    realtime limit;
+    int tag_percent;
+    bit tag_on_exit;
+    tag_percent = agent[port].tag_percent;
+    tag_on_exit = agent[port].tag_on_restart_exit;
+    agent[port].tag_percent = 0;
+    agent[port].tag_on_restart_exit = 0;
+    @(posedge port_clock[port]);
+    agent[port].enter_tag(8'h11);
+    @(posedge port_clock[port]);
+    assert_port_reset(port);
+    agent[port].enter_tag(8'h22);
+    wait_ns(MIN_RESET);
+    release_port_reset(port);
+    wait_ports_ready(8'(1 << port), 0, 1000.0);
+
+    agent[port].enter_tag(8'h33);
+    agent[port].send(4, 0, 8'h33);
+    limit = $realtime + 200.0;
+    while ((agent[port].script.size() > 0 || agent[port].model.matcher.retired.size() > 0) && $realtime < limit)
+      @(negedge fclk);
+    if (agent[port].script.size() > 0 || agent[port].model.matcher.retired.size() > 0)
+      agent[port].error("tag 33 entered after the restart was not returned on nbr_match_tag within 200 ns");
+    request = ring.post(0, port, ADDR_STATUS, 8'h00);
+    request.expect_data[1:0] = 2'b00;
+    request.expect_mask[1:0] = 2'b11;
+    for (int a = ADDR_MISMATCH_COUNT; a <= ADDR_ORPHAN_COUNT; a++) begin
+      request = ring.post(0, port, 8'(a), 8'h00);
+      request.expect_data = 8'h00;
+      request.expect_mask = 8'hff;
+    end
+    agent[port].tag_percent = tag_percent;
+    agent[port].tag_on_restart_exit = tag_on_exit;
+  endtask
+
   // each port reset alone
   task automatic test_port_reset();
     realtime limit;
@@ -629,6 +714,20 @@ module alewife_lrx_tb;
     end
     ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
     ring_wait();
+
+    // Shortest port reset after a restart, then tags around a port reset.
+    // The first row of each channel after the restart is taken before the
+    // next reset, so that the bench can tell the restarts apart.
+    reset_ports(8'h01, MIN_RESET);
+    reset_after_restart(0);
+    wait_ports_ready(8'h01, 0, 1000.0);
+    limit = $realtime + 300.0;
+    while (!(agent[0].fresh_row_seen[0] && agent[0].fresh_row_seen[1] && agent[0].fresh_row_seen[2]) &&
+           $realtime < limit)
+      @(negedge fclk);
+    tags_around_reset(0);
+    wait_ns(40.0);
+    ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
     drain_and_check();
   endtask
 
@@ -958,6 +1057,69 @@ module alewife_lrx_tb;
     drain_and_check();
   endtask
 
+  // pad slots of a row, following packets across the rows of one channel
+  function automatic int row_pad(logic [255:0] row, inout int remaining);
+    logic [31:0] slot;
+    for (int i = 0; i < SLOTS; i++) begin
+      slot = row[SLOT_BITS*i +: SLOT_BITS];
+      if (remaining == 0) begin
+        if (slot_type(slot) == 4'd0)
+          return SLOTS - i;
+        remaining = packet_slots_of(slot);
+      end
+      remaining--;
+    end
+    return 0;
+  endfunction
+
+  // Cycle 3 puts two flushed rows and a full row into the write buffer, and
+  // channel 2 then holds an ended packet that may be flushed only once the
+  // buffer has emptied. Rows are checked for their channel and pad.
+  task automatic three_rows_then_waiting_flush();
+    string expected [3];
+    string found [3];
+    int remaining [3];
+    int channel;
+    int left;
+    realtime limit;
+    expected = '{"0 7 0", "4", "0 7"};
+    agent[0].ready_percent = 0;
+    agent[0].logging_rows = 1;
+
+    // cycles 1 to 4 at the packers, then idle
+    agent[0].send(1, 0, TAG_NEXT, 0, 1);
+    agent[0].send(1, 1);
+    agent[0].send(4, 0, TAG_FRESH);
+    agent[0].send(8, 0);
+    agent[0].send(8, 1);
+    agent[0].send(1, 0, TAG_NEXT, 0, 1);
+    agent[0].send(1, 0);
+    wait_senders_idle(8'h01, 100.0);
+    wait_ns(20.0);
+
+    agent[0].ready_percent = 100;
+    limit = $realtime + 100.0;
+    while (agent[0].logged_rows.size() < 6 && $realtime < limit)
+      @(negedge fclk);
+    wait_ns(20.0);
+    agent[0].logging_rows = 0;
+    for (int c = 0; c < 3; c++) begin
+      remaining[c] = 0;
+      found[c] = "";
+    end
+    foreach (agent[0].logged_rows[i]) begin
+      channel = agent[0].logged_channels[i];
+      left = remaining[channel];
+      found[channel] = {found[channel], (found[channel] == "") ? "" : " ",
+                        $sformatf("%0d", row_pad(agent[0].logged_rows[i], left))};
+      remaining[channel] = left;
+    end
+    for (int c = 0; c < 3; c++)
+      if (found[c] != expected[c])
+        agent[0].error($sformatf("channel %0d: rows with %s pad slots after three rows in one cycle, expected %s", c,
+                                 (found[c] == "") ? "no" : found[c], expected[c]));
+  endtask
+
   // flushes
   task automatic test_flush();
     int end_slot;
@@ -969,6 +1131,7 @@ module alewife_lrx_tb;
     int entry;
     bit single;
     string missing;
+    three_rows_then_waiting_flush();
     for (int k = 0; k < PORTS; k++) begin
       agent[k].sending = 0;
       agent[k].ready_percent = 100;

@@ -155,6 +155,14 @@ package lrx_tb_pkg;
     int presented_channel;
     int stall_cycles;
     longint rows_taken;
+    bit logging_rows;
+    logic [255:0] logged_rows[$];
+    int logged_channels[$];
+
+    // first rows after a marked port reset
+    realtime fresh_rows_after;
+    realtime fresh_restart_time;
+    bit fresh_row_seen[3];
 
     function new(int port_index, int seed);
       port = port_index;
@@ -223,6 +231,11 @@ package lrx_tb_pkg;
       presented_channel = -1;
       stall_cycles = 0;
       rows_taken = 0;
+      logging_rows = 0;
+      fresh_rows_after = 0;
+      fresh_restart_time = 0;
+      for (int c = 0; c < 3; c++)
+        fresh_row_seen[c] = 0;
     endfunction
 
     function string name();
@@ -452,6 +465,8 @@ package lrx_tb_pkg;
       gap_remaining = 0;
       script_gap_loaded = 0;
       tags_waiting.delete();
+      if (fresh_rows_after > fresh_restart_time)
+        fresh_restart_time = now;
       model.port_restart(now);
       match_checking = 0;
     endfunction
@@ -629,6 +644,26 @@ package lrx_tb_pkg;
       end
     endfunction
 
+    // The first row of each channel that carries eg_restart after the marked
+    // reset must begin with a packet sent after the neighbor saw that reset's
+    // restart, since the queue was cleared in between. The send time is
+    // compared because the model's old flag follows the latest reset, which
+    // may come before that row is taken.
+    function void check_fresh_row(logic [255:0] row, int channel);
+      lrx_channel_record record;
+      realtime since;
+      record = model.channels[channel];
+      since = (fresh_restart_time > fresh_rows_after) ? fresh_restart_time : fresh_rows_after;
+      fresh_row_seen[channel] = 1;
+      foreach (record.packets[i])
+        if (record.packets[i].slots[0] === row[31:0]) begin
+          if (record.packets[i].start_time < since)
+            error($sformatf("channel %0d: first eg_restart row after the %0.3f ns reset holds %s, sent before its restart",
+                            channel, fresh_rows_after, model.packet_name(record.packets[i])));
+          return;
+        end
+    endfunction
+
     // egress row check and eg_ready
     function void fabric_cycle(input bit fabric_reset_n, input logic valid, input logic [255:0] data,
                                input logic [1:0] channel, input logic restart, input realtime now,
@@ -679,10 +714,17 @@ package lrx_tb_pkg;
       if (trace && valid === 1'b1)
         $display("%0.3f ns %s egress: channel %0d restart %b ready %b data %h", now, name(), channel, restart, ready, data);
       if (valid === 1'b1 && ready) begin
+        if (fresh_rows_after > 0 && presented_time > fresh_rows_after && restart === 1'b1 &&
+            !fresh_row_seen[channel])
+          check_fresh_row(data, int'(channel));
         message = model.take_row(data, int'(channel), restart, presented_time > model.reset_time, now);
         if (message != "")
           error(message);
         rows_taken++;
+        if (logging_rows) begin
+          logged_rows.push_back(data);
+          logged_channels.push_back(int'(channel));
+        end
         hold_pending = 0;
         presented_channel = -1;
       end else if (valid === 1'b1) begin
@@ -730,6 +772,9 @@ package lrx_tb_pkg;
         if (record.outstanding != 0)
           error($sformatf("channel %0d: %0d slots were sent and not delivered", c, record.outstanding));
       end
+      for (int c = 0; c < 3; c++)
+        if (fresh_rows_after > 0 && !fresh_row_seen[c])
+          error($sformatf("channel %0d: no row with eg_restart after the port reset at %0.3f ns", c, fresh_rows_after));
       if (model.matcher.retired.size() != 0)
         error($sformatf("%0d retired tags never appeared on nbr_match, first %02h",
                         model.matcher.retired.size(), model.matcher.retired[0]));
