@@ -41,59 +41,6 @@ set_dont_touch [get_cells $clock_cells]
 set_dont_touch [get_nets [lsort -unique $clock_nets]]
 puts "clock networks: [llength $clock_cells] cells and [llength [lsort -unique $clock_nets]] nets kept"
 
-# write stage inputs
-# The partition forwards qw_clk too little ahead of its own registers for the write
-# stage's tree, so hold on the partition's outputs into the write stage misses by up
-# to the tree's delay in every mode. Buffering each of those inputs for it would put
-# several thousand delay cells into the SRAM channels, so these nets are kept as they
-# are until the partition forwards its clock earlier. A net that also feeds other
-# logic, such as the write enable into the clock gates, stays free for repair.
-set write_registers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $partition_master} {
-    foreach iterm [dict get [clock_network [[$inst findITerm $write_clock_pin] getNet]] registers] {
-      dict set write_registers [[$iterm getInst] getName] 1
-    }
-  }
-}
-set boundary_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $partition_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set path {}
-    set nets [list [$iterm getNet]]
-    set reaches 0
-    set others 0
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      lappend path [$net getName]
-      foreach load [$net getITerms] {
-        set load_inst [$load getInst]
-        if {![$load isInputSignal]} {
-          continue
-        } elseif {[dict exists $write_registers [$load_inst getName]]} {
-          set reaches 1
-        } elseif {[is_repeater [$load_inst getMaster]]} {
-          lappend nets [[$load_inst findITerm Y] getNet]
-        } else {
-          set others 1
-        }
-      }
-    }
-    if {$reaches && !$others} {
-      lappend boundary_nets {*}$path
-    }
-  }
-}
-set_dont_touch [get_nets $boundary_nets]
-puts "write stage inputs: [llength $boundary_nets] nets kept"
-
 # constraints after the tree
 estimate_parasitics -placement
 read_built_modes $modes $repair_corners

@@ -107,8 +107,10 @@ set write_clock_pin qw_clk
 set clock_wire_layer M5
 set trunk_buffer BUFx24_ASAP7_75t_R
 set trunk_branches {2 4}
-set tap_buffer BUFx16f_ASAP7_75t_R
-set branch_buffer BUFx12f_ASAP7_75t_R
+# The taps and branches drive 40 to 50 fF each; at x16 and x12 their late arrival
+# reached 353 ps at the last register, over the 350 ps insertion target.
+set tap_buffer BUFx24_ASAP7_75t_R
+set branch_buffer BUFx16f_ASAP7_75t_R
 set branch_size 8
 set leaf_buffer BUFx8_ASAP7_75t_R
 set gate_cell ICGx8DC_ASAP7_75t_R
