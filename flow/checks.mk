@@ -74,11 +74,15 @@ check-rate-switch-top:
 	  --work $(CHECKS_DIR)/rate_switch_top --result $(CHECKS_DIR)/rate_switch_top.txt
 
 # delays of the routed partition with its parasitics, one corner a session
-$(CHECKS_DIR)/sdf/lrx_port_%.sdf: $(CHECK_PORT_DATABASE) scripts/write_sdf.tcl
+# The scan input's checks that hold whatever SE is are dropped. The switch-over runs
+# hold SE at 0, where SI is not sampled, and a chain may pass from one side of the
+# clock mux to the other (enable_a into enable_b missed by 1.4 ps at FF on SI).
+$(CHECKS_DIR)/sdf/lrx_port_%.sdf: $(CHECK_PORT_DATABASE) scripts/write_sdf.tcl flow/checks.mk
 	@mkdir -p $(@D)
 	SDF_DATABASE=$(CHECK_PORT_DATABASE) SDF_PARASITICS=$(CHECK_PORT_PARASITICS) SDF_CONSTRAINTS=$(CHECK_PORT_VIEW_SDC) \
 	SDF_FILE=$@ CORNER_LIBS="$(KIT_$(shell echo $* | tr a-z A-Z)_LIBS)" \
 	  $(call layout_session,scripts/write_sdf.tcl,$(@D)/write_sdf_$*.log)
+	sed -i -E '/^ *\((SETUP|HOLD) \((pos|neg)edge SI\) /d' $@
 
 # each check must fail on its own test case
 expect_failure = ! $(1) > /dev/null && tail -1 $(2) | grep '^FAIL:'
