@@ -36,16 +36,26 @@ gds = "build/lrx_port/views/lrx_port.gds"
 lib = { slow = "build/lrx_port/views/lrx_port_slow.lib", typical = "build/lrx_port/views/lrx_port_typical.lib", fast = "build/lrx_port/views/lrx_port_fast.lib" }
 
 # crossings
+# Signals into a partition meet its synchronizers inside the hardened block, which
+# the partition's own sign-off run checks. The top sees only the block's pins.
 [[crossing]]
-scheme = "reset"
-from = ["rst_fab_n", "rst_ring_n", "rst_port_n"]
-modes = ["rate_a", "rate_b"]
-reason = "each domain's reset is an asynchronous pin, taken through a two-stage reset synchronizer in that domain"
+scheme = "other"
+from = ["rst_port_n", "rst_ring_n", "phy_rate_b", "u_queue*.u_read.q_rptr_gray*", "u_queue*.u_read.u_fabric_control.fab_req*", "u_queue*.u_read.u_fabric_control.fab_ack*", "u_queue*.u_read.u_fabric_control.fab_clear*"]
+to = ["u_port*.rst_port_n", "u_port*.rst_ring_n", "u_port*.phy_rate_b", "u_port*.q_rptr_gray", "u_port*.q_fab_req", "u_port*.q_fab_ack", "u_port*.q_fab_clear"]
+reason = "each enters a two-stage synchronizer, or a reset synchronizer, inside the partition, whose own crossings check covers it"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["phy_rate_b"]
-reason = "the rate select is an asynchronous pin, synchronized inside each partition on both sides of its clock mux"
+scheme = "other"
+from = ["scan_in", "u_port*.scan_out"]
+to = ["u_port*.scan_in"]
+modes = ["rate_a", "rate_b"]
+reason = "scan path, sampled only while scan_en is 1; the rate modes hold scan_en at 0, and scan_shift shifts every chain on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n", "rst_ring_n"]
+modes = ["rate_a", "rate_b"]
+reason = "each domain's reset is an asynchronous pin, taken through a two-stage reset synchronizer in that domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -56,16 +66,6 @@ reason = "write pointers in Gray code, synchronized in two stages on fclk"
 scheme = "synchroniser"
 from = ["u_queue*.u_write_stage.port_halt*", "u_queue*.u_write_stage.port_clear*"]
 reason = "queue restart handshake levels from the port clock, synchronized in two stages on fclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_queue*.u_read.q_rptr_gray*"]
-reason = "read pointers in Gray code, synchronized in two stages on the port clock inside the partition"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_queue*.u_read.u_fabric_control.fab_req*", "u_queue*.u_read.u_fabric_control.fab_ack*", "u_queue*.u_read.u_fabric_control.fab_clear*"]
-reason = "queue restart handshake levels from fclk, synchronized in two stages on the port clock inside the partition"
 
 [[crossing]]
 scheme = "synchroniser"
