@@ -167,8 +167,8 @@ Floorplan
 
 The partition's outline follows from its cell area after the scan swap
 (3,094 um2) at 61% utilization, in a rectangle of about 1:3. The core is
-41.148 x 123.390 um (762 sites by 457 rows) and the outline 43.308 x 125.550
-um. PCS, neighbor, rate, reset and port-clock pins are on the south edge on M5,
+41.094 x 123.120 um (761 sites by 456 rows) and the outline 43.254 x 125.280
+um, both on the top's M4 and M5 track pitch. PCS, neighbor, rate, reset and port-clock pins are on the south edge on M5,
 in the order of the die's own pins below them. The queue interface and the
 broadcast test and reset pins are on the north edge on M5, the ring and scan
 inputs on the west edge and the outputs on the east edge on M4. The clock mux
@@ -176,14 +176,16 @@ cells are fixed at the middle of the south edge next to the clock pins. The
 partition routes on M1 to M5 with supply straps on M5, which are also its
 supply pins.
 
-The top places the eight partitions abreast on the south edge, port 0 at the
-west, at a pitch of 49.344 um, which leaves channels of 6.036 um between them
-(the limit is 10 um). The 32 SRAMs form one row 4.338 um above the partitions.
-Each port's four SRAMs make a quad of 47.408 um: two facing pairs, the west
+The top places the eight partitions abreast above a band of 4.32 um along
+the south edge, port 0 at the west, at a pitch of 49.296 um, which leaves
+channels of 6.042 um between them (the limit is 10 um). The band holds a
+buffer for each die pin that meets a partition pin, and the delay cells of
+those pins. The 32 SRAMs form one row 4.32 um above the partitions.
+Each port's four SRAMs make a quad of 47.464 um: two facing pairs, the west
 memory of each pair mirrored, around a logic channel of 6.984 um that holds the
 pair's write stage and read capture registers. With the 1 um halo the channel
 rows are 4.98 um long, so every row segment gets its own taps. The egress band
-above the SRAM row is 20.11 um high and holds each port's read side above its
+above the SRAM row is 20.13 um high and holds each port's read side above its
 own column, with that port's ``eg_`` pins on the north edge above it. ``fclk``
 enters at the middle of the north edge, and the ring, reset and test pins are
 on the west edge.
@@ -191,14 +193,15 @@ on the west edge.
 =================== ========================
 Item                Size
 =================== ========================
-die                 399.114 x 187.920 um (2.12:1)
+die                 398.736 x 191.970 um (2.08:1)
 core inset          2.160 um
-partition           43.308 x 125.550 um
-partition pitch     49.344 um
-channel             6.036 um
+partition           43.254 x 125.280 um
+port buffer band    4.320 um
+partition pitch     49.296 um
+channel             6.042 um
 SRAM                8.360 x 33.600 um
-SRAM quad           47.408 um
-egress band         20.110 um
+SRAM quad           47.464 um
+egress band         20.130 um
 =================== ========================
 
 The top routes on M1 to M7 and crosses the partitions on M6 and M7 only. Its
