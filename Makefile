@@ -41,7 +41,7 @@ signoff:
 	-$(MAKE) signoff-port
 	-$(MAKE) views-port final-top
 	-$(MAKE) signoff-top
-	-$(MAKE) checks check-clocks-port check-vt-port flat-timing
+	-$(MAKE) checks check-clocks-port check-vt-port check-clocks-top check-chains-top check-vt-top flat-timing
 	@for result in $(BUILD)/checks/*.txt; do echo "$$result: $$(tail -1 $$result)"; done
 
 signoff-top: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds

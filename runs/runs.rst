@@ -19,6 +19,9 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 008 full sign-off               partition GDS                   +112      0        +8.1        0        0   68.0% util.
 009 full sign-off, recorded     partition GDS, SIGNOFF PASS     +112      0        +8.1        0        0   68.0% util.
 010 first routed top            top       detailed route        +31.1     0        -124 (scan) 4        3   -
+011 top sign-off, layout groups top       GDS                   +17.5     0        -215 (scan) 0        0   -
+011 partition qw_clk tap moved  partition GDS                   +114.3    0        +10.6       0        1   -
+012 full sign-off, recorded     partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
 === =========================== ========= ===================== ========= ======== =========== ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
