@@ -9,21 +9,25 @@ include flow/flat.mk
 
 LEVELS := lrx_port alewife_lrx
 
-.PHONY: test bench model signoff-ci early port top signoff signoff-top picture clean
+.PHONY: test bench model signoff-ci early early-lrx_port early-alewife_lrx port top signoff signoff-top picture clean
+.PHONY: $(addprefix signoff-ci-,$(LEVELS))
 
 # continuous integration: sources, bench and mutants at both levels, the
 # partition's flow through global placement with its checks and equivalence,
-# the early sign-off of both levels
-test: signoff-ci ci-port early
+# the early sign-off of both levels; the five parts run side by side
+CI_JOBS ?= 5
+test:
+	$(MAKE) -j$(CI_JOBS) signoff-ci early ci-port
 
-signoff-ci:
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$$level || exit 1; \
-	done
+signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
+$(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$*
 
-early: $(PORT_BUILD)/checks.def $(TOP_BUILD)/synth.v
-	$(SIGNOFF) run signoff/lrx_port.toml --early $(PORT_BUILD)/checks.def --out $(BUILD)/signoff/early_lrx_port
-	$(SIGNOFF) run signoff/alewife_lrx.toml --early $(TOP_BUILD)/synth.v --out $(BUILD)/signoff/early_alewife_lrx
+early: early-lrx_port early-alewife_lrx
+early-lrx_port: $(PORT_BUILD)/checks.def
+	$(SIGNOFF) run signoff/lrx_port.toml --early $< --out $(BUILD)/signoff/early_lrx_port
+early-alewife_lrx: $(TOP_BUILD)/synth.v
+	$(SIGNOFF) run signoff/alewife_lrx.toml --early $< --out $(BUILD)/signoff/early_alewife_lrx
 
 $(PORT_BUILD)/checks.def: $(PORT_BUILD)/checks.odb ;
 
