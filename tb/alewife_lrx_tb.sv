@@ -288,11 +288,12 @@ module alewife_lrx_tb;
       if ($realtime > limit) begin
         for (int k = 0; k < PORTS; k++)
           if (ports[k] && (!agent[k].ready_to_send() || (full_credit && !agent[k].credit_full())))
-            agent[k].error($sformatf({"not running %0.0f ns after its restart: restarting %0b, ",
-                                      "credit %0d %0d %0d, expected %0d %0d %0d"},
-                                     timeout_ns, agent[k].restarting, agent[k].credit[0], agent[k].credit[1],
-                                     agent[k].credit[2], agent[k].model.initial_credit(0),
-                                     agent[k].model.initial_credit(1), agent[k].model.initial_credit(2)));
+            // format strings built by concatenation print garbage in Verilator
+            agent[k].error({$sformatf("not running %0.0f ns after its restart: restarting %0b, ", timeout_ns,
+                                      agent[k].restarting),
+                            $sformatf("credit %0d %0d %0d, expected %0d %0d %0d", agent[k].credit[0],
+                                      agent[k].credit[1], agent[k].credit[2], agent[k].model.initial_credit(0),
+                                      agent[k].model.initial_credit(1), agent[k].model.initial_credit(2))});
         break;
       end
       @(negedge fclk);
@@ -859,6 +860,32 @@ module alewife_lrx_tb;
     reset_ports(8'h01, 20.0);
     wait_ports_ready(8'h01, 0, 1000.0);
     wait_ns(150.0);
+
+    // Port reset on the ports with reset regions, then a fabric reset, both
+    // inside a ring reset and with rows unread. The fabric reset falls in the
+    // ports' queue restart, and every queue must run again with its full credit.
+    for (int k = 0; k < PORTS; k++)
+      agent[k].ready_percent = 0;
+    wait_ns(100.0);
+    for (int k = 0; k < PORTS; k++)
+      agent[k].sending = 0;
+    wait_senders_idle('1, 1000.0);
+    @(negedge rclk);
+    #1.3;
+    rst_ring_n = 1'b0;
+    ring.model.ring_reset();
+    wait_ns(30.0);
+    reset_ports(8'hf0, MIN_RESET);
+    wait_ns(10.0);
+    reset_fabric(MIN_RESET);
+    wait_ns(10.0);
+    rst_ring_n = 1'b1;
+    for (int k = 0; k < PORTS; k++)
+      agent[k].ready_percent = 80;
+    wait_ports_ready('1, 1, 1000.0);
+    for (int k = 0; k < PORTS; k++)
+      agent[k].sending = 1;
+    wait_ns(100.0);
     drain_and_check();
   endtask
 
