@@ -72,8 +72,44 @@ by the partition's own run). Slack failed only because the open list still
 held a row for the hold misses of record 011, under which nothing failed any
 more.
 
-A run with ``--record`` on 1cb3173, which writes that row, was in progress
-when this record was written.
+The run with ``--record`` on 1cb3173 (``-j 14``, 4,548 s) wrote that row and
+passed, with the same figures::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 44 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    6 of 6 items passed, 71 s
+  PASS  placement    4 of 4 items passed, 92 s
+  PASS  design       14 of 14 items passed, 106 s
+  PASS  grid         7 of 7 items passed, 197 s
+  PASS  bench        32 of 32 items passed, 232 s
+  PASS  equiv        6 of 6 items passed, 248 s
+  PASS  crossings    11 of 11 items passed, 274 s
+  PASS  coverage     3 of 3 items passed, 276 s
+  PASS  macros       11 of 11 items passed, 293 s
+  PASS  rtl          6 of 6 items passed, 347 s
+  PASS  parasitics   3 of 3 items passed, 549 s
+  PASS  electrical   19 of 19 items passed, 553 s
+  PASS  corners      14 of 14 items passed, 560 s
+  PASS  slack        54 of 54 items passed, 562 s
+  PASS  gatesim      22 of 22 items passed, 789 s
+  PASS  routing      6 of 6 items passed, 803 s
+  PASS  power        20 of 20 items passed, 823 s
+  PASS  lvs          7 of 7 items passed, 831 s
+  PASS  ir           2 of 2 items passed, 1154 s
+  PASS  mutants      2 of 2 items passed, 2304 s
+  PASS  drc          3 of 3 items passed, 2315 s
+  PASS  exceptions   3 of 3 items passed, 4522 s
+  PASS  clocks       21 of 21 items passed, 4523 s
+  PASS  sdc          50 of 50 items passed, 4542 s
+  PASS  constrained  26 of 26 items passed, 4548 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS alewife_lrx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Project checks
 --------------

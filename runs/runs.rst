@@ -22,7 +22,7 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 011 top sign-off, layout groups top       GDS                   +17.5     0        -215 (scan) 0        0   -
 011 partition qw_clk tap moved  partition GDS                   +114.3    0        +10.6       0        1   -
 012 full sign-off, recorded     partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
-013 full sign-off               top       GDS, all but record   +16.4     0        +3.7 (scan) 0        0   84.9% util.
+013 full sign-off, recorded     top       GDS, SIGNOFF PASS     +16.4     0        +3.7 (scan) 0        0   84.9% util.
 === =========================== ========= ===================== ========= ======== =========== ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
