@@ -95,3 +95,7 @@ min = 255.0
 [[goal]]
 figure = "bench_rate_b_gbps"
 min = 127.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 76550.0
