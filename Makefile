@@ -6,6 +6,7 @@ include flow/lrx_port.mk
 include flow/alewife_lrx.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/area.mk
 
 LEVELS := lrx_port alewife_lrx
 

@@ -1,0 +1,39 @@
+# area by class of cell, from the routed layouts
+# LAYOUT_BUILD names the build folder whose layouts are read; the tables go to this
+# build's checks folder either way.
+LAYOUT_BUILD ?= $(BUILD)
+AREA_LEVELS := lrx_port alewife_lrx
+AREA_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)
+AREA_alewife_lrx_LEFS = $(firstword $(wildcard $(LAYOUT_BUILD)/lrx_port/views/lrx_port.lef) $(PARTITION_LEF))
+
+.PHONY: area $(addprefix area-,$(AREA_LEVELS))
+area: $(addprefix area-,$(AREA_LEVELS))
+$(addprefix area-,$(AREA_LEVELS)): area-%: $(BUILD)/checks/area_%.txt
+
+$(BUILD)/checks/area_%.txt: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/synth.v flow/common/cell_area.py
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/common/cell_area.py --def $< --netlist $(LAYOUT_BUILD)/$*/synth.v --holds \
+	  $(foreach lef,$(AREA_LEFS) $(AREA_$*_LEFS),--lef $(lef)) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# pictures of the routed partition and top
+PORT_PICTURE := doc/images/lrx_port_routed.png
+.PHONY: picture-port
+picture: picture-port
+picture-port: $(LAYOUT_BUILD)/lrx_port/final.def flow/lrx_port/image.tcl
+	@mkdir -p $(BUILD)/logs $(dir $(PORT_PICTURE))
+	IMAGE_DEF=$< IMAGE_RESOLUTION=0.06 IMAGE_OUT=$(PORT_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/lrx_port/image.tcl > $(BUILD)/logs/picture_lrx_port.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/picture_lrx_port.log; exit 1; }
+
+# the area table must fail on a cell that fits no class
+check-cases: area-case
+.PHONY: area-case
+area-case:
+	@mkdir -p $(BUILD)/checks
+	@! $(PYTHON) flow/common/cell_area.py --def tests/cases/area_unknown_cell.def \
+	  --netlist tests/cases/area_unknown_cell.v --holds $(foreach lef,$(AREA_LEFS),--lef $(lef)) \
+	  > $(BUILD)/checks/case_area_unknown_cell.txt \
+	  && tail -1 $(BUILD)/checks/case_area_unknown_cell.txt | grep '^FAIL:'
