@@ -55,8 +55,8 @@ signoff-top: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 # the README's picture of the routed top
 picture: $(TOP_BUILD)/final.def
 	@mkdir -p doc/images
-	$(TOP_STAGE_ENV) IMAGE_STAGE=final IMAGE_RESOLUTION=0.5 IMAGE_OUT=doc/images/alewife_lrx_routed.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(TOP_SCRIPTS)/image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+	$(TOP_STAGE_ENV) IMAGE_STAGE=final IMAGE_RESOLUTION=0.3 IMAGE_OUT=doc/images/alewife_lrx_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit $(TOP_SCRIPTS)/image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 port: place-port
 top: place-top

@@ -24,8 +24,8 @@ PORT_PICTURE := doc/images/lrx_port_routed.png
 picture: picture-port
 picture-port: $(LAYOUT_BUILD)/lrx_port/final.def flow/lrx_port/image.tcl
 	@mkdir -p $(BUILD)/logs $(dir $(PORT_PICTURE))
-	IMAGE_DEF=$< IMAGE_RESOLUTION=0.06 IMAGE_OUT=$(PORT_PICTURE) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit flow/lrx_port/image.tcl > $(BUILD)/logs/picture_lrx_port.log 2>&1 \
+	IMAGE_DEF=$< IMAGE_RESOLUTION=0.15 IMAGE_OUT=$(PORT_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit flow/lrx_port/image.tcl > $(BUILD)/logs/picture_lrx_port.log 2>&1 \
 	  || { tail -5 $(BUILD)/logs/picture_lrx_port.log; exit 1; }
 
 # the area table must fail on a cell that fits no class
