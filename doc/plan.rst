@@ -162,6 +162,78 @@ register) to read one row per ``fclk`` cycle with ``eg_ready`` registered,
 because a row takes four cycles from the read to the egress register and
 its place is freed one cycle after it is taken.
 
+Placed cells
+~~~~~~~~~~~~
+
+The routed layouts of records 012 (partition) and 013 (top) hold the cells
+below, counted by ``make area`` (``flow/common/cell_area.py``) from each
+level's final DEF and its synthesized netlist. Areas are the cells' LEF
+outlines. Flip-flops are all scan flip-flops after the scan swap. Taps include
+the end caps, and fill is filler cells only, because the flow places no decap
+cells. A cell that fits no class would be counted as other and fail the table.
+
+============================== ========= ========== ========= ==========
+Class                          Partition            Top
+------------------------------ -------------------- --------------------
+\                              Cells     Area (um2) Cells     Area (um2)
+============================== ========= ========== ========= ==========
+logic                          11,838    1,266.4    16,404    1,340.2
+flip-flops (scan)              4,669     1,706.2    14,363    5,235.3
+clock gates                    78        26.8       600       419.9
+tie cells                      14        0.6        2,072     90.6
+clock tree buffers             239       56.6       328       79.1
+hold and delay cells           2,965     189.8      19,650    1,594.8
+repair buffers (setup, slew)   1,782     153.7      13,432    1,198.7
+port buffers                   334       22.3       2,258     166.1
+**placed cells**               21,919    3,422.4    69,107    10,124.6
+taps                           1,141     33.3       11,764    343.0
+fill                           58,064    1,603.8    193,386   5,509.5
+SRAMs                          0         0          32        8,988.7
+partitions                     0         0          8         43,350.9
+other                          0         0          0         0
+============================== ========= ========== ========= ==========
+
+The block places 244,459 cells (eight partitions of 21,919 and the top's
+69,107), against the estimate of about 224,000 (eight partitions of 26,000
+and 16,000 at the top). Synthesis gave 166,860 (17,002 a partition and 30,844
+at the top). The partition grows by 29% in layout and the top by 124%.
+
+Hold cells are the top's largest class, 28% of its placed cells and 16% of
+their area. The top's repair times hold in every mode at the slow and the fast
+corner with a 15 ps margin, and before it ran the fast corner missed hold at
+3,083 endpoints in ``rate_a`` and 3,707 in ``scan_shift`` (repair log of
+record 013). Each hold cell is counted below by the endpoints that its output
+reaches through buffers and logic, and by the rows it is placed in.
+
+=========================================== ===== ==================================== ======
+Endpoints delayed (top)                     Cells Rows (top)                           Cells
+=========================================== ===== ==================================== ======
+SRAM ``wdata_in``                           8,143 logic channels of the SRAM row       11,810
+SRAM ``waddr_in``, ``wen_in``, ``raddr_in`` 498   egress band                          4,805
+flip-flop data inputs                       5,197 between the partitions and the SRAMs 1,715
+flip-flop scan inputs (SI)                  3,418 port buffer band                     1,061
+output ports                                1,850 channels between the partitions      259
+several kinds                               544
+=========================================== ===== ==================================== ======
+
+Most of them sit in the SRAM channels on the write side. The SRAM's timing
+view is a typical one, used unchanged at every corner, and asks for 50 ps of
+hold on every write pin. At FF the write-stage registers' clock-to-output is
+far shorter, so each of the 2,048 write-data pins gets about four buffers.
+The 8,641 cells on SRAM pins rest on the SRAM's typical-only view and are an
+estimate. The data inputs are mostly the write-stage registers fed from
+partition pins and the first stage of the write-pointer synchronizers, and the
+scan inputs are mostly the chains through the read side's row buffers. At the
+top the hold cells are BUFx2 and BUFx4 buffers, not the kit's HB delay cells,
+because the top's stages keep the don't-use list, which names every ``xp``
+cell, while the partition's repair uses HB1xp67 to HB4xp67.
+
+The partition's hold cells are 13.5% of its cells. 2,224 of them delay scan
+inputs and 704 data inputs. The top's 2,072 tie cells come from placement's
+repair, which gives each tied pin of the SRAMs and partitions a tie cell of its
+own. Its repair buffers come from timing-driven placement, setup repair (2,180)
+and the route stage's slew repair (4,145).
+
 Floorplan
 ---------
 
@@ -175,6 +247,15 @@ inputs on the west edge and the outputs on the east edge on M4. The clock mux
 cells are fixed at the middle of the south edge next to the clock pins. The
 partition routes on M1 to M5 with supply straps on M5, which are also its
 supply pins.
+
+.. image:: images/lrx_port_routed.png
+   :width: 30%
+   :alt: routed partition, placed cells with the clock tree above the registers
+
+The picture of the routed partition (record 012), drawn by ``make picture``,
+shows its placed cells in blue and, in yellow, the clock nets from the clock
+pins through the mux and the tree's buffers. The nets from the last buffers to
+the registers are left out.
 
 The top places the eight partitions abreast above a band of 4.32 um along
 the south edge, port 0 at the west, at a pitch of 49.296 um, which leaves
