@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -36,10 +37,10 @@ def read_list(path):
     return [line.split("//")[0].strip() for line in path.read_text().splitlines() if line.split("//")[0].strip()]
 
 
-def design_files(design_list):
-    files = read_list(ROOT / design_list)
+def design_files(design_list, root=ROOT):
+    files = read_list(root / design_list)
     memory = "tb/models/fakeregfile_128x64.sv"
-    if (ROOT / memory).exists() and not any(Path(name).name == Path(memory).name for name in files):
+    if (root / memory).exists() and not any(Path(name).name == Path(memory).name for name in files):
         files.append(memory)
     return files
 
@@ -49,23 +50,23 @@ def cell_models():
     return sorted(str(path) for path in folder.glob("asap7sc7p5t_*.v"))
 
 
-def file_list(design_list):
-    return design_files(design_list) + read_list(ROOT / "tb" / "alewife_lrx_tb.f")
+def file_list(design_list, root=ROOT):
+    return design_files(design_list, root) + read_list(root / "tb" / "alewife_lrx_tb.f")
 
 
-def build_verilator(design_list, jobs):
-    folder = BUILD / "verilator"
+def build_verilator(design_list, jobs, root=ROOT, build=BUILD):
+    folder = build / "verilator"
     argv = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", *VERILATOR_WARNINGS,
             "--x-initial", "unique", "--x-assign", "unique", "--top-module", "alewife_lrx_tb",
             "--Mdir", str(folder), "-o", "bench", "-j", str(jobs),
             "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
-            *[argument for model in cell_models() for argument in ("-v", model)], *file_list(design_list)]
+            *[argument for model in cell_models() for argument in ("-v", model)], *file_list(design_list, root)]
     started = time.time()
-    done = subprocess.run(argv, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    (BUILD / "verilator_build.log").write_text(done.stdout)
+    done = subprocess.run(argv, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    (build / "verilator_build.log").write_text(done.stdout)
     if done.returncode:
         errors = [line for line in done.stdout.splitlines() if line.startswith("%Error")]
-        sys.exit("bench build failed: " + (errors[0] if errors else "see build/tb/verilator_build.log"))
+        sys.exit("bench build failed: " + (errors[0] if errors else f"see {build}/verilator_build.log"))
     print(f"built in {time.time() - started:.0f} s")
     return folder / "bench"
 
@@ -85,9 +86,9 @@ def verdict(output, code):
     return None
 
 
-def run_verilator(program, plusargs, seed):
+def run_verilator(program, plusargs, seed, build=BUILD):
     name = plusargs.replace("+", "").replace(" ", ",")
-    log = BUILD / f"verilator.{name}.log"
+    log = build / f"verilator.{name}.log"
     argv = [str(program), f"+verilator+seed+{seed}", *plusargs.split(), f"+seed={seed}", FCLK_PERIOD]
     started = time.time()
     done = subprocess.run(argv, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -111,6 +112,33 @@ def run_simulator(design_list, plusargs, seed):
     return name, verdict(done.stdout, done.returncode), time.time() - started, 0.0, done.stdout
 
 
+# A test case is a patch on the design or the bench, applied to a copy of the
+# sources. The case passes when at least one of its runs fails.
+def run_case(patch, design_list, runs, seed, jobs):
+    build = BUILD / "cases" / patch.stem
+    root = build / "sources"
+    shutil.rmtree(build, ignore_errors=True)
+    root.mkdir(parents=True)
+    for folder in ("rtl", "tb", "model"):
+        shutil.copytree(ROOT / folder, root / folder)
+    done = subprocess.run(["patch", "-p1", "-s", "-i", str(patch.resolve())], cwd=root,
+                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if done.returncode:
+        sys.exit(f"case {patch.name}: patch does not apply: {done.stdout.strip()}")
+    program = build_verilator(design_list, jobs, root, build)
+    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+        results = list(pool.map(lambda run: run_verilator(program, run, seed, build), runs))
+    failed = [(name, problem) for name, problem, *_ in results if problem is not None]
+    for name, problem, wall, cpu, _ in results:
+        print(f"case {patch.stem:28} {name:20} {'FAIL' if problem else 'PASS'} {cpu or wall:7.1f} s"
+              + (f"\n{'':30} {problem}" if problem else ""))
+    if failed:
+        print(f"case {patch.stem}: caught")
+        return 0
+    print(f"case {patch.stem}: NOT caught, every run passed")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", choices=["verilator", "project", "both"], default="verilator")
@@ -119,6 +147,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--design", default="rtl/alewife_lrx.f", help="the design's file list")
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--case", type=Path, help="a patch under tests/cases that the listed runs must catch")
     arguments = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -126,6 +155,8 @@ def main():
     if arguments.only:
         wanted = arguments.only.split(",")
         runs = [run for run in RUNS if run.split("=")[1].split()[0] in wanted]
+    if arguments.case:
+        return run_case(arguments.case, arguments.design, runs, arguments.seed, arguments.jobs)
 
     results = []
     if arguments.simulator in ("verilator", "both"):
