@@ -126,13 +126,14 @@ Credit
 
 Credit counts slots, separately for each channel. Each channel keeps a reserve
 of 8 slots that is never granted to the sender, so that a partial row can be
-padded. A row read by the fabric frees 8 slots. These first refill the reserve
-up to 8 and the rest are returned.
+padded. A row frees 8 slots when the read side reads it from the queue memory
+(see Egress), which may be before the fabric takes it. These first refill the
+reserve up to 8 and the rest are returned.
 
 ``nbr_credit_slots[K][c]`` carries the number of slots of channel ``c``
 returned in that cycle, 0 to 63. A slot is credited once only. The first
-return of a row's slots leaves the port no later than six port cycles after
-the port cycle in which the fabric reads that row.
+return of a row's slots leaves the port no later than the sixth rising edge
+of the port clock after the fabric reads that row from the memory.
 
 While the queue runs and no port restart is in progress, for each channel,
 
@@ -145,6 +146,20 @@ pointer through its synchronizer, and slots in flight are slots sent and not
 yet received, together with credit returned and not yet seen by the sender.
 Counted from the fabric's own read pointer, the balance can be off for the
 few port cycles that a read takes to cross.
+
+At the pins the balance is bounded as follows. For each channel let ``B`` be
+the slots returned on ``nbr_credit_slots`` since the port's restart, less the
+packet slots taken from the egress since then, less the region's slots less
+the reserve. Whenever the port runs and its initial credit has been returned,
+
+* ``B`` is at most 8 slots for each row that the read side may hold (five
+  rows, or four of this channel while a row of another channel is presented),
+* ``B`` is at least minus 8 slots for each row of this channel taken from the
+  egress within the last six rising edges of the port clock.
+
+Pad slots widen either bound by the pad slots of rows that were flushed and
+not yet taken at that time. The bounds follow from the balance above, with
+every row read no later than it is taken.
 
 After a restart (see below) each channel returns its initial credit, which is
 8 x (region rows) less the reserve of 8.
@@ -188,6 +203,13 @@ high or low in any cycle.
 Channels that hold complete rows are served round robin, one row per
 ``fclk`` cycle at most. Rows of one channel leave in the order in which they
 were written. The order of rows of different channels is free.
+
+The read side reads a row from the queue memory ahead of the egress. Between
+the memory read and the cycle in which the fabric takes it, a row holds one
+of five places: the capture register, three skid entries and the egress
+register. A row is therefore read at most five rows ahead of the egress
+handshake, and its slots are freed at the read, not at the take. With
+``eg_ready`` low the read side fills its five places and then stops reading.
 
 ``eg_restart`` is high on the first row of each channel after a queue restart.
 The fabric drops any packet of that channel left open before it. After a

@@ -230,6 +230,10 @@ module alewife_lrx_tb;
     always @(negedge nbr_credit_restart[k])
       restart_fall[k] = $realtime;
 
+    always @(posedge port_clock[k])
+      if (agent[k] != null)
+        agent[k].port_edge($realtime);
+
     always @(negedge port_clock[k])
       if (agent[k] != null)
         agent[k].port_cycle(rst_port_n[k], nbr_credit_restart[k], nbr_credit_slots[k], nbr_match_valid[k],
@@ -480,8 +484,10 @@ module alewife_lrx_tb;
 
   function automatic void report_ports();
     for (int k = 0; k < PORTS; k++) begin
-      $display("port %0d: %0d packets delivered, %0d dropped at restarts, %0d rows, largest credit excess %0d slots",
-               k, agent[k].delivered(), agent[k].lost(), agent[k].rows_taken, agent[k].max_excess);
+      $display("port %0d: %0d packets delivered, %0d dropped at restarts, %0d rows", k, agent[k].delivered(),
+               agent[k].lost(), agent[k].rows_taken);
+      $display("port %0d: credit balance at most %0d slots over the read-ahead bound, %0d under the return bound", k,
+               agent[k].worst_excess, agent[k].worst_shortfall);
     end
   endfunction
 
@@ -1348,6 +1354,7 @@ module alewife_lrx_tb;
     ring = new(seed);
     for (int k = 0; k < PORTS; k++) begin
       agent[k] = new(k, seed);
+      agent[k].egress_credit = 1;
       ring.model.ports[k] = agent[k].model;
       agent[k].trace = (k == trace_port);
     end

@@ -5,10 +5,13 @@ package lrx_tb_pkg;
   import lrx_pkg::*;
   import lrx_model_pkg::*;
 
-  // The read side may hold rows between the queue and the egress registers.
-  // Their credit is returned before the bench can see them, so the credit
-  // check allows for this many rows.
+  // The partition bench takes a row at its read, and its own queue side
+  // checks credit exactly, so the agent's check there allows this many rows.
   localparam int HIDDEN_ROWS = 4;
+
+  // rows held by the top's read side, and port cycles from a read to its credit
+  localparam int READ_AHEAD_ROWS = 5;
+  localparam int READ_CREDIT_CYCLES = 6;
 
   localparam int RESTART_RISE_CYCLES = 4;
   localparam int RESTART_WORDS_TO_END = 16;
@@ -78,6 +81,69 @@ package lrx_tb_pkg;
     endfunction
   endclass
 
+  // Credit balance of one channel at the pins. A row taken from the egress
+  // may hold credit back for READ_CREDIT_CYCLES rising port edges. A balance
+  // outside its bounds is kept until rows taken later show enough pad slots
+  // that were already in the queue, and fails once no such row can come.
+  class lrx_credit_ledger;
+    realtime taken_time[$];
+    int taken_edges[$];
+    realtime pending_time[$];
+    int pending_amount[$];
+    int pending_explained[$];
+    bit pending_excess[$];
+    bit taken_since_pending;
+    bit armed;
+
+    function new();
+      taken_since_pending = 0;
+      armed = 0;
+    endfunction
+
+    function void restart();
+      pending_time.delete();
+      pending_amount.delete();
+      pending_explained.delete();
+      pending_excess.delete();
+      armed = 0;
+    endfunction
+
+    function void note(realtime now, int amount, bit excess);
+      int last;
+      last = pending_time.size() - 1;
+      if (last >= 0 && !taken_since_pending && pending_excess[last] == excess && pending_amount[last] >= amount)
+        return;
+      pending_time.push_back(now);
+      pending_amount.push_back(amount);
+      pending_explained.push_back(0);
+      pending_excess.push_back(excess);
+      taken_since_pending = 0;
+    endfunction
+
+    // pad slots of a row whose last real slot was sent at sent_time
+    function void explain(int pad, realtime sent_time);
+      realtime times[$];
+      int amounts[$];
+      int explained[$];
+      bit excess[$];
+      taken_since_pending = 1;
+      foreach (pending_time[i]) begin
+        if (pad > 0 && pending_time[i] > sent_time)
+          pending_explained[i] += pad;
+        if (pending_explained[i] < pending_amount[i]) begin
+          times.push_back(pending_time[i]);
+          amounts.push_back(pending_amount[i]);
+          explained.push_back(pending_explained[i]);
+          excess.push_back(pending_excess[i]);
+        end
+      end
+      pending_time = times;
+      pending_amount = amounts;
+      pending_explained = explained;
+      pending_excess = excess;
+    endfunction
+  endclass
+
   class lrx_port_agent;
     int port;
     lrx_port_model model;
@@ -136,6 +202,12 @@ package lrx_tb_pkg;
     int word_payload;
     int max_excess;
     longint cycle;
+
+    // credit at the pins against the egress
+    bit egress_credit;
+    lrx_credit_ledger ledger[3];
+    int worst_excess;
+    int worst_shortfall;
 
     // throughput window
     bit window_open;
@@ -216,6 +288,11 @@ package lrx_tb_pkg;
       word_payload = 0;
       max_excess = -1000;
       cycle = 0;
+      egress_credit = 0;
+      for (int c = 0; c < 3; c++)
+        ledger[c] = new();
+      worst_excess = -1000;
+      worst_shortfall = -1000;
       window_open = 0;
       window_cycles = 0;
       window_slots = 0;
@@ -251,10 +328,31 @@ package lrx_tb_pkg;
       match_checking = 0;
       reset_since_exit = 1;
       model.queue_reset(0, now);
+      restart_ledgers();
     endfunction
 
     function void fabric_reset_asserted(realtime now);
       model.queue_reset(1, now);
+      restart_ledgers();
+    endfunction
+
+    function void restart_ledgers();
+      lrx_credit_ledger lane;
+      for (int c = 0; c < 3; c++) begin
+        lane = ledger[c];
+        lane.restart();
+      end
+    endfunction
+
+    // rising port edge
+    function void port_edge(realtime now);
+      lrx_credit_ledger lane;
+      for (int c = 0; c < 3; c++) begin
+        lane = ledger[c];
+        foreach (lane.taken_edges[i])
+          if (lane.taken_time[i] < now)
+            lane.taken_edges[i]++;
+      end
     endfunction
 
     function void fabric_reset_released();
@@ -465,6 +563,7 @@ package lrx_tb_pkg;
       gap_remaining = 0;
       script_gap_loaded = 0;
       tags_waiting.delete();
+      restart_ledgers();
       if (fresh_rows_after > fresh_restart_time)
         fresh_restart_time = now;
       model.port_restart(now);
@@ -480,6 +579,102 @@ package lrx_tb_pkg;
       awaiting_first_credit = 1;
       tag_due = tag_on_restart_exit;
       model.capture_regions();
+    endfunction
+
+    // Credit held by the sender plus slots not yet taken from the egress,
+    // against the region less its reserve. Rows read ahead of the egress may
+    // raise it, and rows taken but not yet credited may lower it.
+    function void check_egress_credit(realtime now);
+      lrx_channel_record record;
+      lrx_credit_ledger lane;
+      int balance;
+      int upper;
+      int lower;
+      int ahead;
+      for (int c = 0; c < 3; c++) begin
+        record = model.channels[c];
+        lane = ledger[c];
+        while (lane.taken_edges.size() > 0 && lane.taken_edges[0] >= READ_CREDIT_CYCLES) begin
+          void'(lane.taken_time.pop_front());
+          void'(lane.taken_edges.pop_front());
+        end
+        if (record.bound_suspended) begin
+          lane.restart();
+          continue;
+        end
+        balance = credit[c] + record.outstanding + ((active && channel_now == c) ? total - index : 0)
+                  - (model.region_slots(c) - RESERVE_SLOTS);
+        ahead = READ_AHEAD_ROWS - ((presented_channel >= 0 && presented_channel != c) ? 1 : 0);
+        upper = SLOTS * ahead;
+        lower = -SLOTS * lane.taken_time.size();
+        if (balance - upper > worst_excess)
+          worst_excess = balance - upper;
+        if (balance > upper)
+          lane.note(now, balance - upper, 1);
+        if (!lane.armed) begin
+          lane.armed = balance >= lower;
+        end else begin
+          if (lower - balance > worst_shortfall)
+            worst_shortfall = lower - balance;
+          if (balance < lower)
+            lane.note(now, lower - balance, 0);
+        end
+        if (balance - SLOTS * (presented_channel == c) > max_excess)
+          max_excess = balance - SLOTS * (presented_channel == c);
+
+        // no row left that could hold pads sent before the oldest entry
+        if (lane.pending_time.size() > 0 && !record.open &&
+            (record.packets.size() == 0 || record.packets[0].start_time >= lane.pending_time[0])) begin
+          if (lane.pending_excess[0])
+            error({$sformatf("channel %0d: at %0.3f ns credit plus slots not yet taken exceeded ", c,
+                             lane.pending_time[0]),
+                   $sformatf("the region less the reserve by %0d slots, beyond %0d rows held by the read side ",
+                             lane.pending_amount[0] + SLOTS * ahead, ahead),
+                   $sformatf("and %0d pad slots of rows then in the queue", lane.pending_explained[0])});
+          else
+            error({$sformatf("channel %0d: at %0.3f ns credit plus slots not yet taken fell %0d slots short ", c,
+                             lane.pending_time[0], lane.pending_amount[0]),
+                   $sformatf("of the region less the reserve less the rows taken in the last %0d port cycles, ",
+                             READ_CREDIT_CYCLES),
+                   $sformatf("with %0d pad slots of rows then in the queue", lane.pending_explained[0])});
+          lane.restart();
+          lane.armed = 1;
+        end
+      end
+    endfunction
+
+    // pad slots of a row about to be taken, and the time its last real slot was sent
+    function int row_pad(logic [255:0] row, int channel, output realtime sent_time);
+      lrx_channel_record record;
+      lrx_packet packet;
+      logic [31:0] slot;
+      int remaining;
+      int ended;
+      record = model.channels[channel];
+      sent_time = 0;
+      remaining = 0;
+      if (record.open && record.packets.size() > 0) begin
+        packet = record.packets[0];
+        remaining = packet.total - record.offset;
+      end
+      ended = 0;
+      for (int i = 0; i < SLOTS; i++) begin
+        slot = row[SLOT_BITS*i +: SLOT_BITS];
+        if (remaining == 0) begin
+          if (slot_type(slot) == 4'd0)
+            return SLOTS - i;
+          remaining = packet_slots_of(slot);
+        end
+        remaining--;
+        if (remaining == 0) begin
+          if (ended < record.packets.size()) begin
+            packet = record.packets[ended];
+            sent_time = packet.end_time;
+          end
+          ended++;
+        end
+      end
+      return 0;
     endfunction
 
     // outputs of the last edge in, next word out
@@ -539,9 +734,11 @@ package lrx_tb_pkg;
           awaiting_first_credit = 0;
           model.restart_done(now);
         end
+        if (egress_credit)
+          check_egress_credit(now);
         // Credit held plus slots not yet taken from the egress may pass the
         // region less its reserve only by the rows that the fabric has read.
-        for (int c = 0; c < 3; c++) begin
+        for (int c = 0; c < 3 && !egress_credit; c++) begin
           record = model.channels[c];
           if (record.bound_suspended)
             continue;
@@ -664,6 +861,17 @@ package lrx_tb_pkg;
         end
     endfunction
 
+    function void row_taken(logic [255:0] row, int channel, logic restart, realtime now);
+      lrx_credit_ledger lane;
+      realtime sent_time;
+      int pad;
+      lane = ledger[channel];
+      lane.taken_time.push_back(now);
+      lane.taken_edges.push_back(0);
+      pad = (restart === 1'b1) ? 0 : row_pad(row, channel, sent_time);
+      lane.explain(pad, sent_time);
+    endfunction
+
     // egress row check and eg_ready
     function void fabric_cycle(input bit fabric_reset_n, input logic valid, input logic [255:0] data,
                                input logic [1:0] channel, input logic restart, input realtime now,
@@ -714,6 +922,8 @@ package lrx_tb_pkg;
       if (trace && valid === 1'b1)
         $display("%0.3f ns %s egress: channel %0d restart %b ready %b data %h", now, name(), channel, restart, ready, data);
       if (valid === 1'b1 && ready) begin
+        if (egress_credit && channel <= 2 && !$isunknown(channel))
+          row_taken(data, int'(channel), restart, now);
         if (fresh_rows_after > 0 && presented_time > fresh_rows_after && restart === 1'b1 &&
             !fresh_row_seen[channel])
           check_fresh_row(data, int'(channel));
@@ -763,9 +973,14 @@ package lrx_tb_pkg;
 
     function void final_check();
       lrx_channel_record record;
+      lrx_credit_ledger lane;
       string message;
       for (int c = 0; c < 3; c++) begin
         record = model.channels[c];
+        lane = ledger[c];
+        if (lane.pending_time.size() > 0)
+          error($sformatf("channel %0d: credit balance at %0.3f ns off by %0d slots, not explained by pad slots",
+                          c, lane.pending_time[0], lane.pending_amount[0] - lane.pending_explained[0]));
         if (credit[c] != model.initial_credit(c))
           error($sformatf("channel %0d: sender holds %0d slots of credit after the queue drained, expected %0d",
                           c, credit[c], model.initial_credit(c)));
