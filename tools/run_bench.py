@@ -27,6 +27,7 @@ RUNS = [
     "+test=flush",
     "+test=rate_switch",
     "+test=ring",
+    "+test=test_mode",
 ]
 
 VERILATOR_WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
