@@ -164,7 +164,8 @@
       "+test=regions",
       "+test=flush",
       "+test=rate_switch",
-      "+test=ring"
+      "+test=ring",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -393,7 +393,36 @@ Test
 ----
 
 With ``test_mode`` high every flip-flop, including those of the clock muxes,
-is clocked by ``scan_clk``, reset synchronizers are bypassed, and the queue
-memories are neither written nor read. With ``scan_en`` high as well, the
-eight chains shift from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes
-through ports 0 to 7 in order and then the top's own flip-flops.
+is clocked by ``scan_clk``. Test clock muxes put ``scan_clk`` on the roots of
+``fclk`` and ``rclk`` in the top, and on the port clock and ``rclk`` of every
+port, so ``fclk``, ``rclk``, ``pclk_aK`` and ``pclk_bK`` are ignored and may
+stop. The test clock muxes are not glitch-free, so ``test_mode`` may change
+only while ``scan_clk`` and the functional clocks are low.
+
+With ``scan_en`` low the block works as in normal operation, one cycle per
+rising edge of ``scan_clk`` in every domain, with the differences below.
+
+* Reset synchronizers are bypassed. A domain is in reset at every rising edge
+  of ``scan_clk`` at which its reset pin is low, and runs from the first edge
+  at which the pin is high. ``nbr_credit_restart[K]`` is therefore high after
+  the first edge with ``rst_port_n[K]`` low, and ``eg_valid`` is low after the
+  first edge with ``rst_fab_n`` low.
+* Every reset must be held low for at least four rising edges of ``scan_clk``.
+  Status events cross from each port to its ring node through a two-stage
+  synchronizer and an edge detector, and a shorter ring reset can leave a
+  STATUS bit set by the reset itself.
+* The write and read enables of the queue memories are held off. Rows that a
+  port writes are not stored, and the memory keeps the rows that it held.
+  The memory's read output keeps the last row read before ``test_mode`` rose.
+* Pointers, credit and the egress still run. Rows already in the read side's
+  five places leave the egress unchanged. Every row that the read side reads
+  while ``test_mode`` is high is presented with the channel and restart marker
+  of the row that it stands for and with the data of the last row read before
+  ``test_mode`` rose. Its slots are credited as at any read.
+
+Queue contents no longer match their pointers after test mode, so the fabric
+and every port must be reset before traffic resumes.
+
+With ``scan_en`` high as well, the eight chains shift from ``scan_in[k]`` to
+``scan_out[k]``. Chain k passes through ports 0 to 7 in order and then the
+top's own flip-flops.

@@ -27,7 +27,11 @@ module alewife_lrx_tb;
   logic rclk;
   logic scan_clk;
   wire port_clock [PORTS];
+  wire fabric_clock;
+  wire ring_clock;
   real fclk_period;
+  bit functional_clocks = 1;
+  bit scan_clock_on = 0;
 
   // resets and rate
   logic rst_fab_n;
@@ -69,6 +73,16 @@ module alewife_lrx_tb;
   logic [7:0] tag_value [PORTS];
 
   realtime restart_fall [PORTS];
+
+  // egress in test mode
+  bit test_egress = 0;
+  bit test_ready [PORTS];
+  bit test_pending [PORTS];
+  logic [255:0] test_held [PORTS];
+  int test_rows [PORTS];
+  logic [255:0] test_last_read [PORTS];
+  logic [255:0] test_sent_rows [$];
+  int test_sent_port = -1;
 
   lrx_port_agent agent [PORTS];
   lrx_ring_agent ring;
@@ -133,6 +147,7 @@ module alewife_lrx_tb;
       fclk_period = 0.9412;
     #0.31;
     forever begin
+      wait (functional_clocks);
       fclk = 1'b1;
       #(fclk_period / 2.0);
       fclk = 1'b0;
@@ -144,6 +159,7 @@ module alewife_lrx_tb;
     rclk = 1'b0;
     #1.7;
     forever begin
+      wait (functional_clocks);
       rclk = 1'b1;
       #(RCLK_PERIOD / 2.0);
       rclk = 1'b0;
@@ -151,9 +167,10 @@ module alewife_lrx_tb;
     end
   end
 
-  // Hold scan_clk low except in the ring run, so that a functional clock fed
-  // from it stops. The ring run rises it while rclk is low, so that scan_clk
-  // reaching the ring clock with test_mode low moves the ring's edges.
+  // Hold scan_clk low except in the ring run and in test mode, so that a
+  // functional clock fed from it stops. The ring run rises it while rclk is
+  // low, so that scan_clk reaching the ring clock with test_mode low moves the
+  // ring's edges.
   initial begin
     string name;
     scan_clk = 1'b0;
@@ -166,13 +183,25 @@ module alewife_lrx_tb;
         #(SCAN_CLK_PERIOD / 2.0);
       end
     end
+    forever begin
+      wait (scan_clock_on);
+      scan_clk = 1'b1;
+      #(SCAN_CLK_PERIOD / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_CLK_PERIOD / 2.0);
+    end
   end
+
+  // test mode puts every domain, and so the bench's own agents, on scan_clk
+  assign fabric_clock = test_mode ? scan_clk : fclk;
+  assign ring_clock = test_mode ? scan_clk : rclk;
 
   for (genvar k = 0; k < PORTS; k++) begin : g_clock
     initial begin
       pclk_a[k] = 1'b0;
       #(0.05 + 0.113 * k);
       forever begin
+        wait (functional_clocks);
         pclk_a[k] = 1'b1;
         #(PCLK_A_PERIOD / 2.0);
         pclk_a[k] = 1'b0;
@@ -184,6 +213,7 @@ module alewife_lrx_tb;
       pclk_b[k] = 1'b0;
       #(0.17 + 0.227 * k);
       forever begin
+        wait (functional_clocks);
         pclk_b[k] = 1'b1;
         #(PCLK_B_PERIOD / 2.0);
         pclk_b[k] = 1'b0;
@@ -192,7 +222,7 @@ module alewife_lrx_tb;
     end
 
     // the PCS and the neighbor run on the selected port clock
-    assign port_clock[k] = phy_rate_b[k] ? pclk_b[k] : pclk_a[k];
+    assign port_clock[k] = test_mode ? scan_clk : phy_rate_b[k] ? pclk_b[k] : pclk_a[k];
   end
 
   // static inputs
@@ -242,10 +272,12 @@ module alewife_lrx_tb;
   end
 
   // fabric side: egress consumers
-  always @(negedge fclk) begin
+  always @(negedge fabric_clock) begin
     logic ready;
     for (int k = 0; k < PORTS; k++)
-      if (agent[k] != null) begin
+      if (test_egress)
+        eg_ready[k] = test_take(k);
+      else if (agent[k] != null) begin
         agent[k].fabric_cycle(rst_fab_n, eg_valid[k], eg_data[k], eg_channel[k], eg_restart[k], $realtime, ready);
         eg_ready[k] = ready;
       end
@@ -254,7 +286,7 @@ module alewife_lrx_tb;
   end
 
   // ring driver and monitor, held while the top's node is in reset
-  always @(negedge rclk)
+  always @(negedge ring_clock)
     if (ring != null)
       ring.ring_cycle(rst_ring_n && rst_fab_n, ring_out_valid, ring_out_first, ring_out_data, ring_in_valid,
                       ring_in_first, ring_in_data);
@@ -300,7 +332,7 @@ module alewife_lrx_tb;
                                       agent[k].model.initial_credit(1), agent[k].model.initial_credit(2))});
         break;
       end
-      @(negedge fclk);
+      @(negedge fabric_clock);
     end
     if (full_credit) begin
       wait_ns(40.0);
@@ -331,7 +363,7 @@ module alewife_lrx_tb;
                                      agent[k].credit[2]));
         break;
       end
-      @(negedge fclk);
+      @(negedge fabric_clock);
     end
   endtask
 
@@ -345,7 +377,7 @@ module alewife_lrx_tb;
                        (ring.flight.size() > 0) ? ring.flight[0].describe() : "none"));
         break;
       end
-      @(negedge rclk);
+      @(negedge ring_clock);
     end
   endtask
 
@@ -433,6 +465,219 @@ module alewife_lrx_tb;
     assert_fabric_reset();
     wait_ns(hold_ns);
     release_fabric_reset();
+  endtask
+
+  // Rows taken while the fabric side runs on scan_clk. The first
+  // READ_AHEAD_ROWS rows of a port left the memory before test mode and are
+  // checked by the model. Every later row read in test mode repeats the last
+  // of them. Rows of test_sent_port hold slots written in test mode, which
+  // must not reach the memory.
+  function automatic bit test_take(int port);
+    string message;
+    bit ready;
+    ready = test_ready[port];
+    if (eg_valid[port] !== 1'b1 || !ready)
+      return ready;
+    test_rows[port]++;
+    if (port == test_sent_port) begin
+      foreach (test_sent_rows[i])
+        if (eg_data[port] === test_sent_rows[i])
+          agent[port].error($sformatf("row %0d of the slots sent in test mode was stored: %064h", i, eg_data[port]));
+    end else if (test_rows[port] <= READ_AHEAD_ROWS) begin
+      message = agent[port].model.take_row(eg_data[port], int'(eg_channel[port]), eg_restart[port], 0, $realtime);
+      if (message != "")
+        agent[port].error({"row read before test mode: ", message});
+      test_last_read[port] = eg_data[port];
+    end else if (eg_data[port] !== test_last_read[port] || eg_channel[port] !== 2'd1 || eg_restart[port] !== 1'b0) begin
+      agent[port].error($sformatf("row %0d in test mode: channel %0d restart %b data %064h, expected the last row read before test mode, %064h",
+                                  test_rows[port], eg_channel[port], eg_restart[port], eg_data[port],
+                                  test_last_read[port]));
+    end
+    return ready;
+  endfunction
+
+  // Functional clocks stop low, and test_mode changes only while every clock
+  // is low, since the test clock muxes are not glitch-free.
+  task automatic enter_test_mode();
+    functional_clocks = 0;
+    wait_ns(2.0 * RCLK_PERIOD);
+    test_mode = 1'b1;
+    wait_ns(1.0);
+    scan_clock_on = 1;
+  endtask
+
+  task automatic leave_test_mode();
+    scan_clock_on = 0;
+    wait_ns(SCAN_CLK_PERIOD);
+    test_mode = 1'b0;
+    wait_ns(1.0);
+    functional_clocks = 1;
+  endtask
+
+  task automatic scan_edges(int count);
+    repeat (count) @(posedge scan_clk);
+    @(negedge scan_clk);
+  endtask
+
+  // rows that the packets of one channel fill, from slot 0 of a row
+  function automatic void rows_of_packets(int port, int channel);
+    lrx_channel_record record;
+    lrx_packet packet;
+    logic [255:0] row;
+    int fill;
+    record = agent[port].model.channels[channel];
+    test_sent_rows.delete();
+    fill = 0;
+    row = '0;
+    foreach (record.packets[i]) begin
+      packet = record.packets[i];
+      foreach (packet.slots[j]) begin
+        row[SLOT_BITS*fill +: SLOT_BITS] = packet.slots[j];
+        fill++;
+        if (fill == SLOTS) begin
+          test_sent_rows.push_back(row);
+          fill = 0;
+          row = '0;
+        end
+      end
+    end
+  endfunction
+
+  task automatic wait_egress_quiet(logic [7:0] ports, int cycles, real timeout_ns);
+    int quiet;
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    quiet = 0;
+    while (quiet < cycles && $realtime < limit) begin
+      @(negedge fabric_clock);
+      quiet++;
+      for (int k = 0; k < PORTS; k++)
+        if (ports[k] && eg_valid[k] === 1'b1)
+          quiet = 0;
+    end
+    if (quiet < cycles)
+      fail($sformatf("egress still busy %0.0f ns into test mode", timeout_ns));
+  endtask
+
+  // test clocking, reset bypass and memories held off
+  task automatic test_test_mode();
+    int credit_before [PORTS];
+    int returned;
+    int rows;
+    logic [7:0] burst_ports;
+    logic [7:0] taking_ports;
+    burst_ports = 8'hfb;
+    taking_ports = 8'hfa;
+
+    // a status event on port 7, then rows waiting in every queue but port 2's
+    agent[7].send(12, 2, 0);
+    wait_senders_idle(8'h80, 200.0);
+    wait_ns(100.0);
+    ring_read(7, ADDR_STATUS);
+    ring_wait();
+    for (int k = 0; k < PORTS; k++) begin
+      agent[k].ready_percent = 0;
+      if (burst_ports[k])
+        for (int i = 0; i < 3; i++)
+          agent[k].send(type_of_channel(1, i + k), MAX_DATA_SLOTS, TAG_FRESH);
+    end
+    wait_senders_idle('1, 500.0);
+    wait_ns(150.0);
+
+    // every domain on scan_clk with the functional clocks stopped
+    for (int k = 0; k < PORTS; k++) begin
+      for (int c = 0; c < 3; c++)
+        agent[k].model.channels[c].bound_suspended = 1;
+      agent[k].restart_ledgers();
+      credit_before[k] = agent[k].credit[1];
+      test_ready[k] = 0;
+      test_rows[k] = 0;
+    end
+    test_egress = 1;
+    enter_test_mode();
+    for (int n = 0; n <= int'(TOP_NODE); n++)
+      ring_read(n, ADDR_ID);
+    ring_wait();
+
+    // five rows read before, the rest read in test mode; port 2 sends
+    for (int k = 0; k < PORTS; k++)
+      test_ready[k] = taking_ports[k];
+    for (int i = 0; i < 2; i++)
+      agent[2].send(type_of_channel(0, i), MAX_DATA_SLOTS, TAG_FRESH);
+    wait_senders_idle(8'h04, 1000.0);
+    wait_egress_quiet(taking_ports, 20, 1500.0);
+    for (int k = 0; k < PORTS; k++) begin
+      if (!taking_ports[k])
+        continue;
+      returned = agent[k].credit[1] - credit_before[k];
+      rows = test_rows[k] - READ_AHEAD_ROWS;
+      $display("port %0d: %0d rows in test mode, %0d slots of channel 1 credited", k, test_rows[k], returned);
+      if (rows < 2)
+        agent[k].error($sformatf("only %0d rows taken in test mode", test_rows[k]));
+      if (returned > SLOTS * rows || returned < SLOTS * rows - RESERVE_SLOTS)
+        agent[k].error($sformatf("%0d slots credited in test mode for %0d rows read", returned, rows));
+    end
+
+    // port reset, taken at the first edge
+    @(negedge scan_clk);
+    assert_port_reset(5);
+    @(posedge scan_clk);
+    #1.0;
+    if (nbr_credit_restart[5] !== 1'b1)
+      agent[5].error("nbr_credit_restart not high after the first scan_clk edge with rst_port_n low");
+    scan_edges(3);
+    release_port_reset(5);
+    scan_edges(40);
+
+    // rows written in test mode, read after it
+    rows_of_packets(2, 0);
+    test_sent_port = 2;
+    leave_test_mode();
+    test_ready[2] = 1;
+    wait_egress_quiet(8'h04, 40, 1000.0);
+    $display("port 2: %0d rows taken after test mode, %0d rows sent in it", test_rows[2], test_sent_rows.size());
+    if (test_rows[2] < test_sent_rows.size())
+      agent[2].error($sformatf("%0d rows taken after test mode, expected %0d", test_rows[2], test_sent_rows.size()));
+
+    // fabric and ring resets with a row presented on port 0
+    enter_test_mode();
+    scan_edges(2);
+    if (eg_valid[0] !== 1'b1)
+      agent[0].error("no row presented before the fabric reset");
+    rst_fab_n = 1'b0;
+    for (int k = 0; k < PORTS; k++)
+      agent[k].fabric_reset_asserted($realtime);
+    @(posedge scan_clk);
+    #1.0;
+    for (int k = 0; k < PORTS; k++)
+      if (eg_valid[k] !== 1'b0)
+        agent[k].error("eg_valid not low after the first scan_clk edge with rst_fab_n low");
+    scan_edges(3);
+    rst_fab_n = 1'b1;
+    for (int k = 0; k < PORTS; k++)
+      agent[k].fabric_reset_released();
+    scan_edges(20);
+    rst_ring_n = 1'b0;
+    ring.model.ring_reset();
+    scan_edges(4);
+    rst_ring_n = 1'b1;
+    scan_edges(4);
+    for (int k = 0; k < PORTS; k++)
+      ring_read(k, ADDR_STATUS);
+    ring_wait();
+
+    // every queue restarted after test mode
+    leave_test_mode();
+    assert_fabric_reset();
+    test_egress = 0;
+    wait_ns(MIN_RESET);
+    release_fabric_reset();
+    reset_ports('1, MIN_RESET);
+    wait_ports_ready('1, 1, 1500.0);
+    for (int k = 0; k < PORTS; k++)
+      traffic(k, 80, 10, 0, 90);
+    wait_ns(200.0);
+    drain_and_check();
   endtask
 
   // traffic settings
@@ -1381,6 +1626,7 @@ module alewife_lrx_tb;
       "flush": test_flush();
       "rate_switch": test_rate_switch();
       "ring": test_ring();
+      "test_mode": test_test_mode();
       default: fail({"unknown test ", test});
     endcase
 
