@@ -245,8 +245,18 @@ A restart word still in flight from one restart would end the next one early,
 so ``rst_port_n[K]`` must not be asserted again until the neighbor can have
 stopped sending restart words, that is one link round trip (from
 ``nbr_credit_restart`` at the pin to ``pcs_rx_data`` at the pin) after
-``nbr_credit_restart`` falls. The neighbor enters no tag while
-``nbr_credit_restart`` is high.
+``nbr_credit_restart`` falls. The neighbor enters no tag while it sees
+``nbr_credit_restart`` high.
+
+The link round trip is at most 16 ns in either rate, that is 16 port cycles
+in rate A and 8 in rate B. It is counted from an ``nbr_`` output at the pin,
+through the neighbor's reaction, to the ``pcs_`` or ``nbr_`` input that
+answers it at the pin. The bound equals the shortest port reset. A tag that
+the neighbor enters before it sees ``nbr_credit_restart`` rise then reaches
+the pin while the port is still in reset, and is dropped. The port does not
+drop a tag that arrives after its reset has ended, even while
+``nbr_credit_restart`` is still high, so a longer link would leave a tag in
+the table that the neighbor has discarded.
 
 A port reset also restarts that port's queue (below), and the port takes a new
 region configuration from the ring registers when its queue restarts.

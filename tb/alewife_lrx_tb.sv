@@ -15,6 +15,12 @@ module alewife_lrx_tb;
   localparam real MIN_RESET = 16.0;
   localparam real WATCHDOG = 20000.0;
 
+  // the longest link round trip, 16 ns, in port cycles out and back
+  localparam int LINK_OUT_A = 8;
+  localparam int LINK_IN_A = 7;
+  localparam int LINK_OUT_B = 4;
+  localparam int LINK_IN_B = 3;
+
   localparam logic [7:0] SPLIT_EVEN [3] = '{8'h00, 8'h04, 8'h08};
   localparam logic [7:0] SPLIT_A [3] = '{8'h02, 8'h11, 8'h19};
   localparam logic [7:0] SPLIT_B [3] = '{8'h11, 8'h02, 8'h19};
@@ -394,13 +400,17 @@ module alewife_lrx_tb;
       ring_write(port, ADDR_REGION0 + 8'(c), regions[c]);
   endfunction
 
+  function automatic real round_trip_ns(int port);
+    return real'(agent[port].round_trip_cycles()) * (phy_rate_b[port] ? PCLK_B_PERIOD : PCLK_A_PERIOD);
+  endfunction
+
   // reset pins move between clock edges
   task automatic assert_port_reset(int port);
     #0.013;
-    // The neighbor model answers nbr_credit_restart at the next falling edge
-    // of its port clock, so until it has seen the fall, restart words are
-    // still on the link and one of them would end the new restart.
-    if (rst_port_n[port] && nbr_credit_restart[port] === 1'b0 && agent[port].restarting)
+    // Restart words stay on the link until the neighbor has seen the fall of
+    // nbr_credit_restart, and one of them would end the new restart.
+    if (rst_port_n[port] && nbr_credit_restart[port] === 1'b0 &&
+        (agent[port].restarting || $realtime - restart_fall[port] < round_trip_ns(port)))
       fail($sformatf("rst_port_n[%0d] asserted %0.3f ns after nbr_credit_restart[%0d] fell, within one link round trip",
                      port, $realtime - restart_fall[port], port));
     rst_port_n[port] = 1'b0;
@@ -414,7 +424,8 @@ module alewife_lrx_tb;
 
   // Assert the reset again for exactly the minimum time as soon as the first
   // credit after a restart shows on the pins, the earliest sign there that
-  // port_halt has fallen. The pin is polled every 10 ps.
+  // port_halt has fallen, and no earlier than one link round trip after
+  // nbr_credit_restart fell. The pins are polled every 10 ps.
   task automatic reset_after_restart(int port);
     realtime limit;
     realtime asserted;
@@ -426,6 +437,10 @@ module alewife_lrx_tb;
       agent[port].error("no credit 1000 ns after the reset was released");
       return;
     end
+    while ($realtime - restart_fall[port] < round_trip_ns(port))
+      #0.01;
+    $display("port %0d reset again %0.3f ns after nbr_credit_restart fell, link round trip %0.3f ns", port,
+             $realtime - restart_fall[port], round_trip_ns(port));
     assert_port_reset(port);
     asserted = $realtime;
     agent[port].fresh_rows_after = asserted;
@@ -1600,6 +1615,10 @@ module alewife_lrx_tb;
     for (int k = 0; k < PORTS; k++) begin
       agent[k] = new(k, seed);
       agent[k].egress_credit = 1;
+      if (test == "port_reset")
+        agent[k].set_link(LINK_OUT_A, LINK_IN_A);
+      if (test == "rate_b")
+        agent[k].set_link(LINK_OUT_B, LINK_IN_B);
       ring.model.ports[k] = agent[k].model;
       agent[k].trace = (k == trace_port);
     end

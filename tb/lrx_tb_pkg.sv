@@ -181,7 +181,6 @@ package lrx_tb_pkg;
     bit reset_since_exit;
     int reset_low_cycles;
     int restart_words;
-    bit restart_history[2];
     int credit[3];
     bit active;
     int index;
@@ -202,6 +201,21 @@ package lrx_tb_pkg;
     int word_payload;
     int max_excess;
     longint cycle;
+
+    // neighbor link, port cycles each way
+    int link_out;
+    int link_in;
+    logic link_restart[$];
+    logic [2:0][5:0] link_credit[$];
+    logic [1:0] link_match_valid[$];
+    logic [1:0][7:0] link_match_tag[$];
+    logic link_word_valid[$];
+    logic link_word_restart[$];
+    logic [255:0] link_word[$];
+    logic link_tag_valid[$];
+    logic [7:0] link_tag[$];
+    logic pin_restart_last;
+    bit pin_restart_words[2];
 
     // credit at the pins against the egress
     bit egress_credit;
@@ -265,8 +279,6 @@ package lrx_tb_pkg;
       reset_since_exit = 1;
       reset_low_cycles = 0;
       restart_words = 0;
-      restart_history[0] = 0;
-      restart_history[1] = 0;
       for (int c = 0; c < 3; c++) begin
         credit[c] = 0;
         candidate[c] = null;
@@ -288,6 +300,11 @@ package lrx_tb_pkg;
       word_payload = 0;
       max_excess = -1000;
       cycle = 0;
+      link_out = 0;
+      link_in = 0;
+      pin_restart_last = 1;
+      pin_restart_words[0] = 0;
+      pin_restart_words[1] = 0;
       egress_credit = 0;
       for (int c = 0; c < 3; c++)
         ledger[c] = new();
@@ -313,6 +330,39 @@ package lrx_tb_pkg;
       fresh_restart_time = 0;
       for (int c = 0; c < 3; c++)
         fresh_row_seen[c] = 0;
+    endfunction
+
+    // the link starts as after power-on: restart high, no credit, idle words
+    function void set_link(int outward, int inward);
+      link_out = outward;
+      link_in = inward;
+      for (int i = 0; i < outward; i++) begin
+        link_restart.push_back(1'b1);
+        link_credit.push_back('0);
+        link_match_valid.push_back('0);
+        link_match_tag.push_back('0);
+      end
+      for (int i = 0; i < inward; i++) begin
+        link_word_valid.push_back(1'b0);
+        link_word_restart.push_back(1'b0);
+        link_word.push_back('0);
+        link_tag_valid.push_back(1'b0);
+        link_tag.push_back('0);
+      end
+    endfunction
+
+    // port cycles from an output at the pins to the neighbor's answer at the pins
+    function int round_trip_cycles();
+      return link_out + link_in + 1;
+    endfunction
+
+    // credit returned at the pins and not yet seen by the sender
+    function int credit_on_link(int channel);
+      int slots;
+      slots = 0;
+      foreach (link_credit[i])
+        slots += int'(link_credit[i][channel]);
+      return slots;
     endfunction
 
     function string name();
@@ -571,8 +621,6 @@ package lrx_tb_pkg;
     endfunction
 
     function void exit_restart(realtime now);
-      if (!restart_history[0] && !restart_history[1])
-        error("nbr_credit_restart fell without a restart word in the two cycles before");
       restarting = 0;
       reset_since_exit = 0;
       match_checking = 1;
@@ -602,7 +650,7 @@ package lrx_tb_pkg;
           lane.restart();
           continue;
         end
-        balance = credit[c] + record.outstanding + ((active && channel_now == c) ? total - index : 0)
+        balance = credit[c] + credit_on_link(c) + record.outstanding + ((active && channel_now == c) ? total - index : 0)
                   - (model.region_slots(c) - RESERVE_SLOTS);
         ahead = READ_AHEAD_ROWS - ((presented_channel >= 0 && presented_channel != c) ? 1 : 0);
         upper = SLOTS * ahead;
@@ -678,10 +726,71 @@ package lrx_tb_pkg;
     endfunction
 
     // outputs of the last edge in, next word out
-    function void port_cycle(input bit reset_n, input logic restart_out, input logic [2:0][5:0] credit_out,
-                             input logic [1:0] match_valid, input logic [1:0][7:0] match_tag, input realtime now,
-                             output logic word_valid, output logic word_restart, output logic [255:0] word,
-                             output logic tag_valid, output logic [7:0] tag);
+    function void port_cycle(input bit reset_n, input logic restart_pin, input logic [2:0][5:0] credit_pin,
+                             input logic [1:0] match_valid_pin, input logic [1:0][7:0] match_tag_pin,
+                             input realtime now, output logic word_valid_pin, output logic word_restart_pin,
+                             output logic [255:0] word_pin, output logic tag_valid_pin, output logic [7:0] tag_pin);
+      logic restart_out;
+      logic [2:0][5:0] credit_out;
+      logic [1:0] match_valid;
+      logic [1:0][7:0] match_tag;
+      logic word_valid;
+      logic word_restart;
+      logic [255:0] word;
+      logic tag_valid;
+      logic [7:0] tag;
+      sender_cycle(reset_n, restart_pin, credit_pin, now);
+      link_restart.push_back(restart_pin);
+      link_credit.push_back(credit_pin);
+      link_match_valid.push_back(match_valid_pin);
+      link_match_tag.push_back(match_tag_pin);
+      restart_out = link_restart.pop_front();
+      credit_out = link_credit.pop_front();
+      match_valid = link_match_valid.pop_front();
+      match_tag = link_match_tag.pop_front();
+      neighbor_cycle(reset_n, restart_out, credit_out, match_valid, match_tag, now, word_valid, word_restart, word,
+                     tag_valid, tag);
+      link_word_valid.push_back(word_valid);
+      link_word_restart.push_back(word_restart);
+      link_word.push_back(word);
+      link_tag_valid.push_back(tag_valid);
+      link_tag.push_back(tag);
+      word_valid_pin = link_word_valid.pop_front();
+      word_restart_pin = link_word_restart.pop_front();
+      word_pin = link_word.pop_front();
+      tag_valid_pin = link_tag_valid.pop_front();
+      tag_pin = link_tag.pop_front();
+      pin_restart_words[1] = pin_restart_words[0];
+      pin_restart_words[0] = word_valid_pin && word_restart_pin;
+    endfunction
+
+    // checks at the pins, ahead of the link
+    function void sender_cycle(bit reset_n, logic restart_pin, logic [2:0][5:0] credit_pin, realtime now);
+      reset_low_cycles = reset_n ? 0 : reset_low_cycles + 1;
+      if (reset_n && !judging) begin
+        judging = 1;
+        if (restart_pin !== 1'b1)
+          error("nbr_credit_restart is not high when rst_port_n is released");
+      end
+      if (judging) begin
+        if ($isunknown(restart_pin) || $isunknown(credit_pin))
+          error($sformatf("unknown value on nbr_credit_restart %b or nbr_credit_slots %h", restart_pin, credit_pin));
+        if (!reset_n && reset_low_cycles >= RESTART_RISE_CYCLES && restart_pin !== 1'b1)
+          error($sformatf("nbr_credit_restart still low %0d cycles after rst_port_n fell", reset_low_cycles));
+        if (restart_pin === 1'b1 && credit_pin !== '0)
+          error($sformatf("credit %h returned while nbr_credit_restart is high", credit_pin));
+        if (reset_n && pin_restart_last === 1'b1 && restart_pin === 1'b0 && !pin_restart_words[0] &&
+            !pin_restart_words[1])
+          error("nbr_credit_restart fell without a restart word at the pins in the two cycles before");
+      end
+      pin_restart_last = restart_pin;
+    endfunction
+
+    // the neighbor, behind the link
+    function void neighbor_cycle(input bit reset_n, input logic restart_out, input logic [2:0][5:0] credit_out,
+                                 input logic [1:0] match_valid, input logic [1:0][7:0] match_tag, input realtime now,
+                                 output logic word_valid, output logic word_restart, output logic [255:0] word,
+                                 output logic tag_valid, output logic [7:0] tag);
       lrx_channel_record record;
       logic [31:0] slot;
       logic [31:0] header;
@@ -697,28 +806,17 @@ package lrx_tb_pkg;
       word_slots = 0;
       word_payload = 0;
 
-      // reset and restart
-      reset_low_cycles = reset_n ? 0 : reset_low_cycles + 1;
+      // reset and restart, as the neighbor sees them
       if (!reset_n)
         reset_since_exit = 1;
-      if (reset_n && !judging) begin
-        judging = 1;
-        if (restart_out !== 1'b1)
-          error("nbr_credit_restart is not high when rst_port_n is released");
-      end
       if (judging) begin
-        if ($isunknown(restart_out) || $isunknown(credit_out) || $isunknown(match_valid))
-          error($sformatf("unknown value on nbr_credit_restart %b, nbr_credit_slots %h or nbr_match_valid %b",
-                          restart_out, credit_out, match_valid));
-        if (!reset_n && reset_low_cycles >= RESTART_RISE_CYCLES && restart_out !== 1'b1)
-          error($sformatf("nbr_credit_restart still low %0d cycles after rst_port_n fell", reset_low_cycles));
-        if (restart_out === 1'b1 && credit_out !== '0)
-          error($sformatf("credit %h returned while nbr_credit_restart is high", credit_out));
+        if ($isunknown(match_valid))
+          error($sformatf("unknown value on nbr_match_valid %b", match_valid));
         if (restart_out === 1'b1 && !restarting)
           enter_restart(now);
         else if (restarting && reset_n && restart_out === 1'b0)
           exit_restart(now);
-        if (restarting && reset_n && restart_words > RESTART_WORDS_TO_END)
+        if (restarting && reset_n && restart_words > RESTART_WORDS_TO_END + round_trip_cycles())
           error($sformatf("nbr_credit_restart still high after %0d restart words", restart_words));
       end
 
@@ -782,13 +880,9 @@ package lrx_tb_pkg;
         word = '0;
         if (reset_n && word_valid)
           restart_words++;
-        restart_history[1] = restart_history[0];
-        restart_history[0] = word_valid;
         quiet_cycles++;
         return;
       end
-      restart_history[1] = restart_history[0];
-      restart_history[0] = 0;
 
       // next word
       if (random.chance(invalid_percent)) begin
