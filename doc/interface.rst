@@ -126,13 +126,14 @@ Credit
 
 Credit counts slots, separately for each channel. Each channel keeps a reserve
 of 8 slots that is never granted to the sender, so that a partial row can be
-padded. A row read by the fabric frees 8 slots. These first refill the reserve
-up to 8 and the rest are returned.
+padded. A row frees 8 slots when the read side reads it from the queue memory
+(see Egress), which may be before the fabric takes it. These first refill the
+reserve up to 8 and the rest are returned.
 
 ``nbr_credit_slots[K][c]`` carries the number of slots of channel ``c``
 returned in that cycle, 0 to 63. A slot is credited once only. The first
-return of a row's slots leaves the port no later than six port cycles after
-the port cycle in which the fabric reads that row.
+return of a row's slots leaves the port no later than the sixth rising edge
+of the port clock after the fabric reads that row from the memory.
 
 While the queue runs and no port restart is in progress, for each channel,
 
@@ -145,6 +146,20 @@ pointer through its synchronizer, and slots in flight are slots sent and not
 yet received, together with credit returned and not yet seen by the sender.
 Counted from the fabric's own read pointer, the balance can be off for the
 few port cycles that a read takes to cross.
+
+At the pins the balance is bounded as follows. For each channel let ``B`` be
+the slots returned on ``nbr_credit_slots`` since the port's restart, less the
+packet slots taken from the egress since then, less the region's slots less
+the reserve. Whenever the port runs and its initial credit has been returned,
+
+* ``B`` is at most 8 slots for each row that the read side may hold (five
+  rows, or four of this channel while a row of another channel is presented),
+* ``B`` is at least minus 8 slots for each row of this channel taken from the
+  egress within the last six rising edges of the port clock.
+
+Pad slots widen either bound by the pad slots of rows that were flushed and
+not yet taken at that time. The bounds follow from the balance above, with
+every row read no later than it is taken.
 
 After a restart (see below) each channel returns its initial credit, which is
 8 x (region rows) less the reserve of 8.
@@ -189,6 +204,13 @@ Channels that hold complete rows are served round robin, one row per
 ``fclk`` cycle at most. Rows of one channel leave in the order in which they
 were written. The order of rows of different channels is free.
 
+The read side reads a row from the queue memory ahead of the egress. Between
+the memory read and the cycle in which the fabric takes it, a row holds one
+of five places: the capture register, three skid entries and the egress
+register. A row is therefore read at most five rows ahead of the egress
+handshake, and its slots are freed at the read, not at the take. With
+``eg_ready`` low the read side fills its five places and then stops reading.
+
 ``eg_restart`` is high on the first row of each channel after a queue restart.
 The fabric drops any packet of that channel left open before it. After a
 restart, the first slot of the first row of each channel is the first slot of
@@ -223,8 +245,18 @@ A restart word still in flight from one restart would end the next one early,
 so ``rst_port_n[K]`` must not be asserted again until the neighbor can have
 stopped sending restart words, that is one link round trip (from
 ``nbr_credit_restart`` at the pin to ``pcs_rx_data`` at the pin) after
-``nbr_credit_restart`` falls. The neighbor enters no tag while
-``nbr_credit_restart`` is high.
+``nbr_credit_restart`` falls. The neighbor enters no tag while it sees
+``nbr_credit_restart`` high.
+
+The link round trip is at most 16 ns in either rate, that is 16 port cycles
+in rate A and 8 in rate B. It is counted from an ``nbr_`` output at the pin,
+through the neighbor's reaction, to the ``pcs_`` or ``nbr_`` input that
+answers it at the pin. The bound equals the shortest port reset. A tag that
+the neighbor enters before it sees ``nbr_credit_restart`` rise then reaches
+the pin while the port is still in reset, and is dropped. The port does not
+drop a tag that arrives after its reset has ended, even while
+``nbr_credit_restart`` is still high, so a longer link would leave a tag in
+the table that the neighbor has discarded.
 
 A port reset also restarts that port's queue (below), and the port takes a new
 region configuration from the ring registers when its queue restarts.
@@ -371,7 +403,36 @@ Test
 ----
 
 With ``test_mode`` high every flip-flop, including those of the clock muxes,
-is clocked by ``scan_clk``, reset synchronizers are bypassed, and the queue
-memories are neither written nor read. With ``scan_en`` high as well, the
-eight chains shift from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes
-through ports 0 to 7 in order and then the top's own flip-flops.
+is clocked by ``scan_clk``. Test clock muxes put ``scan_clk`` on the roots of
+``fclk`` and ``rclk`` in the top, and on the port clock and ``rclk`` of every
+port, so ``fclk``, ``rclk``, ``pclk_aK`` and ``pclk_bK`` are ignored and may
+stop. The test clock muxes are not glitch-free, so ``test_mode`` may change
+only while ``scan_clk`` and the functional clocks are low.
+
+With ``scan_en`` low the block works as in normal operation, one cycle per
+rising edge of ``scan_clk`` in every domain, with the differences below.
+
+* Reset synchronizers are bypassed. A domain is in reset at every rising edge
+  of ``scan_clk`` at which its reset pin is low, and runs from the first edge
+  at which the pin is high. ``nbr_credit_restart[K]`` is therefore high after
+  the first edge with ``rst_port_n[K]`` low, and ``eg_valid`` is low after the
+  first edge with ``rst_fab_n`` low.
+* Every reset must be held low for at least four rising edges of ``scan_clk``.
+  Status events cross from each port to its ring node through a two-stage
+  synchronizer and an edge detector, and a shorter ring reset can leave a
+  STATUS bit set by the reset itself.
+* The write and read enables of the queue memories are held off. Rows that a
+  port writes are not stored, and the memory keeps the rows that it held.
+  The memory's read output keeps the last row read before ``test_mode`` rose.
+* Pointers, credit and the egress still run. Rows already in the read side's
+  five places leave the egress unchanged. Every row that the read side reads
+  while ``test_mode`` is high is presented with the channel and restart marker
+  of the row that it stands for and with the data of the last row read before
+  ``test_mode`` rose. Its slots are credited as at any read.
+
+Queue contents no longer match their pointers after test mode, so the fabric
+and every port must be reset before traffic resumes.
+
+With ``scan_en`` high as well, the eight chains shift from ``scan_in[k]`` to
+``scan_out[k]``. Chain k passes through ports 0 to 7 in order and then the
+top's own flip-flops.

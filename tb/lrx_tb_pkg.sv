@@ -5,10 +5,13 @@ package lrx_tb_pkg;
   import lrx_pkg::*;
   import lrx_model_pkg::*;
 
-  // The read side may hold rows between the queue and the egress registers.
-  // Their credit is returned before the bench can see them, so the credit
-  // check allows for this many rows.
+  // The partition bench takes a row at its read, and its own queue side
+  // checks credit exactly, so the agent's check there allows this many rows.
   localparam int HIDDEN_ROWS = 4;
+
+  // rows held by the top's read side, and port cycles from a read to its credit
+  localparam int READ_AHEAD_ROWS = 5;
+  localparam int READ_CREDIT_CYCLES = 6;
 
   localparam int RESTART_RISE_CYCLES = 4;
   localparam int RESTART_WORDS_TO_END = 16;
@@ -78,6 +81,69 @@ package lrx_tb_pkg;
     endfunction
   endclass
 
+  // Credit balance of one channel at the pins. A row taken from the egress
+  // may hold credit back for READ_CREDIT_CYCLES rising port edges. A balance
+  // outside its bounds is kept until rows taken later show enough pad slots
+  // that were already in the queue, and fails once no such row can come.
+  class lrx_credit_ledger;
+    realtime taken_time[$];
+    int taken_edges[$];
+    realtime pending_time[$];
+    int pending_amount[$];
+    int pending_explained[$];
+    bit pending_excess[$];
+    bit taken_since_pending;
+    bit armed;
+
+    function new();
+      taken_since_pending = 0;
+      armed = 0;
+    endfunction
+
+    function void restart();
+      pending_time.delete();
+      pending_amount.delete();
+      pending_explained.delete();
+      pending_excess.delete();
+      armed = 0;
+    endfunction
+
+    function void note(realtime now, int amount, bit excess);
+      int last;
+      last = pending_time.size() - 1;
+      if (last >= 0 && !taken_since_pending && pending_excess[last] == excess && pending_amount[last] >= amount)
+        return;
+      pending_time.push_back(now);
+      pending_amount.push_back(amount);
+      pending_explained.push_back(0);
+      pending_excess.push_back(excess);
+      taken_since_pending = 0;
+    endfunction
+
+    // pad slots of a row whose last real slot was sent at sent_time
+    function void explain(int pad, realtime sent_time);
+      realtime times[$];
+      int amounts[$];
+      int explained[$];
+      bit excess[$];
+      taken_since_pending = 1;
+      foreach (pending_time[i]) begin
+        if (pad > 0 && pending_time[i] > sent_time)
+          pending_explained[i] += pad;
+        if (pending_explained[i] < pending_amount[i]) begin
+          times.push_back(pending_time[i]);
+          amounts.push_back(pending_amount[i]);
+          explained.push_back(pending_explained[i]);
+          excess.push_back(pending_excess[i]);
+        end
+      end
+      pending_time = times;
+      pending_amount = amounts;
+      pending_explained = explained;
+      pending_excess = excess;
+    endfunction
+  endclass
+
   class lrx_port_agent;
     int port;
     lrx_port_model model;
@@ -115,7 +181,6 @@ package lrx_tb_pkg;
     bit reset_since_exit;
     int reset_low_cycles;
     int restart_words;
-    bit restart_history[2];
     int credit[3];
     bit active;
     int index;
@@ -136,6 +201,27 @@ package lrx_tb_pkg;
     int word_payload;
     int max_excess;
     longint cycle;
+
+    // neighbor link, port cycles each way
+    int link_out;
+    int link_in;
+    logic link_restart[$];
+    logic [2:0][5:0] link_credit[$];
+    logic [1:0] link_match_valid[$];
+    logic [1:0][7:0] link_match_tag[$];
+    logic link_word_valid[$];
+    logic link_word_restart[$];
+    logic [255:0] link_word[$];
+    logic link_tag_valid[$];
+    logic [7:0] link_tag[$];
+    logic pin_restart_last;
+    bit pin_restart_words[2];
+
+    // credit at the pins against the egress
+    bit egress_credit;
+    lrx_credit_ledger ledger[3];
+    int worst_excess;
+    int worst_shortfall;
 
     // throughput window
     bit window_open;
@@ -193,8 +279,6 @@ package lrx_tb_pkg;
       reset_since_exit = 1;
       reset_low_cycles = 0;
       restart_words = 0;
-      restart_history[0] = 0;
-      restart_history[1] = 0;
       for (int c = 0; c < 3; c++) begin
         credit[c] = 0;
         candidate[c] = null;
@@ -216,6 +300,16 @@ package lrx_tb_pkg;
       word_payload = 0;
       max_excess = -1000;
       cycle = 0;
+      link_out = 0;
+      link_in = 0;
+      pin_restart_last = 1;
+      pin_restart_words[0] = 0;
+      pin_restart_words[1] = 0;
+      egress_credit = 0;
+      for (int c = 0; c < 3; c++)
+        ledger[c] = new();
+      worst_excess = -1000;
+      worst_shortfall = -1000;
       window_open = 0;
       window_cycles = 0;
       window_slots = 0;
@@ -238,6 +332,39 @@ package lrx_tb_pkg;
         fresh_row_seen[c] = 0;
     endfunction
 
+    // the link starts as after power-on: restart high, no credit, idle words
+    function void set_link(int outward, int inward);
+      link_out = outward;
+      link_in = inward;
+      for (int i = 0; i < outward; i++) begin
+        link_restart.push_back(1'b1);
+        link_credit.push_back('0);
+        link_match_valid.push_back('0);
+        link_match_tag.push_back('0);
+      end
+      for (int i = 0; i < inward; i++) begin
+        link_word_valid.push_back(1'b0);
+        link_word_restart.push_back(1'b0);
+        link_word.push_back('0);
+        link_tag_valid.push_back(1'b0);
+        link_tag.push_back('0);
+      end
+    endfunction
+
+    // port cycles from an output at the pins to the neighbor's answer at the pins
+    function int round_trip_cycles();
+      return link_out + link_in + 1;
+    endfunction
+
+    // credit returned at the pins and not yet seen by the sender
+    function int credit_on_link(int channel);
+      int slots;
+      slots = 0;
+      foreach (link_credit[i])
+        slots += int'(link_credit[i][channel]);
+      return slots;
+    endfunction
+
     function string name();
       return $sformatf("port %0d", port);
     endfunction
@@ -251,10 +378,31 @@ package lrx_tb_pkg;
       match_checking = 0;
       reset_since_exit = 1;
       model.queue_reset(0, now);
+      restart_ledgers();
     endfunction
 
     function void fabric_reset_asserted(realtime now);
       model.queue_reset(1, now);
+      restart_ledgers();
+    endfunction
+
+    function void restart_ledgers();
+      lrx_credit_ledger lane;
+      for (int c = 0; c < 3; c++) begin
+        lane = ledger[c];
+        lane.restart();
+      end
+    endfunction
+
+    // rising port edge
+    function void port_edge(realtime now);
+      lrx_credit_ledger lane;
+      for (int c = 0; c < 3; c++) begin
+        lane = ledger[c];
+        foreach (lane.taken_edges[i])
+          if (lane.taken_time[i] < now)
+            lane.taken_edges[i]++;
+      end
     endfunction
 
     function void fabric_reset_released();
@@ -465,6 +613,7 @@ package lrx_tb_pkg;
       gap_remaining = 0;
       script_gap_loaded = 0;
       tags_waiting.delete();
+      restart_ledgers();
       if (fresh_rows_after > fresh_restart_time)
         fresh_restart_time = now;
       model.port_restart(now);
@@ -472,8 +621,6 @@ package lrx_tb_pkg;
     endfunction
 
     function void exit_restart(realtime now);
-      if (!restart_history[0] && !restart_history[1])
-        error("nbr_credit_restart fell without a restart word in the two cycles before");
       restarting = 0;
       reset_since_exit = 0;
       match_checking = 1;
@@ -482,11 +629,168 @@ package lrx_tb_pkg;
       model.capture_regions();
     endfunction
 
+    // Credit held by the sender plus slots not yet taken from the egress,
+    // against the region less its reserve. Rows read ahead of the egress may
+    // raise it, and rows taken but not yet credited may lower it.
+    function void check_egress_credit(realtime now);
+      lrx_channel_record record;
+      lrx_credit_ledger lane;
+      int balance;
+      int upper;
+      int lower;
+      int ahead;
+      for (int c = 0; c < 3; c++) begin
+        record = model.channels[c];
+        lane = ledger[c];
+        while (lane.taken_edges.size() > 0 && lane.taken_edges[0] >= READ_CREDIT_CYCLES) begin
+          void'(lane.taken_time.pop_front());
+          void'(lane.taken_edges.pop_front());
+        end
+        if (record.bound_suspended) begin
+          lane.restart();
+          continue;
+        end
+        balance = credit[c] + credit_on_link(c) + record.outstanding + ((active && channel_now == c) ? total - index : 0)
+                  - (model.region_slots(c) - RESERVE_SLOTS);
+        ahead = READ_AHEAD_ROWS - ((presented_channel >= 0 && presented_channel != c) ? 1 : 0);
+        upper = SLOTS * ahead;
+        lower = -SLOTS * lane.taken_time.size();
+        if (balance - upper > worst_excess)
+          worst_excess = balance - upper;
+        if (balance > upper)
+          lane.note(now, balance - upper, 1);
+        if (!lane.armed) begin
+          lane.armed = balance >= lower;
+        end else begin
+          if (lower - balance > worst_shortfall)
+            worst_shortfall = lower - balance;
+          if (balance < lower)
+            lane.note(now, lower - balance, 0);
+        end
+        if (balance - SLOTS * (presented_channel == c) > max_excess)
+          max_excess = balance - SLOTS * (presented_channel == c);
+
+        // no row left that could hold pads sent before the oldest entry
+        if (lane.pending_time.size() > 0 && !record.open &&
+            (record.packets.size() == 0 || record.packets[0].start_time >= lane.pending_time[0])) begin
+          if (lane.pending_excess[0])
+            error({$sformatf("channel %0d: at %0.3f ns credit plus slots not yet taken exceeded ", c,
+                             lane.pending_time[0]),
+                   $sformatf("the region less the reserve by %0d slots, beyond %0d rows held by the read side ",
+                             lane.pending_amount[0] + SLOTS * ahead, ahead),
+                   $sformatf("and %0d pad slots of rows then in the queue", lane.pending_explained[0])});
+          else
+            error({$sformatf("channel %0d: at %0.3f ns credit plus slots not yet taken fell %0d slots short ", c,
+                             lane.pending_time[0], lane.pending_amount[0]),
+                   $sformatf("of the region less the reserve less the rows taken in the last %0d port cycles, ",
+                             READ_CREDIT_CYCLES),
+                   $sformatf("with %0d pad slots of rows then in the queue", lane.pending_explained[0])});
+          lane.restart();
+          lane.armed = 1;
+        end
+      end
+    endfunction
+
+    // pad slots of a row about to be taken, and the time its last real slot was sent
+    function int row_pad(logic [255:0] row, int channel, output realtime sent_time);
+      lrx_channel_record record;
+      lrx_packet packet;
+      logic [31:0] slot;
+      int remaining;
+      int ended;
+      record = model.channels[channel];
+      sent_time = 0;
+      remaining = 0;
+      if (record.open && record.packets.size() > 0) begin
+        packet = record.packets[0];
+        remaining = packet.total - record.offset;
+      end
+      ended = 0;
+      for (int i = 0; i < SLOTS; i++) begin
+        slot = row[SLOT_BITS*i +: SLOT_BITS];
+        if (remaining == 0) begin
+          if (slot_type(slot) == 4'd0)
+            return SLOTS - i;
+          remaining = packet_slots_of(slot);
+        end
+        remaining--;
+        if (remaining == 0) begin
+          if (ended < record.packets.size()) begin
+            packet = record.packets[ended];
+            sent_time = packet.end_time;
+          end
+          ended++;
+        end
+      end
+      return 0;
+    endfunction
+
     // outputs of the last edge in, next word out
-    function void port_cycle(input bit reset_n, input logic restart_out, input logic [2:0][5:0] credit_out,
-                             input logic [1:0] match_valid, input logic [1:0][7:0] match_tag, input realtime now,
-                             output logic word_valid, output logic word_restart, output logic [255:0] word,
-                             output logic tag_valid, output logic [7:0] tag);
+    function void port_cycle(input bit reset_n, input logic restart_pin, input logic [2:0][5:0] credit_pin,
+                             input logic [1:0] match_valid_pin, input logic [1:0][7:0] match_tag_pin,
+                             input realtime now, output logic word_valid_pin, output logic word_restart_pin,
+                             output logic [255:0] word_pin, output logic tag_valid_pin, output logic [7:0] tag_pin);
+      logic restart_out;
+      logic [2:0][5:0] credit_out;
+      logic [1:0] match_valid;
+      logic [1:0][7:0] match_tag;
+      logic word_valid;
+      logic word_restart;
+      logic [255:0] word;
+      logic tag_valid;
+      logic [7:0] tag;
+      sender_cycle(reset_n, restart_pin, credit_pin, now);
+      link_restart.push_back(restart_pin);
+      link_credit.push_back(credit_pin);
+      link_match_valid.push_back(match_valid_pin);
+      link_match_tag.push_back(match_tag_pin);
+      restart_out = link_restart.pop_front();
+      credit_out = link_credit.pop_front();
+      match_valid = link_match_valid.pop_front();
+      match_tag = link_match_tag.pop_front();
+      neighbor_cycle(reset_n, restart_out, credit_out, match_valid, match_tag, now, word_valid, word_restart, word,
+                     tag_valid, tag);
+      link_word_valid.push_back(word_valid);
+      link_word_restart.push_back(word_restart);
+      link_word.push_back(word);
+      link_tag_valid.push_back(tag_valid);
+      link_tag.push_back(tag);
+      word_valid_pin = link_word_valid.pop_front();
+      word_restart_pin = link_word_restart.pop_front();
+      word_pin = link_word.pop_front();
+      tag_valid_pin = link_tag_valid.pop_front();
+      tag_pin = link_tag.pop_front();
+      pin_restart_words[1] = pin_restart_words[0];
+      pin_restart_words[0] = word_valid_pin && word_restart_pin;
+    endfunction
+
+    // checks at the pins, ahead of the link
+    function void sender_cycle(bit reset_n, logic restart_pin, logic [2:0][5:0] credit_pin, realtime now);
+      reset_low_cycles = reset_n ? 0 : reset_low_cycles + 1;
+      if (reset_n && !judging) begin
+        judging = 1;
+        if (restart_pin !== 1'b1)
+          error("nbr_credit_restart is not high when rst_port_n is released");
+      end
+      if (judging) begin
+        if ($isunknown(restart_pin) || $isunknown(credit_pin))
+          error($sformatf("unknown value on nbr_credit_restart %b or nbr_credit_slots %h", restart_pin, credit_pin));
+        if (!reset_n && reset_low_cycles >= RESTART_RISE_CYCLES && restart_pin !== 1'b1)
+          error($sformatf("nbr_credit_restart still low %0d cycles after rst_port_n fell", reset_low_cycles));
+        if (restart_pin === 1'b1 && credit_pin !== '0)
+          error($sformatf("credit %h returned while nbr_credit_restart is high", credit_pin));
+        if (reset_n && pin_restart_last === 1'b1 && restart_pin === 1'b0 && !pin_restart_words[0] &&
+            !pin_restart_words[1])
+          error("nbr_credit_restart fell without a restart word at the pins in the two cycles before");
+      end
+      pin_restart_last = restart_pin;
+    endfunction
+
+    // the neighbor, behind the link
+    function void neighbor_cycle(input bit reset_n, input logic restart_out, input logic [2:0][5:0] credit_out,
+                                 input logic [1:0] match_valid, input logic [1:0][7:0] match_tag, input realtime now,
+                                 output logic word_valid, output logic word_restart, output logic [255:0] word,
+                                 output logic tag_valid, output logic [7:0] tag);
       lrx_channel_record record;
       logic [31:0] slot;
       logic [31:0] header;
@@ -502,28 +806,17 @@ package lrx_tb_pkg;
       word_slots = 0;
       word_payload = 0;
 
-      // reset and restart
-      reset_low_cycles = reset_n ? 0 : reset_low_cycles + 1;
+      // reset and restart, as the neighbor sees them
       if (!reset_n)
         reset_since_exit = 1;
-      if (reset_n && !judging) begin
-        judging = 1;
-        if (restart_out !== 1'b1)
-          error("nbr_credit_restart is not high when rst_port_n is released");
-      end
       if (judging) begin
-        if ($isunknown(restart_out) || $isunknown(credit_out) || $isunknown(match_valid))
-          error($sformatf("unknown value on nbr_credit_restart %b, nbr_credit_slots %h or nbr_match_valid %b",
-                          restart_out, credit_out, match_valid));
-        if (!reset_n && reset_low_cycles >= RESTART_RISE_CYCLES && restart_out !== 1'b1)
-          error($sformatf("nbr_credit_restart still low %0d cycles after rst_port_n fell", reset_low_cycles));
-        if (restart_out === 1'b1 && credit_out !== '0)
-          error($sformatf("credit %h returned while nbr_credit_restart is high", credit_out));
+        if ($isunknown(match_valid))
+          error($sformatf("unknown value on nbr_match_valid %b", match_valid));
         if (restart_out === 1'b1 && !restarting)
           enter_restart(now);
         else if (restarting && reset_n && restart_out === 1'b0)
           exit_restart(now);
-        if (restarting && reset_n && restart_words > RESTART_WORDS_TO_END)
+        if (restarting && reset_n && restart_words > RESTART_WORDS_TO_END + round_trip_cycles())
           error($sformatf("nbr_credit_restart still high after %0d restart words", restart_words));
       end
 
@@ -539,9 +832,11 @@ package lrx_tb_pkg;
           awaiting_first_credit = 0;
           model.restart_done(now);
         end
+        if (egress_credit)
+          check_egress_credit(now);
         // Credit held plus slots not yet taken from the egress may pass the
         // region less its reserve only by the rows that the fabric has read.
-        for (int c = 0; c < 3; c++) begin
+        for (int c = 0; c < 3 && !egress_credit; c++) begin
           record = model.channels[c];
           if (record.bound_suspended)
             continue;
@@ -585,13 +880,9 @@ package lrx_tb_pkg;
         word = '0;
         if (reset_n && word_valid)
           restart_words++;
-        restart_history[1] = restart_history[0];
-        restart_history[0] = word_valid;
         quiet_cycles++;
         return;
       end
-      restart_history[1] = restart_history[0];
-      restart_history[0] = 0;
 
       // next word
       if (random.chance(invalid_percent)) begin
@@ -664,6 +955,17 @@ package lrx_tb_pkg;
         end
     endfunction
 
+    function void row_taken(logic [255:0] row, int channel, logic restart, realtime now);
+      lrx_credit_ledger lane;
+      realtime sent_time;
+      int pad;
+      lane = ledger[channel];
+      lane.taken_time.push_back(now);
+      lane.taken_edges.push_back(0);
+      pad = (restart === 1'b1) ? 0 : row_pad(row, channel, sent_time);
+      lane.explain(pad, sent_time);
+    endfunction
+
     // egress row check and eg_ready
     function void fabric_cycle(input bit fabric_reset_n, input logic valid, input logic [255:0] data,
                                input logic [1:0] channel, input logic restart, input realtime now,
@@ -714,6 +1016,8 @@ package lrx_tb_pkg;
       if (trace && valid === 1'b1)
         $display("%0.3f ns %s egress: channel %0d restart %b ready %b data %h", now, name(), channel, restart, ready, data);
       if (valid === 1'b1 && ready) begin
+        if (egress_credit && channel <= 2 && !$isunknown(channel))
+          row_taken(data, int'(channel), restart, now);
         if (fresh_rows_after > 0 && presented_time > fresh_rows_after && restart === 1'b1 &&
             !fresh_row_seen[channel])
           check_fresh_row(data, int'(channel));
@@ -763,9 +1067,14 @@ package lrx_tb_pkg;
 
     function void final_check();
       lrx_channel_record record;
+      lrx_credit_ledger lane;
       string message;
       for (int c = 0; c < 3; c++) begin
         record = model.channels[c];
+        lane = ledger[c];
+        if (lane.pending_time.size() > 0)
+          error($sformatf("channel %0d: credit balance at %0.3f ns off by %0d slots, not explained by pad slots",
+                          c, lane.pending_time[0], lane.pending_amount[0] - lane.pending_explained[0]));
         if (credit[c] != model.initial_credit(c))
           error($sformatf("channel %0d: sender holds %0d slots of credit after the queue drained, expected %0d",
                           c, credit[c], model.initial_credit(c)));
