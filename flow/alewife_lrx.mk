@@ -50,7 +50,8 @@ $(eval $(call top_stage,scan_stitch,place))
 $(eval $(call top_stage,cts,scan_stitch))
 $(eval $(call top_stage,repair,cts))
 $(eval $(call top_stage,route,repair))
-$(eval $(call top_stage,finish,route))
+$(eval $(call top_stage,eco,route))
+$(eval $(call top_stage,finish,eco))
 $(eval $(call top_timing,place))
 $(eval $(call top_timing,cts))
 SIGNOFF ?= signoff
@@ -91,15 +92,15 @@ TOP_FABRIC_INSERTION_PS := 350
 TOP_WRITE_OFFSET_PS := 100
 .PHONY: check-clocks-top check-chains-top check-vt-top
 check-clocks-top: $(TOP_BUILD)/finish.odb
-	$(PYTHON) scripts/top_clocks.py $(wildcard $(TOP_BUILD)/reports/final_clocks_*.txt) \
-	  --fabric-skew $(TOP_FABRIC_SKEW_PS) --fabric-insertion $(TOP_FABRIC_INSERTION_PS) --write-offset $(TOP_WRITE_OFFSET_PS)
+	$(call check_result,clocks_top,$(PYTHON) scripts/top_clocks.py $(wildcard $(TOP_BUILD)/reports/final_clocks_*.txt) \
+	  --fabric-skew $(TOP_FABRIC_SKEW_PS) --fabric-insertion $(TOP_FABRIC_INSERTION_PS) --write-offset $(TOP_WRITE_OFFSET_PS))
 
 check-chains-top: $(TOP_BUILD)/scan_stitch.odb
-	$(PYTHON) scripts/top_chains.py $(TOP_BUILD)/scan_chains.txt --count 8 --partitions 8
+	$(call check_result,chains_top,$(PYTHON) scripts/top_chains.py $(TOP_BUILD)/scan_chains.txt --count 8 --partitions 8)
 
 TOP_SLVT_PERCENT := 28
 check-vt-top: $(TOP_BUILD)/final.v
-	$(PYTHON) scripts/check_vt.py $< --limit $(TOP_SLVT_PERCENT)
+	$(call check_result,vt_top,$(PYTHON) scripts/check_vt.py $< --limit $(TOP_SLVT_PERCENT))
 
 # sign-off of the layout, without the design rule and layout checks
 TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions

@@ -3,7 +3,7 @@ source $flow_dir/clocks.tcl
 source $flow_dir/modes.tcl
 
 # design
-read_db $results/route.odb
+read_db $results/eco.odb
 read_corner_libs [corner_libs slow]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers

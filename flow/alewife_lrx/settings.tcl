@@ -129,7 +129,7 @@ set scan_balance_step 20
 # arrival, where the PCS inputs and the neighbor outputs miss hold about equally.
 set scan_balance_offset 45
 set scan_balance_limit 30
-set tree_stages {cts repair route finish}
+set tree_stages {cts repair route eco finish}
 
 # repair
 # Hold is repaired at the slow and the fast corner in every mode, shift paths
@@ -146,6 +146,14 @@ set route_bottom_layer M1
 set route_top_layer M7
 set sram_pin_via_layer V4
 set sram_pin_reach 0.2
+
+# eco
+# The fclk trunk and taps take the kit's low threshold voltage once the top is routed.
+# Both flavors of a cell share one layout, so the routed wiring stays as it is. At the
+# tree stage the same swap moved the scan clock's balance, and with it hold repair, and
+# the route no longer closed.
+set eco_fast_clock_cells {fclk_trunk* fclk_tap*}
+set eco_fast_flavor _L
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
