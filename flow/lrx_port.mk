@@ -116,16 +116,16 @@ lrx_port_ARRIVALS := $(foreach mode,rate_a rate_b,$(foreach corner,slow typical 
   $(PORT_BUILD)/reports/final_arrivals_$(mode)_$(corner).tsv))
 
 check-clocks-port: $(PORT_BUILD)/finish.odb
-	$(PYTHON) scripts/check_clocks.py $(lrx_port_ARRIVALS) --clocks pclk_a pclk_b --forwarded qw_clk \
-	  --skew $(lrx_port_CLOCK_SKEW_PS) --insertion $(lrx_port_CLOCK_INSERTION_PS) --lead $(lrx_port_FORWARDED_LEAD_PS) --lead-corner slow
+	$(call check_result,clocks_port,$(PYTHON) scripts/check_clocks.py $(lrx_port_ARRIVALS) --clocks pclk_a pclk_b --forwarded qw_clk \
+	  --skew $(lrx_port_CLOCK_SKEW_PS) --insertion $(lrx_port_CLOCK_INSERTION_PS) --lead $(lrx_port_FORWARDED_LEAD_PS) --lead-corner slow)
 
 check-vt-port: $(PORT_BUILD)/final.v
-	$(PYTHON) scripts/check_vt.py $< --limit $(lrx_port_SLVT_PERCENT)
+	$(call check_result,vt_port,$(PYTHON) scripts/check_vt.py $< --limit $(lrx_port_SLVT_PERCENT))
 
 # full sign-off of the partition; it empties its folder first
 SIGNOFF ?= signoff
 signoff-port: $(PORT_BUILD)/synth.v $(PORT_BUILD)/final.def $(PORT_BUILD)/final.gds
-	$(SIGNOFF) run signoff/lrx_port.toml --out $(BUILD)/signoff/lrx_port
+	$(SIGNOFF) run signoff/lrx_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lrx_port
 
 check-floorplan-port: $(PORT_BUILD)/place_detail.odb
 	$(FLOORPLAN_CHECK) --def $(PORT_BUILD)/place_detail.def

@@ -13,7 +13,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", help="clock reports of the finished top, one a mode and corner")
     parser.add_argument("--fabric-skew", type=float, required=True, help="ps")
-    parser.add_argument("--fabric-insertion", type=float, required=True, help="ps, latest arrival at a register")
+    parser.add_argument("--fabric-insertion", type=float, required=True, help="ps, latest arrival at a register or an SRAM read clock")
     parser.add_argument("--write-offset", type=float, required=True, help="ps, either way of the partition's registers")
     args = parser.parse_args()
 
@@ -27,6 +27,8 @@ def main():
             if row and row.group(2) == "fclk" and row.group(3) == "registers":
                 rows.append(("fclk skew (ps)", float(row.group(6)), args.fabric_skew))
                 rows.append(("fclk insertion (ps)", float(row.group(8)), args.fabric_insertion))
+            if row and row.group(2) == "fclk" and row.group(3) == "macros":
+                rows.append(("fclk insertion, SRAM (ps)", float(row.group(8)), args.fabric_insertion))
             offsets = PARTITION.match(line)
             if offsets:
                 clock = offsets.group(2)
