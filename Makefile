@@ -42,15 +42,22 @@ model:
 
 # every level from a clean checkout to GDS, the sign-off command on each, then
 # the project's own checks; a failing step does not stop the ones after it
+# The partition's sign-off runs while the top is laid out, and the top's own checks
+# while the top is signed off. The top's run reads the partition's, so it waits for it.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_PORT_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 12
 signoff:
-	-$(MAKE) signoff-port
-	-$(MAKE) views-port final-top
-	-$(MAKE) signoff-top
-	-$(MAKE) checks check-clocks-port check-vt-port check-clocks-top check-chains-top check-vt-top flat-timing
+	-$(MAKE) final-port views-port
+	-$(MAKE) -j4 signoff-port final-top checks-port check-clocks-port check-vt-port
+	-$(MAKE) -j4 signoff-top checks-top check-clocks-top check-chains-top check-vt-top area
+	-$(MAKE) flat-timing
 	@for result in $(BUILD)/checks/*.txt; do echo "$$result: $$(tail -1 $$result)"; done
+	@for level in $(LEVELS); do $(PYTHON) -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	  $$level $(BUILD)/signoff/$$level/report.json || echo "$$level: no sign-off result"; done
 
 signoff-top: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
-	$(SIGNOFF) run signoff/alewife_lrx.toml --out $(BUILD)/signoff/alewife_lrx
+	$(SIGNOFF) run signoff/alewife_lrx.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/alewife_lrx
 
 # the README's picture of the routed top
 picture: $(TOP_BUILD)/final.def
