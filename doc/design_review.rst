@@ -6,7 +6,9 @@ reviewers who had no part in it. Each row gives a case that failed on the plan
 as first written, its severity, the fix that the specification now carries,
 and the testbench run or flow run that covers it. Bench runs are named by
 their plusargs (``+test=NAME``) in ``tb/alewife_lrx_tb.sv``. A second round,
-on the plan and the first specification, added rows S1 to S6.
+on the plan and the first specification, added rows S1 to S6. Rows B1 to B8
+are findings on the built design, from its sign-off runs, the benches and the
+layout records.
 
 First round
 -----------
@@ -81,4 +83,49 @@ S6    minor    A late enable at the clock mux gate can cut    The mux gates are 
                                                               in the mode where it is live. The timed
                                                               switch-over run fails on a pulse narrower
                                                               than the steady clock's less 10 ps.
+===== ======== ============================================== ================================================ ==================================
+
+Built design
+------------
+
+===== ======== ============================================== ================================================ ==================================
+Id    Severity Failing case                                   Fix                                              Test or run
+===== ======== ============================================== ================================================ ==================================
+B1    serious  With ``eg_ready`` low the read side holds      At most five rows are held between the memory    every run's credit check at each
+               rows read ahead and frees their credit at the  read and the egress take, and a row's credit     port cycle, in both directions;
+               read. With no bound written, a bench           is freed at the read and returned within six     cases ``read_ahead_six_places``
+               allowance hid too much and too little credit   port cycles.                                     and ``credit_return_late``
+               until the drain.
+B2    serious  Test mode is not defined at the pins, so an    The specification's test section gives the       ``test_mode``; the
+               SRAM read left enabled in test mode and a      clocks, the reset bypass, the memory enables     ``test_mode_*`` cases
+               reset synchronizer without its bypass both     and what the egress shows in test mode.
+               pass every bench run.
+B3    serious  With a link round trip of 18 ns in rate B,     The link round trip is limited to 16 ns, the     ``port_reset`` and ``rate_b``
+               tags sent before the neighbor sees             shortest port reset. A longer link would need    behind a 16 ns link; case
+               ``nbr_credit_restart`` rise arrive after a     tags dropped while ``nbr_credit_restart`` is     ``bench_link_beyond_round_trip``
+               16 ns port reset has ended. The matcher keeps  high, which the frozen RTL does not do.
+               them and every later response mismatches.
+B4    minor    In test mode a ring reset of three             A reset in test mode is held for at least four   ``test_mode``; case
+               ``scan_clk`` edges leaves a STATUS bit set by  ``scan_clk`` edges.                              ``bench_test_ring_reset_three_edges``
+               the reset itself.
+B5    serious  ``fclk`` reaches its latest register 352.3 ps  After routing, the trunk and tap buffers of      flat timing with sign-off's
+               after the pin at SS, over the 350 ps target.   ``fclk`` are swapped to the kit's low            parasitics, top clock check
+               Six cell stages take 316.8 ps of it and the    threshold voltage, whose cells share their       (record 014)
+               wires 35.5 ps, so wider wires could win        layout with the standard ones. Three stages
+               little.                                        gain about 12 ps each and the wiring stays.
+B6    serious  Changes to the top's clock tree before         None in the layout. Changes to a closed top      top route, record 014
+               routing left the router with 66 to 423         that keep every cell's size and pins are made
+               markers, all within 30 um of the west end of   after routing. The crowding at the west end of
+               the band between the partitions and the        the band stands as a weakness.
+               SRAMs. That band carries the queue pins of
+               every partition, the ring node and the ring
+               clock's test mux with its 19 balance buffers.
+               Moving those buffers into the channel beside
+               it moved the markers over partition 0.
+B7    minor    The top places 69,107 cells against 30,844     Cells are counted by class from the routed       ``make area``
+               synthesized, and the partition 21,919 against  layouts. Hold cells are the top's largest class
+               17,002, with no account of where they went.    and sit mostly at the SRAM write pins.
+B8    minor    The README picture shows only wiring, so the   The picture shows placement with the ``fclk``    ``make picture``
+               partitions, the SRAM row and the clock trunk   trunk and clock tree above it, and the routed
+               cannot be told apart.                          partition has its own.
 ===== ======== ============================================== ================================================ ==================================
