@@ -6,10 +6,11 @@ include flow/lrx_port.mk
 include flow/alewife_lrx.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/views.mk
 
 LEVELS := lrx_port alewife_lrx
 
-.PHONY: test bench model signoff-ci early early-lrx_port early-alewife_lrx port top signoff signoff-top picture clean
+.PHONY: test bench model signoff-ci early early-lrx_port early-alewife_lrx port top signoff signoff-top picture clean views
 .PHONY: $(addprefix signoff-ci-,$(LEVELS))
 
 # continuous integration: sources, bench and mutants at both levels, the
@@ -56,6 +57,9 @@ picture: $(TOP_BUILD)/final.def
 	@mkdir -p doc/images
 	$(TOP_STAGE_ENV) IMAGE_STAGE=final IMAGE_RESOLUTION=0.5 IMAGE_OUT=doc/images/alewife_lrx_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(TOP_SCRIPTS)/image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# hand-off views of both levels, in build/views
+views: $(addprefix views-,$(VIEWS_LEVELS))
 
 port: place-port
 top: place-top
