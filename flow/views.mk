@@ -109,3 +109,50 @@ endef
 $(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call top_model,$(mode),$(corner)))))
 
 views-alewife_lrx: $(TOP_VIEW_FILES)
+
+# checks that the top's views can be used
+# The timing models are read by the open timer in a harness and compared port by
+# port with flat timing of both netlists, and the abstract is read by the open
+# router, which places a few cells at its pins and routes them.
+VIEWS_CHECKS := $(BUILD)/checks
+VIEWS_CHECK_JOBS ?= 2
+STA ?= sta
+OPENROAD ?= openroad
+VIEWS_TIMING_CHECK = $(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --jobs $(VIEWS_CHECK_JOBS) --sta $(STA)
+
+.PHONY: views-check views-check-timing views-check-router views-check-case
+
+views-check: views-check-timing views-check-router
+
+views-check-timing: $(TOP_VIEW_FILES) $(PORT_VIEW_FILES)
+	$(VIEWS_TIMING_CHECK) --work $(VIEWS_CHECKS)/views_timing --result $(VIEWS_CHECKS)/views_timing.txt
+
+# router harness on abstract $(1), in folder $(2), verdict in $(3)
+views_router_check = ROUTER_WORK=$(2) ROUTER_RESULT=$(3) ROUTER_BLOCK_LEF=$(1) \
+  ROUTER_BLOCK_LIB=$(TOP_VIEWS)/alewife_lrx_rate_a_slow.lib ROUTER_HARNESS=tests/cases/views_router_harness.v \
+  ROUTER_SITE=asap7sc7p5t $(OPENROAD) -threads 4 -no_splash -exit scripts/views_router.tcl > $(2)/router.log 2>&1
+
+views-check-router: $(TOP_VIEWS)/alewife_lrx.lef $(TOP_VIEWS)/alewife_lrx_rate_a_slow.lib
+	@mkdir -p $(VIEWS_CHECKS)/views_router
+	@rm -f $(VIEWS_CHECKS)/views_router.txt
+	$(call views_router_check,$(TOP_VIEWS)/alewife_lrx.lef,$(VIEWS_CHECKS)/views_router,$(VIEWS_CHECKS)/views_router.txt) \
+	  || { tail -5 $(VIEWS_CHECKS)/views_router/router.log; exit 1; }
+	@cat $(VIEWS_CHECKS)/views_router.txt
+	@tail -1 $(VIEWS_CHECKS)/views_router.txt | grep -q '^PASS'
+
+# Each part must fail on a bad view: the timing check on models whose tables are
+# scaled by 10%, reusing the flat timing of the last views-check-timing, and the
+# router check on an abstract with ring_in_valid moved 20 um into the block.
+VIEWS_BURIED := $(VIEWS_CHECKS)/case_views_buried
+
+views-check-case: $(TOP_VIEW_FILES) $(PORT_VIEW_FILES)
+	! $(VIEWS_TIMING_CHECK) --work $(VIEWS_CHECKS)/views_timing --result $(VIEWS_CHECKS)/case_views_scaled.txt \
+	  --edits tests/cases/views_scaled_arcs.edits > /dev/null
+	tail -1 $(VIEWS_CHECKS)/case_views_scaled.txt | grep '^FAIL:'
+	@mkdir -p $(VIEWS_BURIED)
+	@rm -f $(VIEWS_BURIED).txt
+	sed '/PIN ring_in_valid$$/,/END ring_in_valid/ s/RECT  0 \([0-9.]*\) 0.084 /RECT  20 \1 20.084 /' \
+	  $(TOP_VIEWS)/alewife_lrx.lef > $(VIEWS_BURIED)/alewife_lrx.lef
+	grep -q 'RECT  20 [0-9.]* 20.084 ' $(VIEWS_BURIED)/alewife_lrx.lef
+	! $(call views_router_check,$(VIEWS_BURIED)/alewife_lrx.lef,$(VIEWS_BURIED),$(VIEWS_BURIED).txt)
+	tail -1 $(VIEWS_BURIED).txt | grep '^FAIL:'
