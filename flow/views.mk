@@ -120,12 +120,42 @@ STA ?= sta
 OPENROAD ?= openroad
 VIEWS_TIMING_CHECK = $(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --jobs $(VIEWS_CHECK_JOBS) --sta $(STA)
 
-.PHONY: views-check views-check-timing views-check-router views-check-case
+.PHONY: views-check views-check-sdc views-check-timing views-check-router views-check-case
 
-views-check: views-check-timing views-check-router
+views-check: views-check-sdc views-check-timing views-check-router
 
 views-check-timing: $(TOP_VIEW_FILES) $(PORT_VIEW_FILES)
 	$(VIEWS_TIMING_CHECK) --work $(VIEWS_CHECKS)/views_timing --result $(VIEWS_CHECKS)/views_timing.txt
+
+# timing of level $(1) in mode $(2) with constraints $(4), named $(3), at the slow
+# corner; $(5) is the Liberty of the partitions it holds
+define views_sdc_timing
+$(VIEWS_CHECKS)/views_sdc/$(1)_$(2)_$(3).txt: $(4) $(VIEWS_SOURCE)/$(1)/finish.odb $(VIEWS_DIR)/$(1)/$(1)_slow.spef \
+  scripts/views_sdc_timing.tcl $(5)
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "timing of $(1) in $(2) with the $(3) constraints"
+	@VIEWS_MODE=$(2) VIEWS_LIBS="$$(KIT_SLOW_LIBS) $(5)" VIEWS_DATABASE=$(VIEWS_SOURCE)/$(1)/finish.odb \
+	VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_slow.spef VIEWS_CONSTRAINTS=$(4) VIEWS_OUT=$$@ \
+	  $$(call layout_session,scripts/views_sdc_timing.tcl,$(VIEWS_CHECKS)/views_sdc/$(1)_$(2)_$(3).log)
+endef
+VIEWS_SDC_PAIRS := $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(level)_$(mode)))
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),\
+  $(eval $(call views_sdc_timing,$(level),$(mode),source,constraints/$(level).sdc,$(if $(filter alewife_lrx,$(level)),$(PORT_VIEWS)/lrx_port_slow.lib)))\
+  $(eval $(call views_sdc_timing,$(level),$(mode),views,$(VIEWS_DIR)/$(level)/$(level)_$(mode).sdc,$(if $(filter alewife_lrx,$(level)),$(PORT_VIEWS)/lrx_port_slow.lib)))))
+
+# Each level is timed in every mode once with its source constraints and once with
+# the handed-off ones, and the two reports must be the same.
+views-check-sdc: $(foreach pair,$(VIEWS_SDC_PAIRS),$(VIEWS_CHECKS)/views_sdc/$(pair)_source.txt $(VIEWS_CHECKS)/views_sdc/$(pair)_views.txt)
+	@cd $(VIEWS_CHECKS)/views_sdc && differ=0 && \
+	for pair in $(VIEWS_SDC_PAIRS); do \
+	  if cmp -s $${pair}_source.txt $${pair}_views.txt; then \
+	    echo "$$pair: the same timing, $$(head -2 $${pair}_views.txt | paste -sd ' ')"; \
+	  else echo "$$pair: the timing differs"; differ=$$((differ + 1)); fi; \
+	done > ../views_sdc.txt && \
+	if [ $$differ -eq 0 ]; then echo PASS; else echo "FAIL: $$differ modes timed differently with the handed-off constraints"; fi >> ../views_sdc.txt
+	@cat $(VIEWS_CHECKS)/views_sdc.txt
+	@tail -1 $(VIEWS_CHECKS)/views_sdc.txt | grep -q '^PASS'
 
 # router harness on abstract $(1), in folder $(2), verdict in $(3)
 views_router_check = ROUTER_WORK=$(2) ROUTER_RESULT=$(3) ROUTER_BLOCK_LEF=$(1) \
@@ -140,12 +170,24 @@ views-check-router: $(TOP_VIEWS)/alewife_lrx.lef $(TOP_VIEWS)/alewife_lrx_rate_a
 	@cat $(VIEWS_CHECKS)/views_router.txt
 	@tail -1 $(VIEWS_CHECKS)/views_router.txt | grep -q '^PASS'
 
-# Each part must fail on a bad view: the timing check on models whose tables are
-# scaled by 10%, reusing the flat timing of the last views-check-timing, and the
-# router check on an abstract with ring_in_valid moved 20 um into the block.
+# Each part must fail on a bad view: the constraints check on the top's rate_a
+# constraints with 10 ps of setup uncertainty on fclk in place of 30, the timing
+# check on models whose tables are scaled by 10%, reusing the flat timing of the last
+# views-check-timing, and the router check on an abstract with ring_in_valid moved
+# 20 um into the block.
+VIEWS_BAD_SDC := $(VIEWS_CHECKS)/case_views_sdc
 VIEWS_BURIED := $(VIEWS_CHECKS)/case_views_buried
 
-views-check-case: $(TOP_VIEW_FILES) $(PORT_VIEW_FILES)
+views-check-case: $(TOP_VIEW_FILES) $(PORT_VIEW_FILES) $(VIEWS_CHECKS)/views_sdc/alewife_lrx_rate_a_source.txt
+	@mkdir -p $(VIEWS_BAD_SDC)
+	sed 's/^set_clock_uncertainty -setup 30.0000 fclk$$/set_clock_uncertainty -setup 10.0000 fclk/' \
+	  $(TOP_VIEWS)/alewife_lrx_rate_a.sdc > $(VIEWS_BAD_SDC)/alewife_lrx_rate_a.sdc
+	grep -q '^set_clock_uncertainty -setup 10.0000 fclk$$' $(VIEWS_BAD_SDC)/alewife_lrx_rate_a.sdc
+	VIEWS_MODE=rate_a VIEWS_LIBS="$(KIT_SLOW_LIBS) $(PORT_VIEWS)/lrx_port_slow.lib" \
+	VIEWS_DATABASE=$(VIEWS_SOURCE)/alewife_lrx/finish.odb VIEWS_SPEF=$(TOP_VIEWS)/alewife_lrx_slow.spef \
+	VIEWS_CONSTRAINTS=$(VIEWS_BAD_SDC)/alewife_lrx_rate_a.sdc VIEWS_OUT=$(VIEWS_BAD_SDC)/timing.txt \
+	  $(call layout_session,scripts/views_sdc_timing.tcl,$(VIEWS_BAD_SDC)/timing.log)
+	! cmp $(VIEWS_CHECKS)/views_sdc/alewife_lrx_rate_a_source.txt $(VIEWS_BAD_SDC)/timing.txt
 	! $(VIEWS_TIMING_CHECK) --work $(VIEWS_CHECKS)/views_timing --result $(VIEWS_CHECKS)/case_views_scaled.txt \
 	  --edits tests/cases/views_scaled_arcs.edits > /dev/null
 	tail -1 $(VIEWS_CHECKS)/case_views_scaled.txt | grep '^FAIL:'
