@@ -18,10 +18,9 @@ views_kit_libs = $(KIT_$(shell echo $(1) | tr a-z A-Z)_LIBS)
 
 .PHONY: $(addprefix views-,$(VIEWS_LEVELS))
 
-# files of level $(1) that every level hands off: layout stream, netlists with and
-# without the physical-only cells, parasitics of each corner and constraints of
-# each mode; $(2) is the level's Liberty at the slow corner, which its constraints
-# need for the partitions it holds
+# Every level hands off its layout stream, netlists with and without the physical
+# cells, parasitics of each corner and constraints of each mode. The constraints of
+# level $(1) refer to the slow views $(2) of the partitions it holds.
 define level_views
 $(VIEWS_DIR)/$(1)/$(1).gds: $(VIEWS_SOURCE)/$(1)/final.gds
 	@mkdir -p $$(@D)
@@ -110,9 +109,10 @@ $(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(c
 
 views-alewife_lrx: $(TOP_VIEW_FILES)
 
-# checks that the top's views can be used
-# The timing models are read by the open timer in a harness and compared port by
-# port with flat timing of both netlists, and the abstract is read by the open
+# checks of the views
+# The handed-off constraints of both levels are timed against their sources. The
+# top's timing models are read by the open timer in a harness and compared port by
+# port with flat timing of both netlists, and its abstract is read by the open
 # router, which places a few cells at its pins and routes them.
 VIEWS_CHECKS := $(BUILD)/checks
 VIEWS_CHECK_JOBS ?= 2
