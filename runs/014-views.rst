@@ -5,12 +5,11 @@ Hand-off views
 levels into ``build/views``. Its figures come from the layouts of record 012
 (partition) and record 013 (top), read from the build folder of the checkout
 that made them (``VIEWS_SOURCE``), on commit e268e74. With two jobs the
-whole target took 73 s, and no session used more than 0.7 GB.
+whole target took 73 s, and a model session used 0.7 GB.
 
 Every view is made from the level's finished database and the files that the
 layout flow leaves beside it. The partition's abstract and timing views are
-the ones its own flow wrote for the top's layout, so the top was built and
-signed off on exactly these files. The top's abstract, its timing models,
+the ones its own flow wrote, which the top's layout and sign-off read. The top's abstract, its timing models,
 both levels' netlists with fill and tap cells and the constraints of every
 mode are written by layout sessions on ``finish.odb``. Each timing model of
 the top is written in a session with one corner's Liberty files loaded, from
@@ -213,15 +212,17 @@ Against sign-off's extraction
 -----------------------------
 
 The comparison was also run by hand with the flat design on sign-off's SS
-and FF parasitics of both levels (same DEF files). The gaps grew to 46 ps at
-``nbr_credit_slots`` outputs and 26 ps at ``ring_`` inputs at SS, and stayed
-within 10 ps elsewhere. The worst, ``nbr_credit_slots[140]`` hold at SS, was
+and FF parasitics of both levels (same DEF files, 696 s). The gaps grew to
+46 ps at SS and 22 ps at FF at the ``nbr_`` outputs, and to 12 to 26 ps at
+SS and 13 ps at FF at the ``ring_`` ports. At the ``pcs_`` and ``eg_`` ports
+and the ``nbr_`` inputs they stayed within 9 ps. The worst, ``nbr_credit_slots[140]`` hold at SS, was
 traced. The partition's output inverter ``u_port7/_16872_`` drives the pin
 through 8.2 fF in sign-off's extraction and 8.3 fF in the flow's, each read
 with the partition alone. Sign-off's extractor puts 6.8 fF of it on the
-partition's port node. Read into the flat design, where the top's SPEF names
-the same node, that node's capacitance is lost, and the timer sees 2.0 fF at
-the inverter where the flow's extraction gives 8.8 fF::
+partition's port node, the flow's puts 0.1 fF there. In the flat design the
+timer sees 2.0 fF at the inverter with sign-off's extraction and 8.8 fF with
+the flow's, so about the port node's capacitance is lost where the two
+levels' parasitics meet::
 
   Net net3982 (flow's extraction)     Wire capacitance: 8.43-8.43
   Net net3982 (sign-off's extraction) Wire capacitance: 1.66-1.66
