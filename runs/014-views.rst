@@ -237,8 +237,10 @@ Not checked
 
 * The partition's views are handed off as its flow wrote them and were not
   compared here. The top's layout and sign-off used them.
-* Models of the typical corner were only read and timed, and every model was
-  read at one input transition (20 ps) and one load (5 fF).
+* Models of the typical corner were only read and timed. The check reads the
+  models at one input transition (20 ps) and one load (5 fF). A run by hand
+  of ``rate_a`` at 60 ps on every input gave gaps within 3.4 ps at SS and FF
+  (241 s). Other loads were not tried.
 * The router harness reaches 17 of 4,595 pins and has no supply grid. A route
   is counted when the net has wires and the router reports no marker, and
   opens are not searched for. No chip-level route above M7 was tried.
