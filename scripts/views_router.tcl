@@ -79,10 +79,12 @@ if {[catch {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set gap [expr {int(3.0 * $dbu)}]
             set outline [$macro getBBox]
-            if {$y <= [$outline yMin] + 1} {
+            if {[$box yMin] <= [$outline yMin]} {
                 set y [expr {[$outline yMin] - $gap}]
-            } elseif {$y >= [$outline yMax] - 1} {
+            } elseif {[$box yMax] >= [$outline yMax]} {
                 set y [expr {[$outline yMax] + $gap}]
+            } elseif {[$box xMax] >= [$outline xMax]} {
+                set x [expr {[$outline xMax] + $gap}]
             } else {
                 set x [expr {[$outline xMin] - $gap}]
             }
@@ -92,6 +94,12 @@ if {[catch {
     }
     detailed_placement
     check_placement
+    foreach inst [$block getInsts] {
+        if {$inst ne $macro} {
+            lassign [$inst getLocation] x y
+            puts [format "%s at %.2f %.2f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
 
     # route the nets to the block
     set_routing_layers -signal M2-M7
