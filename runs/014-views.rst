@@ -188,7 +188,9 @@ mean register arrival that the budgets use. In ``rate_b`` the ``eg_`` and
 larger on setup, and every gap is within 0.1 ps of the ``rate_a`` gap. The
 models of the typical corner were read and timed at every port but not
 compared. The check took 604 s, most of it in the four flat sessions (259 to
-324 s and about 2 GB each).
+324 s and about 2 GB each). The partition's views in the source folder were
+written again by its flow during this work, with the same sizes, and the
+top's models made again from them gave the same table.
 
 Abstract. The open router (OpenROAD) reads the kit's LEF, the top's abstract
 and its ``rate_a`` model at SS. A harness places the block in a die with a
@@ -200,7 +202,7 @@ in detail on M2 to M7. All 4,595 signal pins of the abstract are in the model
 and the other way round, both supply pins are there, all 17 nets were routed
 and the router left no marker. It took 91 s.
 
-Bad inputs. ``make views-check-case`` (54 s) gives each check a bad view,
+Bad inputs. ``make views-check-case`` (55 s) gives each check a bad view,
 and each failed on it. The top's ``rate_a`` constraints with 10 ps of setup
 uncertainty on ``fclk`` in place of 30 time differently from the source. The
 models with every table scaled by 1.1 are 12 to 141 ps off flat timing in
