@@ -232,7 +232,16 @@ levels' parasitics meet::
 So that gap comes from the flat reference, not from the model. The same
 merge is used by flat timing across the hierarchy (record 013), which may
 therefore read too little load at partition pins where sign-off's extraction
-puts capacitance on the port node. The ``ring_`` gaps were not traced.
+puts capacitance on the port node.
+
+The ``ring_in_first`` setup gap, 26 ps at SS, is a real difference of the two
+extractions. Its path runs 23 stages inside the top, from the pin to the
+top's ring node, and every net on it reads about 5% less capacitance in
+sign-off's extraction than in the flow's. The data arrive 19.8 ps earlier
+(780.0 against 799.8 ps) and the capture clock 5.9 ps later. The models,
+made on the flow's extraction, are therefore pessimistic on setup and
+optimistic on hold by that much against sign-off's, up to 12 ps on hold at
+the ``ring_`` inputs at SS.
 
 Not checked
 -----------
@@ -248,5 +257,5 @@ Not checked
   opens are not searched for. No chip-level route above M7 was tried.
 * The GDS was not compared with the abstract beyond its outline, and no DRC
   or LVS was run on the views.
-* The SPEF files carry the flow's extraction, and sign-off's differs from it
-  (above).
+* The SPEF files and the models carry the flow's extraction, and sign-off's
+  differs from it (above).
