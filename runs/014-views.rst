@@ -4,18 +4,20 @@ Hand-off views
 ``make views`` writes the views that chip integration receives for both
 levels into ``build/views``. Its figures come from the layouts of record 012
 (partition) and record 013 (top), read from the build folder of the checkout
-that made them (``VIEWS_SOURCE``), on commit e268e74. With two jobs the
-whole target took 73 s, and a model session used 0.7 GB.
+that made them (``VIEWS_SOURCE``), on commit e268e74 (the router check on
+ebeef29). With two jobs the whole target took 73 s, and a model session used
+0.7 GB.
 
 Every view is made from the level's finished database and the files that the
 layout flow leaves beside it. The partition's abstract and timing views are
-the ones its own flow wrote, which the top's layout and sign-off read. The top's abstract, its timing models,
-both levels' netlists with fill and tap cells and the constraints of every
-mode are written by layout sessions on ``finish.odb``. Each timing model of
-the top is written in a session with one corner's Liberty files loaded, from
-the mode's handed-off constraints without their input drivers and without the
-global derate. The SRAM's derate for its typical-only view stays in. Each
-model rests on the partition's view of the same corner.
+the ones its own flow wrote, which the top's layout and sign-off read. The
+top's abstract, its timing models, both levels' netlists with fill and tap
+cells and the constraints of every mode are written by layout sessions on
+``finish.odb``. Each timing model of the top is written in a session with
+one corner's Liberty files loaded, from the mode's handed-off constraints
+without their input drivers and without the global derate. The SRAM's derate
+for its typical-only view stays in. Each model rests on the partition's view
+of the same corner.
 
 Files
 -----
@@ -157,8 +159,9 @@ share netlists, parasitics, clocks, transitions and loads, so a gap can only
 come from the model itself, from interpolation in its tables and from the
 partition's timing views standing in for its netlist. A model whose tables
 are off by 10% misses by up to 141 ps at these ports, well outside the
-bound, and the gaps measured stay under 4 ps. A bound on optimism alone (model slack above
-flat slack) would be tighter; the largest optimistic gap measured is +1.2 ps.
+bound, and the gaps measured stay under 4 ps. A bound on optimism alone
+(model slack above flat slack) would be tighter. The largest optimistic gap
+measured is +1.2 ps.
 
 Gap is model slack less flat slack, in ps, ``rate_a``:
 
@@ -205,10 +208,11 @@ and the router left no marker. It took 91 s.
 Bad inputs. ``make views-check-case`` (55 s) gives each check a bad view,
 and each failed on it. The top's ``rate_a`` constraints with 10 ps of setup
 uncertainty on ``fclk`` in place of 30 time differently from the source. The
-models with every table scaled by 1.1 are 12 to 141 ps off flat timing in
-42 of 56 groups. The other 14 are input checks whose constraints are under
-100 ps, where 10% stays inside the tolerance. The abstract with ``ring_in_valid`` moved 20 um into the block
-stops the global route on congestion at that pin (``GRT-0116``).
+models with every table scaled by 1.1 are 12 to 141 ps off flat timing in 42
+of 56 groups. The other 14 are input checks whose constraints are under 100
+ps, where 10% stays inside the tolerance. The abstract with
+``ring_in_valid`` moved 20 um into the block stops the global route on
+congestion at that pin (``GRT-0116``).
 
 Against sign-off's extraction
 -----------------------------
@@ -217,14 +221,14 @@ The comparison was also run by hand with the flat design on sign-off's SS
 and FF parasitics of both levels (same DEF files, 696 s). The gaps grew to
 46 ps at SS and 22 ps at FF at the ``nbr_`` outputs, and to 12 to 26 ps at
 SS and 13 ps at FF at the ``ring_`` ports. At the ``pcs_`` and ``eg_`` ports
-and the ``nbr_`` inputs they stayed within 9 ps. The worst, ``nbr_credit_slots[140]`` hold at SS, was
-traced. The partition's output inverter ``u_port7/_16872_`` drives the pin
-through 8.2 fF in sign-off's extraction and 8.3 fF in the flow's, each read
-with the partition alone. Sign-off's extractor puts 6.8 fF of it on the
-partition's port node, the flow's puts 0.1 fF there. In the flat design the
-timer sees 2.0 fF at the inverter with sign-off's extraction and 8.8 fF with
-the flow's, so about the port node's capacitance is lost where the two
-levels' parasitics meet::
+and the ``nbr_`` inputs they stayed within 9 ps. The worst,
+``nbr_credit_slots[140]`` hold at SS, was traced. The partition's output
+inverter ``u_port7/_16872_`` drives the pin through 8.2 fF in sign-off's
+extraction and 8.3 fF in the flow's, each read with the partition alone.
+Sign-off's extractor puts 6.8 fF of it on the partition's port node, where the
+flow's puts 0.1 fF. In the flat design the timer sees 2.0 fF at the
+inverter with sign-off's extraction and 8.8 fF with the flow's, so about the
+port node's capacitance is lost where the two levels' parasitics meet::
 
   Net net3982 (flow's extraction)     Wire capacitance: 8.43-8.43
   Net net3982 (sign-off's extraction) Wire capacitance: 1.66-1.66
