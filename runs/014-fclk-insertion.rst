@@ -42,7 +42,8 @@ same thread count, from the same partition.
    buffers each driving four taps across half the band. Insertion fell to
    334.6 ps in the flow, but the near columns came 30 ps ahead of the outer
    ones and the skew rose from 43 to 75.7 ps, near the 80 ps target. The
-   route closed, in 1,097 s against 313 s. One buffer driving all eight taps
+   route closed, in 1,097 s against 313 s, but setup missed by 12.9 ps at SS
+   and scan shift hold by 9.1 ps at FF. One buffer driving all eight taps
    left 83 router markers and 32 shorts.
 2. Stronger stages at the tree stage. The trunk and taps in the kit's low
    threshold voltage left 148 router markers. With the kit's delay cells free

@@ -23,7 +23,15 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 011 partition qw_clk tap moved  partition GDS                   +114.3    0        +10.6       0        1   -
 012 full sign-off, recorded     partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
 013 full sign-off, recorded     top       GDS, SIGNOFF PASS     +16.4     0        +3.7 (scan) 0        0   84.9% util.
+014 fclk root split in two      top       GDS (flow)            -12.9     -        -9.1 (scan) 0        0   skew 75.7 ps
+014 one root to eight taps      top       detailed route        -         -        -           0        83  -
+014 low-Vt trunk before route   top       detailed route        -         -        -           0        148 -
+014 same, delay cells for hold  top       detailed route        -         -        -           0        66  -
+014 ring balance in channel     top       detailed route        -         -        -           0        423 -
+014 low-Vt trunk after route    top       GDS (flow)            +12.2     0        +12.4       0        0   84.9% util.
 === =========================== ========= ===================== ========= ======== =========== ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
-not layout runs.
+not layout runs, nor are 015 (switch-over simulation) and 016 (hand-off
+views). Router markers stand in the DRC column for runs that stopped at
+detailed route.
