@@ -45,6 +45,7 @@ model:
 # the project's own checks; a failing step does not stop the ones after it
 # The partition's sign-off runs while the top is laid out, and the top's own checks
 # while the top is signed off. The top's run reads the partition's, so it waits for it.
+# Flat timing needs both runs' parasitics, and the hand-off views come last.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_PORT_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 12
@@ -52,7 +53,7 @@ signoff:
 	-$(MAKE) final-port views-port
 	-$(MAKE) -j4 signoff-port final-top checks-port check-clocks-port check-vt-port
 	-$(MAKE) -j4 signoff-top checks-top check-clocks-top check-chains-top check-vt-top area
-	-$(MAKE) flat-timing
+	-$(MAKE) -j3 flat-timing views views-check
 	@for result in $(BUILD)/checks/*.txt; do echo "$$result: $$(tail -1 $$result)"; done
 	@for level in $(LEVELS); do $(PYTHON) -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
 	  $$level $(BUILD)/signoff/$$level/report.json || echo "$$level: no sign-off result"; done
