@@ -1,0 +1,550 @@
+Integration of ALEWIFE-LRX
+==========================
+
+ALEWIFE-LRX is handed to the chip as one hard macro, ``alewife_lrx``. It
+receives eight ports of link traffic from the PHY and PCS on its south edge
+and presents each port's queued rows to the fabric on its north edge. Inside,
+the partition ``lrx_port`` is placed eight times (``u_port0`` to
+``u_port7``, port 0 at the west) under the top's own logic and 32 SRAMs
+(``fakeregfile_128x64``). The chip places only ``alewife_lrx``. The
+partition's views are handed off as well, for reading the top's netlist and
+layout.
+
+Pins, packets, credit, resets and registers are specified in the interface
+specification (``interface.rst``), and clocking, sizes and floorplan in the
+design plan (``plan.rst``). Figures name the run that made them. After
+record 013 the ``fclk`` trunk and tap buffers of the routed top were swapped
+to the kit's low threshold voltage, which kept every wire (record 014). The
+full sign-off of that layout is not yet recorded, so figures marked record
+013 come from the layout before the swap and will be replaced by that run.
+Figures that rest on the SRAM's typical-only timing and power view are
+marked as estimates.
+
+Outline and pins
+----------------
+
+The macro is a rectangle of 398.736 x 191.970 um with its origin at the lower
+left corner. The pins below are given for orientation R0, in which the south
+edge faces the PHYs and PCS of ports 0 to 7 from west to east and the north
+edge faces the fabric. The abstract blocks M1 to M7 over the whole outline,
+so chip wiring crosses the macro on M8 and M9 only.
+
+========= ======= ===== ======================================================
+Edge      Layer   Pins  Contents
+========= ======= ===== ======================================================
+south     M5      2,464 ``pcs_``, ``nbr_``, ``phy_rate_b``, ``rst_port_n``,
+                        ``pclk_aK``, ``pclk_bK``, 308 pins a port
+north     M5      2,089 ``eg_`` pins, 261 a port, and ``fclk``
+west      M4      42    ring, ``rclk``, resets of the fabric and ring, test
+                        and scan pins
+east      none    0
+over core M7      2     ``VDD`` and ``VSS`` straps (see Supply)
+========= ======= ===== ======================================================
+
+Every signal pin is 0.024 um wide and reaches 0.084 um in from the edge, on
+the M4 or M5 track grid (0.048 um). Pin positions below are the centers read
+from the routed top of record 014 (``build/alewife_lrx/final.def``). The
+change of that record moved no pin.
+
+South edge
+~~~~~~~~~~
+
+Each pin on the south edge lies on the same track as the partition pin that
+it connects to, which is 6.48 um further north. Port K's 308 pins run from
+x = 6.252 + 49.296 K to 47.292 + 49.296 K um, in the order below from west to
+east. The partition spreads its pins evenly over its M5 tracks, so
+neighboring pins are 0.144 or 0.096 um apart. Buses carry the port index outermost, so bit i of a
+bus that is w bits wide for each port is pin ``bus[w K + i]``.
+
+================================== ===== =================
+Pins of port K, west to east       Count x for port 0 (um)
+================================== ===== =================
+``pcs_rx_data``, bits 0 to 152     153   6.252 to 26.556
+``pclk_aK``                        1     26.700
+``pclk_bK``                        1     26.844
+``pcs_rx_data``, bits 153 to 255   103   26.988 to 40.620
+``pcs_rx_valid``                   1     40.764
+``pcs_rx_restart``                 1     40.860
+``nbr_tag_valid``                  1     41.004
+``nbr_tag``, bits 0 to 7           8     41.148 to 42.060
+``nbr_match_valid``, bits 0 to 1   2     42.204 to 42.348
+``nbr_match_tag``, bits 0 to 15    16    42.492 to 44.508
+``nbr_credit_slots``, bits 0 to 17 18    44.604 to 46.908
+``nbr_credit_restart``             1     47.004
+``phy_rate_b``                     1     47.148
+``rst_port_n``                     1     47.292
+================================== ===== =================
+
+North edge
+~~~~~~~~~~
+
+Port K's 261 egress pins are centered over partition K at a pitch of 0.144
+um, from x = 8.028 + 49.296 K to 45.468 + 49.296 K um, in the order below.
+``fclk`` is at x = 199.356 um, the middle of the edge.
+
+=============================== ===== ===================
+Pins of port K, west to east    Count x for port 0 (um)
+=============================== ===== ===================
+``eg_channel``, bits 0 to 1     2     8.028 to 8.172
+``eg_data``, bits 0 to 255      256   8.316 to 45.036
+``eg_ready``                    1     45.180
+``eg_restart``                  1     45.324
+``eg_valid``                    1     45.468
+=============================== ===== ===================
+
+West edge
+~~~~~~~~~
+
+``scan_in[k]`` sits at the height of chain k's input on partition 0, one in
+each eighth of the partition's height. The other 34 west pins follow above
+the partitions, at a pitch of 0.192 um in name order.
+
+====================================== ===== =======================
+Pins, south to north                   Count y (um)
+====================================== ===== =======================
+``scan_in[0]`` to ``scan_in[7]``       8     15.276, 30.636, 46.044,
+                                             61.404, 76.812, 92.220,
+                                             107.580, 122.988
+``rclk``                               1     136.284
+``ring_in_data[0]`` to ``[7]``         8     136.476 to 137.820
+``ring_in_first``, ``ring_in_valid``   2     138.012, 138.204
+``ring_out_data[0]`` to ``[7]``        8     138.396 to 139.740
+``ring_out_first``, ``ring_out_valid`` 2     139.932, 140.124
+``rst_fab_n``, ``rst_ring_n``          2     140.316, 140.508
+``scan_clk``, ``scan_en``              2     140.700, 140.892
+``scan_out[0]`` to ``scan_out[7]``     8     141.084 to 142.428
+``test_mode``                          1     142.620
+====================================== ===== =======================
+
+Supply
+------
+
+``VDD`` and ``VSS`` are vertical M7 straps 0.544 um wide that run the full
+core height, from y = 2.151 to 189.819 um. ``VSS`` has 37 straps at x =
+4.160 + 10.8 n um and ``VDD`` 36 straps at x = 9.560 + 10.8 n um, so the
+two nets alternate every 5.4 um. The chip connects to them from M8, and
+every strap is a pin. Inside, the grid is built as follows.
+
+========= ============ =========== ========= ===================================
+Level     Layer        Width (um)  Pitch     Connects
+========= ============ =========== ========= ===================================
+top       M1, M2       0.018       cell rows cell rails
+top       M5           0.120       2.7 um    rails, and the SRAMs' M4 supply
+                                             stripes
+top       M6           0.288       5.4 um    M5, and the partitions' M5 straps
+top       M7           0.544       10.8 um   M6, the macro's supply pins
+partition M1, M2       0.018       cell rows cell rails
+partition M5           0.120       5.4 um    rails, and the partition's supply
+                                             pins
+========= ============ =========== ========= ===================================
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add: 1% for the partition and 2% for the top. Sign-off
+computes the drop at the typical corner (0.70 V) with the power of the
+workload run, feeds each net at the M7 pins, and counts 1.5 mW for every SRAM
+and each partition's power from its own run. The drop of the chip's grid down
+to the M7 pins is not part of these figures.
+
+=========== ======= ================== ================== ==========
+Level       Share   VDD                VSS                Run
+=========== ======= ================== ================== ==========
+partition   1%      0.234% (1.64 mV)   0.229% (1.60 mV)   012
+top         2%      1.525% (10.7 mV)   1.66% (11.6 mV)    013
+both        3%      1.76%              1.89%
+=========== ======= ================== ================== ==========
+
+The top's worst points lie over partitions 6 (``VDD``) and 7 (``VSS``). Its
+figures include the SRAMs' power and are estimates.
+
+Clocks
+------
+
+Every clock pin is a scalar, and all clocks are asynchronous to each other.
+
+============= =================== ======== ============ ==========================================
+Clock         Pin                 Period   Uncertainty  Reaches
+                                           setup / hold
+============= =================== ======== ============ ==========================================
+``fclk``      north, x 199.356    941.2 ps 30 / 8 ps    read side, egress, SRAM read clocks
+``pclk_aK``   south, x 26.700 +   1000 ps  30 / 8 ps    partition K through its clock mux, port
+              49.296 K                                  K's write stage and four SRAM write clocks
+``pclk_bK``   south, x 26.844 +   2000 ps  60 / 8 ps    the same in rate B
+              49.296 K
+``rclk``      west, y 136.284     10 ns    300 / 8 ps   ring registers of the top and every
+                                                        partition
+``scan_clk``  west, y 140.700     10 ns    300 / 8 ps   every flip-flop and SRAM clock in
+                                                        ``scan_shift``
+============= =================== ======== ============ ==========================================
+
+``fclk`` is the fabric clock. ``pclk_aK`` and ``pclk_bK`` are port K's two
+PHY clocks, and both are defined in both rate modes. The glitch-free mux in
+partition K (``u_clock_mux``) passes the one that ``phy_rate_b[K]`` selects,
+and its output drives the whole port domain and leaves the partition on
+``qw_clk`` for the write stage and the SRAM write clocks. The two clocks of
+one port are logically exclusive at the top. ``rclk`` is the ring clock and
+``scan_clk`` the shift clock. With ``test_mode`` high, test muxes put
+``scan_clk`` on the roots of ``fclk``, ``rclk`` and every port clock.
+
+Port budgets count from the mean clock arrival at the registers of each
+interface, not from the pin. The chip must therefore clock its own registers
+on the far side of a budgeted port at the pin arrival plus the insertion
+below. A difference between the two shortens the budget of either the inputs
+or the outputs. The references are port K's write-stage registers for the
+``pcs_`` and ``nbr_`` pins, the egress registers for ``eg_`` and the top's
+ring node for ``ring_``. Sign-off gives these mean arrivals on the layout of
+record 013:
+
+============ ============== ======================= ============== ============== ===
+Clock        Mode           Reference registers     SS mean (ps)   FF mean (ps)   Run
+============ ============== ======================= ============== ============== ===
+``fclk``     rate modes     at ``eg_`` pins (2,200) 301.1          171.1          013
+``pclk_aK``  ``rate_a``     port K's write stage    376.0 to 386.1 218.0 to 228.7 013
+``pclk_bK``  ``rate_b``     port K's write stage    374.2 to 385.0 216.8 to 227.8 013
+``rclk``     rate modes     at ``ring_`` pins (15)  334.7          191.9          013
+``scan_clk`` ``scan_shift`` at data pins (2,319)    712.2          400.3          013
+============ ============== ======================= ============== ============== ===
+
+The swap of record 014 moves every ``fclk`` sink earlier by the same amount,
+and ``scan_clk`` passes the same trunk in ``scan_shift``, so the ``fclk`` and
+``scan_clk`` rows will change in the sign-off run on that layout. The port
+clock and ring clock trees were not changed.
+
+The flow's clock report of the layout of record 014 (``make final-top``,
+``build/alewife_lrx/reports/final_clocks_MODE_CORNER.txt``) gives every
+sink, in ps. Spread is the difference between the earliest and latest sink,
+each taken at the mean of its early and late arrival. Ranges run over the
+eight ports.
+
+============================== ====== ============== ====== ============ ============== ====== ============
+Sinks                          Count  SS             SS     SS           FF             FF     FF
+                                      mean           latest spread       mean           latest spread
+============================== ====== ============== ====== ============ ============== ====== ============
+``fclk``, registers            11,802 263.5          310.8  43.3         156.1          183.2  27.2
+``fclk``, SRAM read clocks     32     238.1          259.9  7.3          141.2          155.4  6.8
+``pclk_aK``, write stage       316    376.9 to 387.6 455.8  31.1 to 43.0 218.3 to 229.4 273.9  22.5 to 30.5
+``pclk_aK``, SRAM write clocks 4      349.5 to 357.6 396.7  10.1 to 15.0 209.9 to 216.5 242.5  10.9 to 16.2
+``pclk_aK``, partition K       \-     419.3 to 419.7 \-     \-           222.5 to 222.6 \-     \-
+``pclk_bK``, write stage       316    374.9 to 386.2 454.8  31.1 to 43.0 217.0 to 228.3 273.1  22.5 to 30.5
+``rclk``, top's registers      33     327.5          351.1  2.2          187.0          200.3  1.6
+============================== ====== ============== ====== ============ ============== ====== ============
+
+The SRAM clock rows rest on the SRAM's typical-only view for the pin loads
+and are estimates. Inside each partition, the port clock reaches its latest
+register 463.1 ps after the partition's pin at SS, against the 595 ps target,
+with a skew of 34.3 ps against 80 ps (partition clock check, record 012). The
+write stage runs 31.7 to 42.7 ps and the SRAM write clocks 61.7 to 70.1 ps
+ahead of the partition's registers at SS (record 013, unchanged in record
+014). Flat timing across both levels put the write stage at most 82.7 ps from
+the partition's registers, against 100 ps (record 013).
+
+``fclk`` reached its latest register 352.3 ps after the pin in flat timing
+with sign-off's parasitics on the layout of record 013, over the 350 ps
+target. The same timing with the swapped cells gives 314.5 ps at SS and a
+skew of 44.2 ps (record 014). ``make flat-timing`` has not yet been run on
+that layout.
+
+Port budgets
+------------
+
+Each ``pcs_`` and ``nbr_`` pin of port K is timed against that port's clock
+of the mode (``pclk_aK`` in ``rate_a``, ``pclk_bK`` in ``rate_b``). Delays
+are outside the macro, counted from the reference clock's mean arrival, and
+every minimum delay is 0. The last column is what the budget leaves inside,
+the period less the delay less the setup uncertainty.
+
+================ === ======== ========== ========== ============== =========================================================
+Group            Dir Clock    ``rate_a`` ``rate_b`` Inside, A / B  Pins
+================ === ======== ========== ========== ============== =========================================================
+PCS data         in  port K   450 ps     900 ps     520 / 1,040 ps ``pcs_rx_data``, ``pcs_rx_valid``,
+                                                                   ``pcs_rx_restart``
+neighbor tags    in  port K   500 ps     1,000 ps   470 / 940 ps   ``nbr_tag_valid``, ``nbr_tag``
+neighbor returns out port K   500 ps     1,000 ps   470 / 940 ps   ``nbr_match_valid``, ``nbr_match_tag``,
+                                                                   ``nbr_credit_slots``, ``nbr_credit_restart``
+egress ready     in  ``fclk`` 470 ps     470 ps     441.2 ps       ``eg_ready``
+egress rows      out ``fclk`` 400 ps     400 ps     511.2 ps       ``eg_valid``, ``eg_data``, ``eg_channel``,
+                                                                   ``eg_restart``
+ring in          in  ``rclk`` 4 ns       4 ns       5.7 ns         ``ring_in_valid``, ``ring_in_first``, ``ring_in_data``
+ring out         out ``rclk`` 4 ns       4 ns       5.7 ns         ``ring_out_valid``, ``ring_out_first``, ``ring_out_data``
+================ === ======== ========== ========== ============== =========================================================
+
+The other pins carry no budget.
+
+============= ============== ============================== ===============================================
+Group         Mode           Pins                           Constraint
+============= ============== ============================== ===============================================
+asynchronous  rate modes     ``rst_fab_n``, ``rst_ring_n``, at most 900 ps to the first synchronizer stage,
+                             ``rst_port_n``, ``phy_rate_b`` clock latency ignored, no hold check
+scan data     rate modes     ``scan_in``, ``scan_out``      bounded at 900 ps the same way, no hold check
+test controls every mode     ``test_mode``, ``scan_en``     held by case analysis, not timed
+shift         ``scan_shift`` every data pin                 4 ns in and out against ``scan_clk``, minimum 0
+============= ============== ============================== ===============================================
+
+The constraints drive every input with a ``BUFx4_ASAP7_75t_R``, load every
+output with 5 fF and derate delays by 5% either way. The SRAM's arcs are
+derated by 10% either way instead, because its view is typical only. In the rate modes the arcs of the idle port clock are disabled at the
+partition pins and stopped at the write stage's clock gates and the SRAM
+write clocks.
+
+All port checks passed in the sign-off run of record 013. The tightest port
+paths are the ``nbr_`` outputs in ``rate_a``, with 21.0 to 26.1 ps of setup
+slack at SS over the eight ports, and about 490 ps in ``rate_b`` (``make
+final-top``, ``final_MODE_slow_setup.txt`` of the layout of record 014, on the
+flow's extraction).
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin, which passes a two-stage
+synchronizer on that domain's clock inside the macro. The domain's clock must
+therefore run while its reset is low. Every reset must be asserted at
+power-up and held low for at least 16 ns.
+
+================= ============================== ======== =============================================
+Pin               Domain                         Clock    Effect
+================= ============================== ======== =============================================
+``rst_port_n[K]`` port K's receive logic         port K   drops framing, credit and tags, drives
+                                                          ``nbr_credit_restart[K]`` high within four
+                                                          port cycles, discards words, restarts port K's
+                                                          queue and takes its region configuration
+``rst_fab_n``     read side of every queue and   ``fclk`` restarts every queue. Framing, matchers, credit
+                  the egress                              counters and the region configuration in use
+                                                          are kept
+``rst_ring_n``    ring transport, STATUS flags   ``rclk`` leaves the configuration in use and the port
+                  and region registers                    counters as they are
+================= ============================== ======== =============================================
+
+Resets may be asserted and released in any order. A queue leaves reset only
+when both its port side and its fabric side are out, through the restart
+handshake of the specification, and the bench overlaps port and fabric resets
+in three orders (``fabric_reset``). A row already presented on the egress
+stays until it is taken, whatever reset the port sees, and the first row of
+each channel after a queue restart carries ``eg_restart``.
+
+After ``rst_port_n[K]`` rises, the port waits for the first restart word
+(``pcs_rx_restart`` high, every slot idle) from its neighbor, lowers
+``nbr_credit_restart[K]`` and returns its initial credit once the queue runs.
+Bit K of the top node's ``QUEUE_RUN`` register is 1 while port K's queue
+runs. The link round trip, from an ``nbr_`` output pin through the neighbor
+back to the input pin that answers it, must not exceed 16 ns in either rate,
+and ``rst_port_n[K]`` must not fall again until one link round trip after
+``nbr_credit_restart[K]`` has fallen.
+
+A power-up that needs no second port reset runs as follows:
+
+1. Hold every reset low with every clock running.
+2. Release ``rst_ring_n`` and ``rst_fab_n``.
+3. Write the region registers of every port whose split differs from the
+   reset values (see Region configuration).
+4. Release the eight ``rst_port_n``.
+
+Rate switch
+-----------
+
+``phy_rate_b[K]`` selects ``pclk_bK`` when high. It may change only while port
+K is held in reset:
+
+1. Assert ``rst_port_n[K]``.
+2. Change ``phy_rate_b[K]``.
+3. Hold ``rst_port_n[K]`` low for at least 40 ns after the change. The PCS
+   and the neighbor move to the new clock within that time.
+4. Release ``rst_port_n[K]``. The port's reset is released on the new clock,
+   and the restart with the neighbor follows as after any port reset.
+
+Both of port K's clocks must run across the change. The old side of the mux
+closes its gate on its own clock, and the new side opens only after it has
+seen that gate closed through its own synchronizer. The mux then switches
+without a pulse shorter than either clock's half period. The switch-over
+simulation makes 50 switches each way on each of eight ports, with a
+different phase between the two clocks on each, and judges the mux output
+and ``qw_clk``. With the cells' functional models no pulse was narrower than
+500 ps on the routed partition (record 012) or the routed top (record 013).
+With delays at FF the narrowest pulses on the partition were 506.6 ps high
+and 491.1 ps low (record 012).
+
+Region configuration
+--------------------
+
+Each port's queue of 128 rows is split among its three channels by the port
+node's registers ``REGION0`` to ``REGION2`` (ring addresses 0x01 to 0x03 of
+nodes 0 to 7). After a ring reset the split is 32 rows for channel 0, 64 for
+channel 1 and 32 for channel 2. Frames, register fields and the rules of a
+valid configuration are given in the interface specification, section Ring.
+
+A ring write to a region register takes effect only when port K's queue
+restarts after a port reset. The port captures the three registers then, and
+the fabric side takes the port's copy when it restarts. A fabric reset alone
+keeps the configuration in use, and a ring reset changes no configuration in
+use. An invalid configuration is not captured, the port keeps the one it has,
+and bit 5 of its ``STATUS`` register is set. A port's split is changed as
+follows:
+
+1. Write ``REGION0`` to ``REGION2`` of node K over the ring.
+2. Reset port K as above.
+3. Wait for bit K of ``QUEUE_RUN`` (address 0x01 of node 8), then read
+   ``STATUS`` of node K. Bit 5 set means that the configuration was refused.
+   Writing 1 clears it.
+
+Test
+----
+
+``test_mode`` high puts ``scan_clk`` on every clock root and bypasses the
+reset synchronizers, and the SRAMs' write and read enables are held off. The
+test muxes are not glitch-free, so ``test_mode`` may change only while
+``scan_clk`` and the functional clocks are low. In test mode every reset must
+be held low for at least four rising edges of ``scan_clk``. After test mode,
+the fabric and every port must be reset before traffic resumes.
+
+``scan_en`` high with ``test_mode`` high shifts the eight chains, at 100 MHz
+or slower. ``scan_en`` also drives the test enable of every clock gate. Only
+shift is signed off (mode ``scan_shift``). The constraints hold ``scan_en``
+and ``test_mode`` constant in every mode, so neither is timed, and each must
+change only while ``scan_clk`` is stopped.
+
+Chain k runs from ``scan_in[k]`` through chain k of partitions 0 to 7 in
+order and then through the top's own flip-flops to ``scan_out[k]``, both pins
+on the west edge. The ten flip-flops of each partition's clock mux are on
+chain 0. The chains hold 51,715 scan cells. Where the number of inversions
+along a chain is odd, the chain delivers the complement of what was shifted
+in.
+
+====== ============= ============== ========= ============ ============ ==========
+Chain  ``scan_in``   ``scan_out``   Cells     Each         Top's own    Output
+       y (um)        y (um)                   partition
+====== ============= ============== ========= ============ ============ ==========
+0      15.276        141.084        6,467     584          1,795        inverted
+1      30.636        141.276        6,467     584          1,795        inverted
+2      46.044        141.468        6,460     583          1,796        same
+3      61.404        141.660        6,467     584          1,795        inverted
+4      76.812        141.852        6,467     584          1,795        inverted
+5      92.220        142.044        6,460     583          1,796        same
+6      107.580       142.236        6,467     584          1,795        inverted
+7      122.988       142.428        6,460     583          1,796        same
+====== ============= ============== ========= ============ ============ ==========
+
+Lengths and inversions come from the scan shift simulation through every
+chain on the routed netlists (``make check-scan-top``,
+``build/checks/scan_shift_top.txt``, record 013) and agree with the chain
+files ``build/alewife_lrx/scan_chains.txt`` and
+``build/lrx_port/scan_chains.txt``. The change of record 014 touches no
+chain.
+
+Power
+-----
+
+Power is measured by sign-off in ``rate_a`` at the typical corner, with the
+activity of the bench's ``workload`` run, which drives all eight ports at
+full load for 2,060.6 ns. The partition's figure comes from ``u_port0`` in
+the same bench.
+
+============================== ========== ===============================================
+Part                           Power      Run
+============================== ========== ===============================================
+macro, ``rate_a``, TT          347.7 mW   013, estimate
+top's own cells                38.5 mW    013
+32 SRAMs                       230.9 mW   013, estimate (182.9 mW from the view and
+                                          1.5 mW added for each SRAM)
+8 partitions                   78.3 mW    9.78 mW each (012)
+partition, ``rate_a``, TT      9.78 mW    012 (clock 1.85 mW, sequential 4.60 mW,
+                                          combinational 3.34 mW)
+macro, ``rate_b``              not run
+macro, ``scan_shift``          not run
+============================== ========== ===============================================
+
+The split of the macro's power comes from sign-off's power of each instance
+in record 013 (``build/signoff/alewife_lrx/power/instances.tsv``). The
+309.2 mW that sign-off reports as macro power holds both the SRAMs and the
+partitions. The SRAM figures rest on the SRAM's typical-only view and are
+estimates. The sign-off run on the layout of record 014 will replace these
+figures.
+
+Hand-off views
+--------------
+
+``make views`` writes both levels' views into ``build/views/LEVEL/`` from
+their finished layouts. The views of record 016 were made from the layouts
+of records 012 and 013. Those of the top must be made again from the layout
+of record 014, whose ``fclk`` arcs are faster.
+
+=================================== ============================================== ============== ===========
+File (``build/views/alewife_lrx/``) Content                                        Mode           Corner
+=================================== ============================================== ============== ===========
+``alewife_lrx.gds``                 layout with the cells and partitions merged in all            all
+``alewife_lrx.lef``                 abstract                                       all            all
+``alewife_lrx_rate_a_slow.lib``     timing model                                   ``rate_a``     SS
+``alewife_lrx_rate_a_typical.lib``  timing model                                   ``rate_a``     TT
+``alewife_lrx_rate_a_fast.lib``     timing model                                   ``rate_a``     FF
+``alewife_lrx_rate_b_slow.lib``     timing model                                   ``rate_b``     SS
+``alewife_lrx_rate_b_typical.lib``  timing model                                   ``rate_b``     TT
+``alewife_lrx_rate_b_fast.lib``     timing model                                   ``rate_b``     FF
+``alewife_lrx.v``                   routed netlist without fill and taps           all            all
+``alewife_lrx_physical.v``          routed netlist with fill, taps and supplies    all            all
+``alewife_lrx_slow.spef``           the flow's extraction                          all            SS
+``alewife_lrx_typical.spef``        the same extraction                            all            TT
+``alewife_lrx_fast.spef``           the same extraction                            all            FF
+``alewife_lrx_rate_a.sdc``          the mode's constraints, evaluated              ``rate_a``     all
+``alewife_lrx_rate_b.sdc``          the mode's constraints, evaluated              ``rate_b``     all
+``alewife_lrx_scan_shift.sdc``      the mode's constraints, evaluated              ``scan_shift`` all
+=================================== ============================================== ============== ===========
+
+``build/views/lrx_port/`` holds the same set for the partition, except that
+its three timing models (``lrx_port_slow.lib``, ``lrx_port_typical.lib``,
+``lrx_port_fast.lib``) serve both rate modes, because they are written
+without the case analysis on the clock mux. The corners are SS (0.63 V, 100
+C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+``scan_shift`` has no timing model of its own. Its constraints define only
+``scan_clk``, with ``test_mode`` and ``scan_en`` held at 1 and the functional
+clocks at 0, so shift is timed with the netlists, the parasitics and
+``alewife_lrx_scan_shift.sdc``. The three SPEF files of a level hold the same
+extraction, because the kit has one set of extraction rules. The 32 SRAM
+cells in the top's GDS are empty, since the kit has no layout of
+``fakeregfile_128x64``, and the memory's own layout must be merged at
+integration.
+
+The models leave out the global derate, input drivers and power, and time
+the asynchronous inputs and ``scan_in`` without a hold check. The 900 ps
+bounds of those pins are in the handed-off constraints and must be applied
+by the chip. The models agreed with flat timing of both netlists within 3.8
+ps at every ``pcs_``, ``nbr_``, ``eg_`` and ``ring_`` pin, at SS and FF in
+both rate modes, on the flow's extraction (record 016).
+
+Known limits
+------------
+
+* The top's sign-off of record 013 passed, but its ``fclk`` insertion of
+  352.3 ps in flat timing missed the 350 ps target. The layout of record 014
+  reads 314.5 ps in the same timing. Its full sign-off and flat timing are
+  not yet recorded, and the open list was emptied on the figures of record
+  014.
+* Timing at the SRAM pins, the SRAM clock arrivals, the SRAMs' power and the
+  top's IR drop rest on the SRAM's typical-only view and are estimates. So
+  does the number of hold cells on the SRAM pins (8,641 in ``make area`` on
+  record 013), which that view's 50 ps hold at every corner put there.
+* The top's GDS holds no SRAM layout (see Hand-off views).
+* The link round trip must stay within 16 ns. The frozen RTL keeps a tag that
+  arrives after a port reset has ended, so a longer link would leave a tag in
+  the matcher that the neighbor has discarded.
+* The read side reads up to five rows ahead of the egress handshake and frees
+  a row's credit at the read, not at the take.
+* A flush of a partial row may be put off without bound while the other
+  channels keep every slot of every word busy.
+* In test mode the egress presents the data of the last row read before
+  ``test_mode`` rose, and the queue contents no longer match their pointers
+  afterwards.
+* The kit has no antenna rules, so antennas were not checked. Sign-off's DRC
+  accepts the marker classes that a stock ASAP7 block also has, of which the
+  top's run counted 108,603 markers (record 013).
+* The models and SPEF files carry the flow's extraction. Against sign-off's,
+  the models are up to 12 ps optimistic on hold at the ``ring_`` inputs at SS
+  (record 016).
+* In partitions 1 to 7, ``ring_in_data[0]`` and ``scan_in[2]`` carry one
+  signal and its complement, because chain 2 ends on the ``ring_out_data[0]``
+  register. The models time each pin on its own.
+* Timed alone with its handed-off ``scan_shift`` constraints, the partition
+  shows a hold miss of 215.6 ps at ``qw_clk``, which those constraints time
+  as data. It is not a real path, and the partition's sign-off passed
+  (record 016).
+* The band between the partitions and the SRAMs is crowded at its west end.
+  A change to the top that moves cells before routing can leave router
+  markers there again (record 014).
+* Power was measured in ``rate_a`` only.
