@@ -249,8 +249,8 @@ Port budgets
 Each ``pcs_`` and ``nbr_`` pin of port K is timed against that port's clock
 of the mode (``pclk_aK`` in ``rate_a``, ``pclk_bK`` in ``rate_b``). Delays
 are outside the macro, counted from the reference clock's mean arrival, and
-every minimum delay is 0. The last column is what the budget leaves inside,
-the period less the delay less the setup uncertainty.
+every minimum delay is 0. The column Inside is what the budget leaves inside
+the macro, the period less the delay less the setup uncertainty.
 
 ================ === ======== ========== ========== ============== =========================================================
 Group            Dir Clock    ``rate_a`` ``rate_b`` Inside, A / B  Pins
@@ -281,9 +281,9 @@ shift         ``scan_shift`` every data pin                 4 ns in and out agai
 
 The constraints drive every input with a ``BUFx4_ASAP7_75t_R``, load every
 output with 5 fF and derate delays by 5% either way. The SRAM's arcs are
-derated by 10% either way instead, because its view is typical only. In the rate modes the arcs of the idle port clock are disabled at the
-partition pins and stopped at the write stage's clock gates and the SRAM
-write clocks.
+derated by 10% either way instead, because its view is typical only. In the
+rate modes the arcs of the idle port clock are disabled at the partition pins
+and stopped at the write stage's clock gates and the SRAM write clocks.
 
 All port checks passed in the sign-off run of record 013. The tightest port
 paths are the ``nbr_`` outputs in ``rate_a``, with 21.0 to 26.1 ps of setup
