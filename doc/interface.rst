@@ -264,8 +264,8 @@ region configuration from the ring registers when its queue restarts.
 Fabric reset
 ~~~~~~~~~~~~
 
-``rst_fab_n`` resets the read side of every queue, the egress and the top's
-ring node. It restarts every port's queue. The ports' delimiters, header
+``rst_fab_n`` resets the read side of every queue and the egress. It restarts
+every port's queue. The ports' delimiters, header
 decode, response matchers and credit counters go on running, so framing is
 kept and responses whose data is discarded still retire their tags.
 
@@ -280,8 +280,8 @@ configuration in use is kept.
 Ring reset
 ~~~~~~~~~~
 
-``rst_ring_n`` clears frames on the ring, the status flags and the region
-registers. The configuration in use by the ports and the fabric is not changed.
+``rst_ring_n`` clears frames on the ring, the status flags, the region
+registers and the top's ring node. The configuration in use by the ports and the fabric is not changed.
 Counters in the port domain are cleared only by a port reset.
 
 Queue restart
