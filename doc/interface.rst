@@ -331,7 +331,9 @@ Rate switch
 ``rst_port_n[K]`` must stay low for at least 40 ns after the change. The PCS
 and the neighbor change to the new clock within that time. The clock mux
 switches without a pulse shorter than either clock's half period, and the
-port's reset is released only on the new clock.
+port's reset is released only on the new clock. Both ``pclk_aK`` and
+``pclk_bK`` must run through those 40 ns, because each side of the mux stops
+or starts its own gate on its own clock.
 
 Ring
 ----
