@@ -11,6 +11,10 @@ CHECK_PORT_DATABASE ?= $(BUILD)/lrx_port/final.odb
 CHECK_PORT_PARASITICS ?= $(BUILD)/lrx_port/final.spef
 CHECK_PORT_VIEW_SDC ?= constraints/lrx_port_views.sdc
 CHECK_TOP_NETLIST ?= $(BUILD)/alewife_lrx/final.v
+CHECK_TOP_DATABASE ?= $(BUILD)/alewife_lrx/finish.odb
+CHECK_TOP_PARASITICS ?= $(BUILD)/alewife_lrx/final.spef
+CHECK_TOP_SDC ?= constraints/alewife_lrx.sdc
+CHECK_PORT_VIEWS ?= $(BUILD)/lrx_port/views
 CHECK_TOP_CHAINS ?= $(BUILD)/alewife_lrx/scan_chains.txt
 CHECK_TOP_RTL ?= rtl/alewife_lrx.f
 CHECK_PORT_RTL ?= rtl/lrx_port.f
@@ -18,11 +22,11 @@ CHECK_SRAM_MODEL ?= tb/models/fakeregfile_128x64.sv
 
 .PHONY: checks checks-port checks-top check-cases
 .PHONY: check-scan-port check-scan-top check-reset-port check-reset-top-rtl check-reset-top
-.PHONY: check-rate-switch-port check-rate-switch-port-timed check-rate-switch-top
+.PHONY: check-rate-switch-port check-rate-switch-port-timed check-rate-switch-top check-rate-switch-top-timed
 
 checks: checks-port checks-top
 checks-port: check-scan-port check-reset-port check-reset-top-rtl check-rate-switch-port check-rate-switch-port-timed
-checks-top: check-scan-top check-reset-top check-rate-switch-top
+checks-top: check-scan-top check-reset-top check-rate-switch-top check-rate-switch-top-timed
 
 # scan shift through every chain
 SCAN_CHECK = $(PYTHON) scripts/check_scan_shift.py --bench tb/check_scan_shift.sv --simulator "$(NETLIST_SIM)"
@@ -73,6 +77,16 @@ check-rate-switch-top:
 	  --partition-netlist $(CHECK_PORT_NETLIST) --extra $(CHECK_SRAM_MODEL) \
 	  --work $(CHECKS_DIR)/rate_switch_top --result $(CHECKS_DIR)/rate_switch_top.txt
 
+# the top with its own delays and every partition with the partition's
+SWITCH_TOP_TIMED = $(SWITCH_CHECK) $(SWITCH_TOP_BENCH) --top-level --netlist $(CHECK_TOP_NETLIST) \
+  --partition-netlist $(CHECK_PORT_NETLIST) --extra $(CHECK_SRAM_MODEL)
+
+check-rate-switch-top-timed: $(foreach corner,slow fast,$(CHECKS_DIR)/sdf/lrx_port_$(corner).sdf $(CHECKS_DIR)/sdf/alewife_lrx_$(corner).sdf)
+	$(SWITCH_TOP_TIMED) --top-sdf $(CHECKS_DIR)/sdf/alewife_lrx_slow.sdf --sdf $(CHECKS_DIR)/sdf/lrx_port_slow.sdf \
+	  --work $(CHECKS_DIR)/rate_switch_top_slow --result $(CHECKS_DIR)/rate_switch_top_slow.txt
+	$(SWITCH_TOP_TIMED) --top-sdf $(CHECKS_DIR)/sdf/alewife_lrx_fast.sdf --sdf $(CHECKS_DIR)/sdf/lrx_port_fast.sdf \
+	  --work $(CHECKS_DIR)/rate_switch_top_fast --result $(CHECKS_DIR)/rate_switch_top_fast.txt
+
 # delays of the routed partition with its parasitics, one corner a session
 # The scan input's checks that hold whatever SE is are dropped. The switch-over runs
 # hold SE at 0, where SI is not sampled, and a chain may pass from one side of the
@@ -83,6 +97,22 @@ $(CHECKS_DIR)/sdf/lrx_port_%.sdf: $(CHECK_PORT_DATABASE) scripts/write_sdf.tcl f
 	SDF_FILE=$@ CORNER_LIBS="$(KIT_$(shell echo $* | tr a-z A-Z)_LIBS)" \
 	  $(call layout_session,scripts/write_sdf.tcl,$(@D)/write_sdf_$*.log)
 	sed -i -E '/^ *\((SETUP|HOLD) \((pos|neg)edge SI\) /d' $@
+
+# delays of the routed top, one corner a session
+# The rate_a constraints hold test_mode, scan_en and scan_clk low as the bench does, so
+# arcs from those pins are written as zero. The partitions take their own file and the
+# SRAM model has no delays, so their cells are dropped from the top's file. The wires
+# into partition pins are carried into the partition's wires, and those into SRAM pins
+# are left out.
+$(CHECKS_DIR)/sdf/alewife_lrx_%.sdf: $(CHECK_TOP_DATABASE) $(CHECK_TOP_PARASITICS) $(CHECKS_DIR)/sdf/lrx_port_%.sdf \
+  $(CHECK_PORT_VIEWS)/lrx_port_%.lib scripts/write_sdf.tcl scripts/top_sdf.py flow/checks.mk
+	@mkdir -p $(@D)
+	SDF_DATABASE=$(CHECK_TOP_DATABASE) SDF_PARASITICS=$(CHECK_TOP_PARASITICS) SDF_CONSTRAINTS=$(CHECK_TOP_SDC) SIGNOFF_MODE=rate_a \
+	SDF_BLOCK_LEFS=$(CHECK_PORT_VIEWS)/lrx_port.lef SDF_BLOCK_LIBS=$(CHECK_PORT_VIEWS)/lrx_port_$*.lib \
+	SDF_FILE=$(@D)/alewife_lrx_$*_cells.sdf CORNER_LIBS="$(KIT_$(shell echo $* | tr a-z A-Z)_LIBS)" \
+	  $(call layout_session,scripts/write_sdf.tcl,$(@D)/write_sdf_top_$*.log)
+	$(PYTHON) scripts/top_sdf.py $(@D)/alewife_lrx_$*_cells.sdf $@ --partition-sdf $(CHECKS_DIR)/sdf/lrx_port_$*.sdf \
+	  --partition-type lrx_port --drop-type fakeregfile_128x64
 
 # each check must fail on its own test case
 expect_failure = ! $(1) > /dev/null && tail -1 $(2) | grep '^FAIL:'

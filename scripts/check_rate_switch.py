@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--bench", type=Path, nargs="+", required=True)
     parser.add_argument("--simulator", required=True, help="command that runs a netlist bench")
     parser.add_argument("--sdf", type=Path, help="back-annotated delays of the partition; without it the cells have none")
+    parser.add_argument("--top-sdf", type=Path, help="back-annotated delays of the top, beside --sdf for its partitions")
     parser.add_argument("--switches", type=int, default=50, help="switches each way on each port")
     parser.add_argument("--ports", type=int, default=PORTS, help="ports to run, on the partition")
     parser.add_argument("--edits", type=Path, help="test case: edits made to a copy of the partition's netlist")
@@ -184,7 +185,8 @@ def main():
     args.result.parent.mkdir(parents=True, exist_ok=True)
     timed = args.sdf is not None
     lines = [f"netlist {args.netlist}" + (f" with {args.partition_netlist}" if args.top_level else ""),
-             f"delays {args.sdf if timed else 'none, functional cell models'}"]
+             f"delays {args.sdf if timed else 'none, functional cell models'}"
+             + (f" in every partition, {args.top_sdf} in the top" if args.top_sdf else "")]
     faults = []
 
     def finish():
@@ -198,7 +200,12 @@ def main():
         partition = args.partition_netlist if args.top_level else args.netlist
         if partition is None:
             raise ValueError("the top needs the partition's netlist")
-        for path in [args.netlist, partition, *args.extra, *([args.sdf] if timed else [])]:
+        if args.top_sdf and not (args.top_level and timed):
+            raise ValueError("the top's delays go with --top-level and the partition's --sdf")
+        if args.top_level and timed and not args.top_sdf:
+            raise ValueError("a timed top needs the top's own delays too")
+        for path in [args.netlist, partition, *args.extra, *([args.sdf] if timed else []),
+                     *([args.top_sdf] if args.top_sdf else [])]:
             if not path.exists():
                 raise ValueError(f"{path} is missing")
         if args.edits:
@@ -219,7 +226,11 @@ def main():
     switches = f"+switches={args.switches}"
     if args.top_level:
         args.bench_top = "check_rate_switch_top"
-        sdf = [(f"check_rate_switch_top.dut.u_port{port}", args.sdf) for port in range(PORTS)] if timed else []
+        sdf = []
+        if timed:
+            # the top's file adds its wires into partition pins to the partitions' own, so it goes last
+            sdf = [(f"check_rate_switch_top.dut.u_port{port}", args.sdf) for port in range(PORTS)]
+            sdf += [("check_rate_switch_top.dut", args.top_sdf)]
         code, output = simulate(args, include, "top", [switches], sdf)
         runs = [(code, read_run(output))]
         ports = list(range(PORTS))
