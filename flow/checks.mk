@@ -126,3 +126,12 @@ check-cases:
 	  --work $(CHECKS_DIR)/case_reset_removed --result $(CHECKS_DIR)/case_reset_removed.txt,$(CHECKS_DIR)/case_reset_removed.txt)
 	@$(call expect_failure,$(SWITCH_CHECK) $(SWITCH_PORT_BENCH) --netlist $(CHECK_PORT_NETLIST) --edits tests/cases/clock_mux_gates_open.edits \
 	  --work $(CHECKS_DIR)/case_gates_open --result $(CHECKS_DIR)/case_gates_open.txt,$(CHECKS_DIR)/case_gates_open.txt)
+
+# The timed top must fail when side a opens its gate without waiting for side b to stop.
+# Five switches each way at FF give runts on four ports and overlaps on all eight.
+check-cases: case-rate-switch-top-timed
+.PHONY: case-rate-switch-top-timed
+case-rate-switch-top-timed: $(CHECKS_DIR)/sdf/lrx_port_fast.sdf $(CHECKS_DIR)/sdf/alewife_lrx_fast.sdf
+	@$(call expect_failure,$(SWITCH_TOP_TIMED) --top-sdf $(CHECKS_DIR)/sdf/alewife_lrx_fast.sdf --sdf $(CHECKS_DIR)/sdf/lrx_port_fast.sdf \
+	  --edits tests/cases/clock_mux_a_opens_early.edits --switches 5 --work $(CHECKS_DIR)/case_a_opens_early_top_timed \
+	  --result $(CHECKS_DIR)/case_a_opens_early_top_timed.txt,$(CHECKS_DIR)/case_a_opens_early_top_timed.txt)
