@@ -114,6 +114,28 @@ $(CHECKS_DIR)/sdf/alewife_lrx_%.sdf: $(CHECK_TOP_DATABASE) $(CHECK_TOP_PARASITIC
 	$(PYTHON) scripts/top_sdf.py $(@D)/alewife_lrx_$*_cells.sdf $@ --partition-sdf $(CHECKS_DIR)/sdf/lrx_port_$*.sdf \
 	  --partition-type lrx_port --drop-type fakeregfile_128x64
 
+# rise and fall of every stage from the clock pins through the mux to qw_clk, in the
+# partition with sign-off's parasitics, and the same with trial cells near the mux output
+STA ?= sta
+CLOCK_MUX_PARASITICS ?= $(BUILD)/signoff/lrx_port/parasitics
+CLOCK_MUX_TRIALS := {u_clock_mux.u_test_out.u_cell AO22x1_ASAP7_75t_R} {u_clock_mux.u_test_out.u_cell AO22x2_ASAP7_75t_L} \
+  {forwarded_clock_buffer BUFx4f_ASAP7_75t_R} {forwarded_clock_buffer BUFx12f_ASAP7_75t_R} \
+  {forwarded_clock_buffer BUFx6f_ASAP7_75t_L} {u_clock_mux.u_or.u_cell OR2x4_ASAP7_75t_R} \
+  {u_clock_mux.u_or.u_cell OR2x2_ASAP7_75t_L} {clkbuf_0_pclk_a BUFx12f_ASAP7_75t_L} \
+  {u_clock_mux.u_or.u_cell OR2x2_ASAP7_75t_L u_clock_mux.u_test_out.u_cell AO22x1_ASAP7_75t_R}
+
+.PHONY: clock-mux-delays
+clock-mux-delays: $(CHECKS_DIR)/clock_mux_delays_slow.txt $(CHECKS_DIR)/clock_mux_delays_fast.txt
+
+$(CHECKS_DIR)/clock_mux_delays_%.txt: $(CHECK_PORT_NETLIST) scripts/clock_mux_delays.tcl flow/checks.mk
+	@mkdir -p $(@D)
+	CORNER_LIBS="$(KIT_$(shell echo $* | tr a-z A-Z)_LIBS)" MUX_NETLIST=$(CHECK_PORT_NETLIST) \
+	MUX_PARASITICS=$(CLOCK_MUX_PARASITICS)/$(if $(filter slow,$*),SS,FF).spef MUX_TRIALS="$(CLOCK_MUX_TRIALS)" \
+	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_mux_delays.tcl > $@.log 2>&1 \
+	  || { grep -E "Error" $@.log | tail -5; exit 1; }
+	grep -E '^(layout|trial)[ :]' $@.log > $@
+	test $$(grep -c '^trial: ' $@) -eq $(words $(filter {%,$(CLOCK_MUX_TRIALS)))
+
 # each check must fail on its own test case
 expect_failure = ! $(1) > /dev/null && tail -1 $(2) | grep '^FAIL:'
 
