@@ -26,12 +26,14 @@ module alewife_lrx_tb;
   localparam logic [7:0] SPLIT_B [3] = '{8'h11, 8'h02, 8'h19};
   localparam logic [7:0] SPLIT_C [3] = '{8'h11, 8'h19, 8'h02};
 
+  // Clocks, resets and static inputs start at their first value, so that no
+  // edge at time 0 calls an agent whatever the simulator's start values.
   // clocks
-  logic fclk;
-  logic pclk_a [PORTS];
-  logic pclk_b [PORTS];
-  logic rclk;
-  logic scan_clk;
+  logic fclk = 1'b0;
+  logic pclk_a [PORTS] = '{default: 1'b0};
+  logic pclk_b [PORTS] = '{default: 1'b0};
+  logic rclk = 1'b0;
+  logic scan_clk = 1'b0;
   wire port_clock [PORTS];
   wire fabric_clock;
   wire ring_clock;
@@ -40,10 +42,10 @@ module alewife_lrx_tb;
   bit scan_clock_on = 0;
 
   // resets and rate
-  logic rst_fab_n;
-  logic [7:0] rst_port_n;
-  logic rst_ring_n;
-  logic [7:0] phy_rate_b;
+  logic rst_fab_n = 1'b0;
+  logic [7:0] rst_port_n = '0;
+  logic rst_ring_n = 1'b0;
+  logic [7:0] phy_rate_b = '0;
 
   // ports of the design
   wire [7:0][255:0] pcs_rx_data;
@@ -56,37 +58,37 @@ module alewife_lrx_tb;
   wire [7:0][2:0][5:0] nbr_credit_slots;
   wire [7:0] nbr_credit_restart;
   wire [7:0] eg_valid;
-  logic [7:0] eg_ready;
+  logic [7:0] eg_ready = '0;
   wire [7:0][255:0] eg_data;
   wire [7:0][1:0] eg_channel;
   wire [7:0] eg_restart;
-  logic ring_in_valid;
-  logic ring_in_first;
-  logic [7:0] ring_in_data;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_first = 1'b0;
+  logic [7:0] ring_in_data = '0;
   wire ring_out_valid;
   wire ring_out_first;
   wire [7:0] ring_out_data;
-  logic test_mode;
-  logic scan_en;
-  logic [7:0] scan_in;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
   // per-port drive
-  logic [255:0] word_data [PORTS];
-  logic word_valid [PORTS];
-  logic word_restart [PORTS];
-  logic tag_valid [PORTS];
-  logic [7:0] tag_value [PORTS];
+  logic [255:0] word_data [PORTS] = '{default: '0};
+  logic word_valid [PORTS] = '{default: 1'b0};
+  logic word_restart [PORTS] = '{default: 1'b0};
+  logic tag_valid [PORTS] = '{default: 1'b0};
+  logic [7:0] tag_value [PORTS] = '{default: '0};
 
-  realtime restart_fall [PORTS];
+  realtime restart_fall [PORTS] = '{default: 0.0};
 
   // egress in test mode
   bit test_egress = 0;
-  bit test_ready [PORTS];
+  bit test_ready [PORTS] = '{default: 1'b0};
   bit test_pending [PORTS];
   logic [255:0] test_held [PORTS];
-  int test_rows [PORTS];
-  logic [255:0] test_last_read [PORTS];
+  int test_rows [PORTS] = '{default: 0};
+  logic [255:0] test_last_read [PORTS] = '{default: '0};
   logic [255:0] test_sent_rows [$];
   int test_sent_port = -1;
 
@@ -148,7 +150,6 @@ module alewife_lrx_tb;
 
   // clock generation
   initial begin
-    fclk = 1'b0;
     if (!$value$plusargs("period_ns=%f", fclk_period))
       fclk_period = 0.9412;
     #0.31;
@@ -162,7 +163,6 @@ module alewife_lrx_tb;
   end
 
   initial begin
-    rclk = 1'b0;
     #1.7;
     forever begin
       wait (functional_clocks);
@@ -179,7 +179,6 @@ module alewife_lrx_tb;
   // ring's edges.
   initial begin
     string name;
-    scan_clk = 1'b0;
     if ($value$plusargs("test=%s", name) && name == "ring") begin
       #(SCAN_CLK_PHASE);
       forever begin
@@ -204,7 +203,6 @@ module alewife_lrx_tb;
 
   for (genvar k = 0; k < PORTS; k++) begin : g_clock
     initial begin
-      pclk_a[k] = 1'b0;
       #(0.05 + 0.113 * k);
       forever begin
         wait (functional_clocks);
@@ -216,7 +214,6 @@ module alewife_lrx_tb;
     end
 
     initial begin
-      pclk_b[k] = 1'b0;
       #(0.17 + 0.227 * k);
       forever begin
         wait (functional_clocks);
@@ -231,29 +228,10 @@ module alewife_lrx_tb;
     assign port_clock[k] = test_mode ? scan_clk : phy_rate_b[k] ? pclk_b[k] : pclk_a[k];
   end
 
-  // static inputs
-  initial begin
-    rst_fab_n = 1'b0;
-    rst_port_n = '0;
-    rst_ring_n = 1'b0;
-    phy_rate_b = '0;
+  // rate of the ports
+  initial
     if ($test$plusargs("test=rate_b"))
       phy_rate_b = '1;
-    eg_ready = '0;
-    ring_in_valid = 1'b0;
-    ring_in_first = 1'b0;
-    ring_in_data = '0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    for (int k = 0; k < PORTS; k++) begin
-      word_data[k] = '0;
-      word_valid[k] = 1'b0;
-      word_restart[k] = 1'b0;
-      tag_valid[k] = 1'b0;
-      tag_value[k] = '0;
-    end
-  end
 
   // port side: PCS and neighbor
   for (genvar k = 0; k < PORTS; k++) begin : g_port
@@ -266,12 +244,13 @@ module alewife_lrx_tb;
     always @(negedge nbr_credit_restart[k])
       restart_fall[k] = $realtime;
 
+    // A wire that settles at time 0 can show an edge there, which is no clock edge.
     always @(posedge port_clock[k])
-      if (agent[k] != null)
+      if (agent[k] != null && $realtime > 0)
         agent[k].port_edge($realtime);
 
     always @(negedge port_clock[k])
-      if (agent[k] != null)
+      if (agent[k] != null && $realtime > 0)
         agent[k].port_cycle(rst_port_n[k], nbr_credit_restart[k], nbr_credit_slots[k], nbr_match_valid[k],
                             nbr_match_tag[k], $realtime, word_valid[k], word_restart[k], word_data[k],
                             tag_valid[k], tag_value[k]);
@@ -283,7 +262,7 @@ module alewife_lrx_tb;
     for (int k = 0; k < PORTS; k++)
       if (test_egress)
         eg_ready[k] = test_take(k);
-      else if (agent[k] != null) begin
+      else if (agent[k] != null && $realtime > 0) begin
         agent[k].fabric_cycle(rst_fab_n, eg_valid[k], eg_data[k], eg_channel[k], eg_restart[k], $realtime, ready);
         eg_ready[k] = ready;
       end
@@ -293,7 +272,7 @@ module alewife_lrx_tb;
 
   // ring driver and monitor, held while the top's node is in reset
   always @(negedge ring_clock)
-    if (ring != null)
+    if (ring != null && $realtime > 0)
       ring.ring_cycle(rst_ring_n && rst_fab_n, ring_out_valid, ring_out_first, ring_out_data, ring_in_valid,
                       ring_in_first, ring_in_data);
 
