@@ -921,6 +921,7 @@ module alewife_lrx_tb;
   task automatic test_port_reset();
     realtime limit;
     realtime asserted;
+    longint rows;
     for (int k = 0; k < PORTS; k++) begin
       traffic(k, 85, 15, 3, 70);
       agent[k].zero_percent = 5;
@@ -960,6 +961,27 @@ module alewife_lrx_tb;
     end
     ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
     ring_wait();
+
+    // Port reset while the egress takes the last eight of 24 rows of one
+    // channel at full rate. The port drops the credit of the rows read after
+    // its reset, and the fabric takes them before the neighbor sees
+    // nbr_credit_restart rise.
+    agent[1].sending = 0;
+    wait_senders_idle(8'h02, 1000.0);
+    wait_ns(200.0);
+    agent[1].ready_percent = 0;
+    for (int i = 0; i < 3; i++)
+      agent[1].send(1, 60);
+    wait_senders_idle(8'h02, 1000.0);
+    wait_ns(100.0);
+    rows = agent[1].rows_taken;
+    agent[1].ready_percent = 100;
+    while (agent[1].rows_taken < rows + 16)
+      @(negedge fclk);
+    reset_ports(8'h02, MIN_RESET);
+    wait_ports_ready(8'h02, 0, 1000.0);
+    agent[1].ready_percent = 70;
+    agent[1].sending = 1;
 
     // Shortest port reset after a restart, then tags around a port reset.
     // The first row of each channel after the restart is taken before the

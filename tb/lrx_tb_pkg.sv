@@ -631,7 +631,8 @@ package lrx_tb_pkg;
 
     // Credit held by the sender plus slots not yet taken from the egress,
     // against the region less its reserve. Rows read ahead of the egress may
-    // raise it, and rows taken but not yet credited may lower it.
+    // raise it, and rows taken but not yet credited may lower it. It is not
+    // checked from a port reset at the pins until the restart ends.
     function void check_egress_credit(realtime now);
       lrx_channel_record record;
       lrx_credit_ledger lane;
@@ -832,7 +833,10 @@ package lrx_tb_pkg;
           awaiting_first_credit = 0;
           model.restart_done(now);
         end
-        if (egress_credit)
+        // A port in reset drops the credit of rows read after it, and the
+        // neighbor sees nbr_credit_restart rise a link delay later. The bounds
+        // hold again once the restart has ended and the initial credit is back.
+        if (egress_credit && !reset_since_exit)
           check_egress_credit(now);
         // Credit held plus slots not yet taken from the egress may pass the
         // region less its reserve only by the rows that the fabric has read.
