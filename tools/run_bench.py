@@ -101,7 +101,7 @@ def run_verilator(program, plusargs, seed, build=BUILD):
 def run_simulator(design_list, plusargs, seed):
     name = plusargs.replace("+", "").replace(" ", ",")
     log = BUILD / f"simulator.{name}.log"
-    files = BUILD / "simulator_files.f"
+    files = BUILD / f"simulator_files.{name}.f"
     files.write_text("\n".join(str(ROOT / path) for path in file_list(design_list)) + "\n")
     argv = ["poppy", "sim", "--threads", "1", "--build-threads", "1", "--timescale", "1ns/1ps",
             *[argument for model in cell_models() for argument in ("-v", model)],
