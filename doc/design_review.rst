@@ -92,10 +92,11 @@ Built design
 Id    Severity Failing case                                   Fix                                              Test or run
 ===== ======== ============================================== ================================================ ==================================
 B1    serious  With ``eg_ready`` low the read side holds      At most five rows are held between the memory    every run's credit check at each
-               rows read ahead and frees their credit at the  read and the egress take, and a row's credit     port cycle, in both directions;
-               read. With no bound written, a bench           is freed at the read and returned within six     cases ``read_ahead_six_places``
-               allowance hid too much and too little credit   port cycles.                                     and ``credit_return_late``
-               until the drain.
+               rows read ahead and frees their credit at the  read and the egress take, and a row's credit     port cycle, in both directions,
+               read. With no bound written, a bench           is freed at the read and returned within six     outside a port's restart; cases
+               allowance hid too much and too little credit   port cycles. A port in reset returns no          ``read_ahead_six_places``,
+               until the drain.                               credit, so the bounds hold from the end of its   ``credit_return_late`` and
+                                                              restart on.                                      ``bench_credit_checked_in_port_reset``
 B2    serious  Test mode is not defined at the pins, so an    The specification's test section gives the       ``test_mode``; the
                SRAM read left enabled in test mode and a      clocks, the reset bypass, the memory enables     ``test_mode_*`` cases
                reset synchronizer without its bypass both     and what the egress shows in test mode.
