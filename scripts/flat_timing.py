@@ -19,6 +19,7 @@ FABRIC_INSERTION_PS = 350.0
 TOP_STAGES = ["route", "repair", "cts", "scan_stitch", "place"]
 PHYSICAL_CELLS = "TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L"
 OPEN_GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
+JOIN_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_spef.py")
 
 
 class InputError(Exception):
@@ -199,6 +200,40 @@ def snapshot(args, top, partition):
     return lines
 
 
+def join_parasitics(args, top, partition):
+    """One SPEF of the whole design for each corner, joined from the two levels' copies,
+    and the table of nets at the partition pins that the session checks it against.
+    Both are kept while the two inputs are unchanged. With --flat-spef only the table
+    is made, and the given file is timed."""
+    joined, lines, used = {}, [], set()
+    for corner in args.corners:
+        key = hashlib.sha1(f"{digest(top['spef'][corner])} {digest(partition['spef'][corner])}".encode()).hexdigest()[:12]
+        work = os.path.join(args.work, "joined_" + key)
+        used.add(work)
+        spef, table, log = (os.path.join(work, name) for name in ("flat.spef", "boundary.txt", "join.log"))
+        command = [sys.executable, JOIN_SCRIPT, "--top", top["spef"][corner],
+                   "--partition", partition["spef"][corner], "--boundary", table]
+        if args.flat_spef:
+            spef = need(os.path.abspath(args.flat_spef))
+        else:
+            command += ["--out", spef]
+        if not all(os.path.isfile(path) for path in (spef, table, log)):
+            os.makedirs(work, exist_ok=True)
+            failure = run(command, dict(os.environ), log, args.timeout)
+            if failure:
+                raise InputError(f"joining the parasitics of the {corner} corner failed ({failure}), see {log}")
+        joined[corner] = {"spef": spef, "boundary": table}
+        how = "given" if args.flat_spef else "joined by flat_spef.py"
+        lines.append(f"{'flat parasitics, ' + corner:<28} {spef} ({how})")
+        with open(log) as handle:
+            lines += [f"{'':<28} {line.strip()}" for line in handle if line.strip()]
+    if not args.flat_spef:
+        for folder in glob.glob(os.path.join(args.work, "joined_*")):
+            if folder not in used:
+                shutil.rmtree(folder)
+    return joined, lines
+
+
 def read_facts(path):
     facts = []
     if os.path.isfile(path):
@@ -218,8 +253,20 @@ def judge(facts, failure, log):
         return [f"timing session ended early ({failure or 'no end of report'}), see {log}"]
     if int(values["partitions"][0]) != 8:
         return [f"{values['partitions'][0]} partitions linked to the netlist, not 8"]
+    parasitics = []
     if int(values["unannotated_loaded"][0]):
-        return [f"{values['unannotated_loaded'][0]} loaded nets without parasitics"]
+        parasitics.append(f"{values['unannotated_loaded'][0]} loaded nets without parasitics")
+    if int(values["partially_annotated"][0]):
+        parasitics.append(f"{values['partially_annotated'][0]} drivers with loads outside their parasitics")
+    if int(values["boundary_one_level"][0]):
+        first = next(fact for fact in facts if fact[0] == "one_level")
+        parasitics.append(f"{values['boundary_one_level'][0]} of {values['boundary_nets'][0]} nets at partition pins "
+                          f"without both levels' parasitics, first {first[1]} at {first[2]} fF "
+                          f"against {first[3]} + {first[4]} fF")
+    if int(values["boundary_unlisted"][0]):
+        parasitics.append(f"{values['boundary_unlisted'][0]} partition pins on nets missing from the boundary table")
+    if parasitics:
+        return parasitics
     if int(values["sdc_warnings"][0]):
         first = next(fact for fact in facts if fact[0] == "sdc_warning")
         return [f"{values['sdc_warnings'][0]} warnings while reading the constraints, first: {first[1]}"]
@@ -250,7 +297,7 @@ def judge(facts, failure, log):
     return reasons
 
 
-def session(args, env, sources, mode, corner, top, partition, libs):
+def session(args, env, sources, mode, corner, top, partition, libs, joined):
     name = f"{args.prefix}_{mode}_{corner}"
     facts_file = os.path.join(args.work, name + ".facts")
     report_file = os.path.join(args.work, name + ".report")
@@ -262,8 +309,8 @@ def session(args, env, sources, mode, corner, top, partition, libs):
     failure = run([args.sta, "-no_splash", "-no_init", "-exit", args.script],
                   dict(env, FLAT_STEP="time", FLAT_WORK=args.work, FLAT_MODE=mode, FLAT_CORNER=corner,
                        FLAT_LIBS=" ".join(libs), FLAT_SDC=args.sdc, FLAT_TOP_NETLIST=top["netlist"],
-                       FLAT_TOP_SPEF=top["spef"][corner], FLAT_PARTITION_NETLIST=partition["netlist"],
-                       FLAT_PARTITION_SPEF=partition["spef"][corner], FLAT_FACTS=facts_file, FLAT_REPORT=report_file),
+                       FLAT_PARTITION_NETLIST=partition["netlist"], FLAT_SPEF=joined[corner]["spef"],
+                       FLAT_BOUNDARY=joined[corner]["boundary"], FLAT_FACTS=facts_file, FLAT_REPORT=report_file),
                   log, args.timeout)
     facts = read_facts(facts_file)
     reasons = judge(facts, failure, log)
@@ -300,6 +347,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl"))
+    parser.add_argument("--flat-spef", help="time with this SPEF of the whole design in place of the two levels joined")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     os.makedirs(args.work, exist_ok=True)
@@ -319,6 +367,8 @@ def main():
             top = prepare_top(args, top, partition, env)
         libs = {corner: corner_libs(args, env, corner) for corner in args.corners}
         sources = snapshot(args, top, partition)
+        joined, lines = join_parasitics(args, top, partition)
+        sources += lines
     except (InputError, OSError) as error:
         with open(summary, "w") as handle:
             handle.write(f"FAIL: {error}\n")
@@ -327,7 +377,7 @@ def main():
 
     jobs = [(mode, corner) for corner in args.corners for mode in args.modes]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda job: session(args, env, sources, *job, top, partition, libs[job[1]]), jobs))
+        results = list(pool.map(lambda job: session(args, env, sources, *job, top, partition, libs[job[1]], joined), jobs))
 
     shutil.rmtree(os.path.join(args.work, args.prefix + "_inputs"))
 

@@ -87,11 +87,8 @@ if {[catch {
     fact partitions [llength $partitions]
     lap netlists
 
-    # parasitics of both levels
-    read_spef $::env(FLAT_TOP_SPEF)
-    foreach partition $partitions {
-        read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
-    }
+    # parasitics of both levels, joined at the partition pins
+    read_spef $::env(FLAT_SPEF)
 
     # A driver without parasitics is allowed only where its net has no other pin, as on
     # the unused outputs of the partition's adders.
@@ -113,6 +110,55 @@ if {[catch {
         fact unannotated $name
     }
     fact unannotated_loaded $bare
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "no count of partially annotated drivers in the annotation report"
+    }
+    fact partially_annotated $partial
+
+    # both levels at every partition pin
+    # The wire capacitance of each top net at a partition pin must equal the top's
+    # total plus the partition's, as each level's own SPEF gives them, within 0.01%
+    # and never less than 0.0001 fF. A net that misses it carries one level only.
+    set scene [sta::cmd_scene]
+    set listed {}
+    set boundary_nets 0
+    set one_level 0
+    set worst_gap 0
+    set table [open $::env(FLAT_BOUNDARY)]
+    while {[gets $table row] >= 0} {
+        lassign [split $row \t] name top_total partition_total alone pins
+        incr boundary_nets
+        foreach pin $pins {
+            dict set listed $pin 1
+        }
+        set expected [expr {$top_total + $partition_total}]
+        set seen [expr {[[get_nets -of_objects [get_pins [lindex $pins 0]]] wire_capacitance $scene max] * 1e15}]
+        set gap [expr {abs($seen - $expected)}]
+        set worst_gap [expr {max($worst_gap, $gap)}]
+        if {$alone || $gap > max(1e-4, 1e-4 * $expected)} {
+            incr one_level
+            if {$one_level <= 20} {
+                fact one_level $name [format %.4f $seen] $top_total $partition_total $alone
+            }
+        }
+    }
+    close $table
+
+    # partition pins on a top net that the table leaves out
+    set unlisted 0
+    foreach partition $partitions {
+        foreach pin [get_pins $partition/*] {
+            if {![dict exists $listed [get_full_name $pin]] && [llength [get_nets -quiet -of_objects $pin]]} {
+                incr unlisted
+                if {$unlisted <= 20} {
+                    fact unlisted_pin [get_full_name $pin]
+                }
+            }
+        }
+    }
+    fact boundary_nets $boundary_nets
+    fact boundary_one_level $one_level
+    fact boundary_unlisted $unlisted
     lap parasitics
 
     # top constraints
@@ -205,7 +251,9 @@ if {[catch {
     line "Liberty [join $::env(FLAT_LIBS) "\n        "]"
     line ""
     line "partition view arcs skipped: $skipped, partitions with internal exceptions: $applied"
-    line "drivers of loaded nets without parasitics: $bare"
+    line "drivers of loaded nets without parasitics: $bare, drivers with some loads outside their parasitics: $partial"
+    line "nets at partition pins: $boundary_nets, with one level's parasitics only: $one_level,\
+        largest gap [format %.4f $worst_gap] fF, partition pins missing from the table: $unlisted"
     line ""
 
     # slack by clock group
