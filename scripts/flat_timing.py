@@ -223,10 +223,13 @@ def join_parasitics(args, top, partition):
             if failure:
                 raise InputError(f"joining the parasitics of the {corner} corner failed ({failure}), see {log}")
         joined[corner] = {"spef": spef, "boundary": table}
-        how = "given" if args.flat_spef else "joined by flat_spef.py"
-        lines.append(f"{'flat parasitics, ' + corner:<28} {spef} ({how})")
-        with open(log) as handle:
-            lines += [f"{'':<28} {line.strip()}" for line in handle if line.strip()]
+        if args.flat_spef:
+            lines.append(f"{'flat parasitics, ' + corner:<28} {spef} (given)")
+            lines.append(f"{'boundary table, ' + corner:<28} {table}")
+        else:
+            lines.append(f"{'flat parasitics, ' + corner:<28} {spef} (joined by flat_spef.py)")
+            with open(log) as handle:
+                lines += [f"{'':<28} {line.strip()}" for line in handle if line.strip()]
     if not args.flat_spef:
         for folder in glob.glob(os.path.join(args.work, "joined_*")):
             if folder not in used:
