@@ -29,9 +29,11 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 014 same, delay cells for hold  top       detailed route        -         -        -           0        66  -
 014 ring balance in channel     top       detailed route        -         -        -           0        423 -
 014 low-Vt trunk after route    top       GDS (flow)            +12.2     0        +12.4       0        0   84.9% util.
+018 clean make signoff          partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
+018 clean make signoff          top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
 === =========================== ========= ===================== ========= ======== =========== ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
-not layout runs, nor are 015 (switch-over simulation) and 016 (hand-off
-views). Router markers stand in the DRC column for runs that stopped at
+not layout runs, nor are 015 (switch-over simulation), 016 (hand-off views)
+and 017 (flat timing's parasitics at the partition pins). Router markers stand in the DRC column for runs that stopped at
 detailed route.

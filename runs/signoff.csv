@@ -2,16 +2,16 @@ name,figure,value
 alewife_lrx,bench_rate_a_gbps,256
 alewife_lrx,bench_rate_a_payload_gbps,226.475
 alewife_lrx,bench_rate_b_gbps,128
-alewife_lrx,bench_rate_b_payload_gbps,112.366
+alewife_lrx,bench_rate_b_payload_gbps,112.091
 alewife_lrx,cell_area_um2,10124.6
 alewife_lrx,core_area_um2,74012.2
 alewife_lrx,die_area_um2,76545.3
 alewife_lrx,excepted_endpoints,4906
 alewife_lrx,exceptions,25
-alewife_lrx,hold_slack_ns,0.003702
+alewife_lrx,hold_slack_ns,0.009428
 alewife_lrx,max_delays_ns,0.9
 alewife_lrx,period_ns,0.9412
-alewife_lrx,power_mw,347.743
+alewife_lrx,power_mw,347.758
 alewife_lrx,setup_slack_ns,0.016371
 alewife_lrx,synth_cells,30844
 alewife_lrx,timed_endpoints,110332
@@ -19,7 +19,7 @@ alewife_lrx,wire_length_um,483345
 lrx_port,bench_rate_a_gbps,256
 lrx_port,bench_rate_a_payload_gbps,225.728
 lrx_port,bench_rate_b_gbps,128
-lrx_port,bench_rate_b_payload_gbps,112.823
+lrx_port,bench_rate_b_payload_gbps,112.091
 lrx_port,cell_area_um2,3422.44
 lrx_port,core_area_um2,5059.49
 lrx_port,die_area_um2,5418.86
