@@ -12,11 +12,10 @@ layout.
 
 Pins, packets, credit, resets and registers are specified in the interface
 specification (``interface.rst``), and clocking, sizes and floorplan in the
-design plan (``plan.rst``). Figures name the run that made them. After
-record 013 the ``fclk`` trunk and tap buffers of the routed top were swapped
-to the kit's low threshold voltage, which kept every wire (record 014). The
-full sign-off of that layout is not yet recorded, so figures marked record
-013 come from the layout before the swap and will be replaced by that run.
+design plan (``plan.rst``). Figures name the run that made them, most of
+them the clean sign-off of both levels in record 018. Its top is the layout
+of record 013 with the ``fclk`` trunk and tap buffers swapped to the kit's
+low threshold voltage after routing, which kept every wire (record 014).
 Figures that rest on the SRAM's typical-only timing and power view are
 marked as estimates.
 
@@ -148,8 +147,8 @@ to the M7 pins is not part of these figures.
 =========== ======= ================== ================== ==========
 Level       Share   VDD                VSS                Run
 =========== ======= ================== ================== ==========
-partition   1%      0.234% (1.64 mV)   0.229% (1.60 mV)   012
-top         2%      1.525% (10.7 mV)   1.66% (11.6 mV)    013
+partition   1%      0.234% (1.64 mV)   0.229% (1.60 mV)   018
+top         2%      1.525% (10.7 mV)   1.66% (11.6 mV)    018
 both        3%      1.76%              1.89%
 =========== ======= ================== ================== ==========
 
@@ -191,23 +190,21 @@ on the far side of a budgeted port at the pin arrival plus the insertion
 below. A difference between the two shortens the budget of either the inputs
 or the outputs. The references are port K's write-stage registers for the
 ``pcs_`` and ``nbr_`` pins, the egress registers for ``eg_`` and the top's
-ring node for ``ring_``. Sign-off gives these mean arrivals on the layout of
-record 013:
+ring node for ``ring_``. Sign-off gives these mean arrivals (record 018):
 
 ============ ============== ======================= ============== ============== ===
 Clock        Mode           Reference registers     SS mean (ps)   FF mean (ps)   Run
 ============ ============== ======================= ============== ============== ===
-``fclk``     rate modes     at ``eg_`` pins (2,200) 301.1          171.1          013
-``pclk_aK``  ``rate_a``     port K's write stage    376.0 to 386.1 218.0 to 228.7 013
-``pclk_bK``  ``rate_b``     port K's write stage    374.2 to 385.0 216.8 to 227.8 013
-``rclk``     rate modes     at ``ring_`` pins (15)  334.7          191.9          013
-``scan_clk`` ``scan_shift`` at data pins (2,319)    712.2          400.3          013
+``fclk``     rate modes     at ``eg_`` pins (2,200) 266.2          158.4          018
+``pclk_aK``  ``rate_a``     port K's write stage    376.1 to 386.1 218.1 to 228.9 018
+``pclk_bK``  ``rate_b``     port K's write stage    374.2 to 385.0 216.9 to 227.9 018
+``rclk``     rate modes     at ``ring_`` pins (15)  334.7          191.9          018
+``scan_clk`` ``scan_shift`` at data pins (2,319)    683.5          389.8          018
 ============ ============== ======================= ============== ============== ===
 
-The swap of record 014 moves every ``fclk`` sink earlier by the same amount,
-and ``scan_clk`` passes the same trunk in ``scan_shift``, so the ``fclk`` and
-``scan_clk`` rows will change in the sign-off run on that layout. The port
-clock and ring clock trees were not changed.
+The swap of record 014 moved every ``fclk`` sink 34.9 ps earlier at SS, and
+``scan_clk`` passes the same trunk in ``scan_shift``. The port clock and ring
+clock trees were not changed.
 
 The flow's clock report of the layout of record 014 (``make final-top``,
 ``build/alewife_lrx/reports/final_clocks_MODE_CORNER.txt``) gives every
@@ -230,18 +227,17 @@ Sinks                          Count  SS             SS     SS           FF     
 
 The SRAM clock rows rest on the SRAM's typical-only view for the pin loads
 and are estimates. Inside each partition, the port clock reaches its latest
-register 463.1 ps after the partition's pin at SS, against the 595 ps target,
-with a skew of 34.3 ps against 80 ps (partition clock check, record 012). The
+register 463.9 ps after the partition's pin at SS, against the 595 ps target,
+with a skew of 33.7 ps against 80 ps (partition clock check, record 018). The
 write stage runs 31.7 to 42.7 ps and the SRAM write clocks 61.7 to 70.1 ps
-ahead of the partition's registers at SS (record 013, unchanged in record
-014). Flat timing across both levels put the write stage at most 82.7 ps from
-the partition's registers, against 100 ps (record 013).
+ahead of the partition's registers at SS (top clock check, record 018). Flat
+timing across both levels put the write stage at most 82.7 ps from the
+partition's registers, against 100 ps (record 018).
 
-``fclk`` reached its latest register 352.3 ps after the pin in flat timing
-with sign-off's parasitics on the layout of record 013, over the 350 ps
-target. The same timing with the swapped cells gives 314.5 ps at SS and a
-skew of 44.2 ps (record 014). ``make flat-timing`` has not yet been run on
-that layout.
+``fclk`` reaches its latest register 314.5 ps after the pin at SS in flat
+timing with sign-off's parasitics, with a skew of 48.6 ps (record 018). The
+flow's own extraction gives 310.8 ps at the latest register and 259.9 ps at
+the latest SRAM read clock.
 
 Port budgets
 ------------
@@ -285,7 +281,7 @@ derated by 10% either way instead, because its view is typical only. In the
 rate modes the arcs of the idle port clock are disabled at the partition pins
 and stopped at the write stage's clock gates and the SRAM write clocks.
 
-All port checks passed in the sign-off run of record 013. The tightest port
+All port checks passed in the sign-off run of record 018. The tightest port
 paths are the ``nbr_`` outputs in ``rate_a``, with 21.0 to 26.1 ps of setup
 slack at SS over the eight ports, and about 490 ps in ``rate_b`` (``make
 final-top``, ``final_MODE_slow_setup.txt`` of the layout of record 014, on the
@@ -357,9 +353,9 @@ without a pulse shorter than either clock's half period. The switch-over
 simulation makes 50 switches each way on each of eight ports, with a
 different phase between the two clocks on each, and judges the mux output
 and ``qw_clk``. With the cells' functional models no pulse was narrower than
-500 ps on the routed partition (record 012) or the routed top (record 013).
-With delays at FF the narrowest pulses on the partition were 506.6 ps high
-and 491.1 ps low (record 012).
+500 ps on the routed partition or the routed top (record 018). With delays
+at SS the steady clock at the mux output is high 508.5 ps and low 491.5 ps,
+and no switch makes a pulse narrower than that (records 015 and 018).
 
 Region configuration
 --------------------
@@ -423,10 +419,9 @@ Chain  ``scan_in``   ``scan_out``   Cells     Each         Top's own    Output
 
 Lengths and inversions come from the scan shift simulation through every
 chain on the routed netlists (``make check-scan-top``,
-``build/checks/scan_shift_top.txt``, record 013) and agree with the chain
+``build/checks/scan_shift_top.txt``, record 018) and agree with the chain
 files ``build/alewife_lrx/scan_chains.txt`` and
-``build/lrx_port/scan_chains.txt``. The change of record 014 touches no
-chain.
+``build/lrx_port/scan_chains.txt``.
 
 Power
 -----
@@ -439,31 +434,30 @@ the same bench.
 ============================== ========== ===============================================
 Part                           Power      Run
 ============================== ========== ===============================================
-macro, ``rate_a``, TT          347.7 mW   013, estimate
-top's own cells                38.5 mW    013
-32 SRAMs                       230.9 mW   013, estimate (182.9 mW from the view and
+macro, ``rate_a``, TT          347.8 mW   018, estimate
+top's own cells                38.5 mW    018
+32 SRAMs                       230.9 mW   018, estimate (182.9 mW from the view and
                                           1.5 mW added for each SRAM)
-8 partitions                   78.3 mW    9.78 mW each (012)
-partition, ``rate_a``, TT      9.78 mW    012 (clock 1.85 mW, sequential 4.60 mW,
+8 partitions                   78.3 mW    9.78 mW each (018)
+partition, ``rate_a``, TT      9.78 mW    018 (clock 1.85 mW, sequential 4.60 mW,
                                           combinational 3.34 mW)
 macro, ``rate_b``              not run
 macro, ``scan_shift``          not run
 ============================== ========== ===============================================
 
 The split of the macro's power comes from sign-off's power of each instance
-in record 013 (``build/signoff/alewife_lrx/power/instances.tsv``). The
+in record 018 (``build/signoff/alewife_lrx/power/instances.tsv``). The
 309.2 mW that sign-off reports as macro power holds both the SRAMs and the
 partitions. The SRAM figures rest on the SRAM's typical-only view and are
-estimates. The sign-off run on the layout of record 014 will replace these
-figures.
+estimates.
 
 Hand-off views
 --------------
 
 ``make views`` writes both levels' views into ``build/views/LEVEL/`` from
-their finished layouts. The views of record 016 were made from the layouts
-of records 012 and 013. Those of the top must be made again from the layout
-of record 014, whose ``fclk`` arcs are faster.
+their finished layouts. ``make signoff`` builds and checks them last, from
+the layouts that it has just signed off (record 018). Record 016 describes
+them.
 
 =================================== ============================================== ============== ===========
 File (``build/views/alewife_lrx/``) Content                                        Mode           Corner
@@ -511,15 +505,11 @@ both rate modes, on the flow's extraction (record 016).
 Known limits
 ------------
 
-* The top's sign-off of record 013 passed, but its ``fclk`` insertion of
-  352.3 ps in flat timing missed the 350 ps target. The layout of record 014
-  reads 314.5 ps in the same timing. Its full sign-off and flat timing are
-  not yet recorded, and the open list was emptied on the figures of record
-  014.
 * Timing at the SRAM pins, the SRAM clock arrivals, the SRAMs' power and the
   top's IR drop rest on the SRAM's typical-only view and are estimates. So
   does the number of hold cells on the SRAM pins (8,641 in ``make area`` on
-  record 013), which that view's 50 ps hold at every corner put there.
+  the layout of record 013, whose cells record 018 keeps), which that view's
+  50 ps hold at every corner put there.
 * The top's GDS holds no SRAM layout (see Hand-off views).
 * The link round trip must stay within 16 ns. The frozen RTL keeps a tag that
   arrives after a port reset has ended, so a longer link would leave a tag in
@@ -533,7 +523,7 @@ Known limits
   afterwards.
 * The kit has no antenna rules, so antennas were not checked. Sign-off's DRC
   accepts the marker classes that a stock ASAP7 block also has, of which the
-  top's run counted 108,603 markers (record 013).
+  top's run counted 108,603 markers (record 018).
 * The models and SPEF files carry the flow's extraction. Against sign-off's,
   the models are up to 12 ps optimistic on hold at the ``ring_`` inputs at SS
   (record 016).
