@@ -1172,6 +1172,11 @@ module alewife_lrx_tb;
     agent[0].send(5, 0, 8'h11);
     agent[0].send(6, 64, 8'h22);
 
+    // response pair with one tag waiting
+    agent[0].enter_tag(8'h55);
+    agent[0].send(4, 0, 8'h55, 0, 1);
+    agent[0].send(6, 0, 8'h56);
+
     // orphans
     agent[1].send(4, 0, 8'h44);
     agent[1].send(7, 2, 8'h45);
