@@ -560,6 +560,23 @@ module lrx_port_tb;
     report_coverage(!rate_b);
   endtask
 
+  // one region write, then a port reset that must keep the split in use
+  task automatic invalid_split(logic [7:0] address, logic [7:0] value);
+    void'(ring.post(1, NODE, address, value));
+    ring_wait();
+    agent.sending = 0;
+    wait_sender_idle(1000.0);
+    port_reset(20.0);
+    wait_running(1000.0);
+    wait_credit_full(500.0);
+    void'(ring.post(0, NODE, ADDR_STATUS, 8'h00));
+    void'(ring.post(1, NODE, ADDR_STATUS, 8'h20));
+    void'(ring.post(0, NODE, ADDR_STATUS, 8'h00));
+    ring_wait();
+    agent.sending = 1;
+    wait_ns(200.0);
+  endtask
+
   // port and fabric restarts, region changes and a rate switch
   task automatic test_restart();
     realtime limit;
@@ -609,20 +626,11 @@ module lrx_port_tb;
     agent.sending = 1;
     wait_ns(300.0);
 
-    // an invalid split is not taken
-    void'(ring.post(1, NODE, ADDR_REGION0, 8'h03));
-    ring_wait();
-    agent.sending = 0;
-    wait_sender_idle(1000.0);
-    port_reset(20.0);
-    wait_running(1000.0);
-    wait_credit_full(500.0);
-    void'(ring.post(0, NODE, ADDR_STATUS, 8'h00));
-    void'(ring.post(1, NODE, ADDR_STATUS, 8'h20));
-    void'(ring.post(0, NODE, ADDR_STATUS, 8'h00));
-    ring_wait();
-    agent.sending = 1;
-    wait_ns(200.0);
+    // invalid splits are not taken: a size code of 3, then channels 1 and 2
+    // on the same rows with every region valid on its own
+    invalid_split(ADDR_REGION0, 8'h03);
+    void'(ring.post(1, NODE, ADDR_REGION0, SPLIT_A[0]));
+    invalid_split(ADDR_REGION2, SPLIT_A[1]);
 
     // rate B and back
     switch_rate(1);
