@@ -26,6 +26,11 @@ module alewife_lrx_tb;
   localparam logic [7:0] SPLIT_B [3] = '{8'h11, 8'h02, 8'h19};
   localparam logic [7:0] SPLIT_C [3] = '{8'h11, 8'h19, 8'h02};
 
+  // one fault each: channels 1 and 2 overlap, 0 and 2 overlap, 0 and 1
+  // overlap, size code 3
+  localparam logic [7:0] SPLIT_FAULTY [4][3] = '{'{8'h01, 8'h12, 8'h12}, '{8'h08, 8'h12, 8'h09},
+                                                  '{8'h01, 8'h01, 8'h09}, '{8'h01, 8'h12, 8'h07}};
+
   // Clocks, resets and static inputs start at their first value, so that no
   // edge at time 0 calls an agent whatever the simulator's start values.
   // clocks
@@ -1264,7 +1269,28 @@ module alewife_lrx_tb;
     value = agent[port].model.region_registers[0];
   endfunction
 
-  // region splits and an invalid one
+  // a port reset of every port with invalid registers, and STATUS bit 5 read
+  // and cleared
+  task automatic invalid_round();
+    ring_wait();
+    for (int k = 0; k < PORTS; k++)
+      agent[k].sending = 0;
+    wait_senders_idle('1, 1000.0);
+    reset_ports('1, 20.0);
+    wait_ports_ready('1, 1, 1000.0);
+    for (int k = 0; k < PORTS; k++)
+      agent[k].sending = 1;
+    wait_ns(100.0);
+    for (int k = 0; k < PORTS; k++)
+      ring_read(k, ADDR_STATUS);
+    for (int k = 0; k < PORTS; k++)
+      ring_write(k, ADDR_STATUS, 8'h20);
+    for (int k = 0; k < PORTS; k++)
+      ring_read(k, ADDR_STATUS);
+    ring_wait();
+  endtask
+
+  // region splits and invalid ones
   task automatic test_regions();
     lrx_ring_request request [PORTS];
     int channel;
@@ -1313,22 +1339,10 @@ module alewife_lrx_tb;
     ring_write(3, ADDR_REGION0, 8'h1a);
     for (int k = 4; k < PORTS; k++)
       ring_write(k, ADDR_REGION1, 8'h00);
-    ring_wait();
+    invalid_round();
     for (int k = 0; k < PORTS; k++)
-      agent[k].sending = 0;
-    wait_senders_idle('1, 1000.0);
-    reset_ports('1, 20.0);
-    wait_ports_ready('1, 1, 1000.0);
-    for (int k = 0; k < PORTS; k++)
-      agent[k].sending = 1;
-    wait_ns(100.0);
-    for (int k = 0; k < PORTS; k++)
-      ring_read(k, ADDR_STATUS);
-    for (int k = 0; k < PORTS; k++)
-      ring_write(k, ADDR_STATUS, 8'h20);
-    for (int k = 0; k < PORTS; k++)
-      ring_read(k, ADDR_STATUS);
-    ring_wait();
+      write_regions(k, SPLIT_FAULTY[k % 4]);
+    invalid_round();
 
     // Complete a valid configuration with one region write while the port
     // is in reset, and release the reset 1 ns after the write has passed the
