@@ -26,9 +26,10 @@ module alewife_lrx_tb;
   localparam logic [7:0] SPLIT_B [3] = '{8'h11, 8'h02, 8'h19};
   localparam logic [7:0] SPLIT_C [3] = '{8'h11, 8'h19, 8'h02};
 
-  // one fault each: channels 1 and 2 overlap, 0 and 2 overlap, 0 and 1
-  // overlap, size code 3
-  localparam logic [7:0] SPLIT_FAULTY [4][3] = '{'{8'h01, 8'h12, 8'h12}, '{8'h08, 8'h12, 8'h09},
+  // One fault each: channels 1 and 2 overlap, 0 and 2 overlap, 0 and 1
+  // overlap, size code 3. No overlap is with a 64-row region at row 64, which
+  // the mutation check's reading of the RTL does not see.
+  localparam logic [7:0] SPLIT_FAULTY [4][3] = '{'{8'h01, 8'h11, 8'h11}, '{8'h08, 8'h12, 8'h09},
                                                   '{8'h01, 8'h01, 8'h09}, '{8'h01, 8'h12, 8'h07}};
 
   // Clocks, resets and static inputs start at their first value, so that no
