@@ -27,8 +27,9 @@ module alewife_lrx_tb;
   localparam logic [7:0] SPLIT_C [3] = '{8'h11, 8'h19, 8'h02};
 
   // One fault each: channels 1 and 2 overlap, 0 and 2 overlap, 0 and 1
-  // overlap, size code 3. No overlap is with a 64-row region at row 64, which
-  // the mutation check's reading of the RTL does not see.
+  // overlap, size code 3. No overlap is with a 64-row region at row 64,
+  // because the mutation check's own netlist of the RTL, as it simulates it,
+  // does not flag those.
   localparam logic [7:0] SPLIT_FAULTY [4][3] = '{'{8'h01, 8'h11, 8'h11}, '{8'h08, 8'h12, 8'h09},
                                                   '{8'h01, 8'h01, 8'h09}, '{8'h01, 8'h12, 8'h07}};
 
