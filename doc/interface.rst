@@ -433,7 +433,11 @@ rising edge of ``scan_clk`` in every domain, with the differences below.
   ``test_mode`` rose. Its slots are credited as at any read.
 
 Queue contents no longer match their pointers after test mode, so the fabric
-and every port must be reset before traffic resumes.
+and every port must be reset before traffic resumes. ``phy_rate_b`` must not
+change while ``test_mode`` is high. A shift loads the clock mux's own
+flip-flops, so after the chains were shifted each port reset must hold
+``rst_port_n[K]`` low for at least 40 ns while both port clocks run, as in a
+rate switch.
 
 With ``scan_en`` high as well, the eight chains shift from ``scan_in[k]`` to
 ``scan_out[k]``. Chain k passes through ports 0 to 7 in order and then the
