@@ -52,7 +52,7 @@ SIGNOFF_TOP_JOBS ?= 12
 signoff:
 	-$(MAKE) final-port views-port
 	-$(MAKE) -j4 signoff-port final-top checks-port check-clocks-port check-vt-port
-	-$(MAKE) -j4 signoff-top checks-top check-clocks-top check-chains-top check-vt-top area
+	-$(MAKE) -j4 signoff-top checks-top check-clocks-top check-chains-top check-vt-top check-floorplan-top area
 	-$(MAKE) -j3 flat-timing views views-check
 	@for result in $(BUILD)/checks/*.txt; do echo "$$result: $$(tail -1 $$result)"; done
 	@for level in $(LEVELS); do $(PYTHON) -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \

@@ -102,6 +102,20 @@ TOP_SLVT_PERCENT := 28
 check-vt-top: $(TOP_BUILD)/final.v
 	$(call check_result,vt_top,$(PYTHON) scripts/check_vt.py $< --limit $(TOP_SLVT_PERCENT))
 
+# floorplan of the routed top: outline, channels, macros, pin sides and routing layers
+# An outline of about 2:1 is taken as within 10% of 2:1.
+TOP_CHANNEL_LIMIT_UM := 10
+TOP_ASPECT := 2
+TOP_ASPECT_TOLERANCE_PERCENT := 10
+TOP_FLOORPLAN_CHECK = $(PYTHON) scripts/check_top_floorplan.py --settings $(TOP_SCRIPTS)/settings.tcl \
+  --partition-settings flow/lrx_port/settings.tcl --tech-lef $(KIT_TECH_LEF) \
+  $(foreach lef,$(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(PARTITION_LEF),--lef $(lef)) \
+  --channel-limit $(TOP_CHANNEL_LIMIT_UM) --aspect $(TOP_ASPECT) --aspect-tolerance $(TOP_ASPECT_TOLERANCE_PERCENT)
+
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP_BUILD)/final.def
+	$(call check_result,floorplan_top,$(TOP_FLOORPLAN_CHECK) --def $< --reports $(TOP_BUILD)/reports)
+
 # sign-off of the layout, without the design rule and layout checks
 TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 signoff-top-layout: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
