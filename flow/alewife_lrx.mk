@@ -112,9 +112,20 @@ TOP_FLOORPLAN_CHECK = $(PYTHON) scripts/check_top_floorplan.py --settings $(TOP_
   $(foreach lef,$(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(PARTITION_LEF),--lef $(lef)) \
   --channel-limit $(TOP_CHANNEL_LIMIT_UM) --aspect $(TOP_ASPECT) --aspect-tolerance $(TOP_ASPECT_TOLERANCE_PERCENT)
 
-.PHONY: check-floorplan-top
+.PHONY: check-floorplan-top case-floorplan-top
 check-floorplan-top: $(TOP_BUILD)/final.def
 	$(call check_result,floorplan_top,$(TOP_FLOORPLAN_CHECK) --def $< --reports $(TOP_BUILD)/reports)
+
+# each case edits a copy of the routed DEF and must fail with its own fault
+top_floorplan_case = ! $(TOP_FLOORPLAN_CHECK) --def $(TOP_BUILD)/final.def --edits tests/cases/$(1).edits \
+  --work $(BUILD)/checks/case_$(1) > $(BUILD)/checks/case_$(1).txt && grep '$(2)' $(BUILD)/checks/case_$(1).txt \
+  && tail -1 $(BUILD)/checks/case_$(1).txt | grep '^FAIL:'
+
+case-floorplan-top: $(TOP_BUILD)/final.def
+	@mkdir -p $(BUILD)/checks
+	$(call top_floorplan_case,floorplan_channel_wide,^FAULT channel u_port2 to u_port3 is 10.542 um)
+	$(call top_floorplan_case,floorplan_sram_unmirrored,^FAULT port 2: SRAM orientations west to east R0 R0 MY R0)
+	$(call top_floorplan_case,floorplan_egress_pin_south,^FAULT pin eg_data\[300\] is on the south edge)
 
 # sign-off of the layout, without the design rule and layout checks
 TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions

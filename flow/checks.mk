@@ -149,6 +149,8 @@ check-cases:
 	@$(call expect_failure,$(SWITCH_CHECK) $(SWITCH_PORT_BENCH) --netlist $(CHECK_PORT_NETLIST) --edits tests/cases/clock_mux_gates_open.edits \
 	  --work $(CHECKS_DIR)/case_gates_open --result $(CHECKS_DIR)/case_gates_open.txt,$(CHECKS_DIR)/case_gates_open.txt)
 
+check-cases: case-floorplan-top
+
 # The timed top must fail when side a opens its gate without waiting for side b to stop.
 # Five switches each way at FF give runts on four ports and overlaps on all eight.
 check-cases: case-rate-switch-top-timed
