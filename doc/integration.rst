@@ -16,7 +16,10 @@ design plan (``plan.rst``). Figures name the run that made them, most of
 them the clean sign-off of both levels in record 018. Its top is the layout
 of record 013 with the ``fclk`` trunk and tap buffers swapped to the kit's
 low threshold voltage after routing, which kept every wire (record 014).
-Figures that rest on the SRAM's typical-only timing and power view are
+Release 1.0 (commit c949857, record 019) rebuilt the same layouts, with the
+top's routing equal byte for byte, and gave the same sign-off figures. Its
+flat timing joins both levels' parasitics at the partition pins and puts the
+write stage at most 82.6 ps from the partition's registers. Figures that rest on the SRAM's typical-only timing and power view are
 marked as estimates.
 
 Outline and pins
