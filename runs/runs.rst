@@ -31,8 +31,8 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 014 low-Vt trunk after route    top       GDS (flow)            +12.2     0        +12.4       0        0   84.9% util.
 018 clean make signoff          partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
 018 clean make signoff          top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
-019 release 1.0, --release     partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
-019 release 1.0, --release     top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
+019 release 1.0, --release      partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
+019 release 1.0, --release      top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
 === =========================== ========= ===================== ========= ======== =========== ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
