@@ -33,6 +33,8 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 018 clean make signoff          top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
 019 release 1.0, --release      partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
 019 release 1.0, --release      top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
+020 clean run after release     partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
+020 clean run after release     top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
 === =========================== ========= ===================== ========= ======== =========== ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
