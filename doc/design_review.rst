@@ -6,7 +6,7 @@ reviewers who had no part in it. Each row gives a case that failed on the plan
 as first written, its severity, the fix that the specification now carries,
 and the testbench run or flow run that covers it. Bench runs are named by
 their plusargs (``+test=NAME``) in ``tb/alewife_lrx_tb.sv``. A second round,
-on the plan and the first specification, added rows S1 to S6. Rows B1 to B8
+on the plan and the first specification, added rows S1 to S6. Rows B1 to B10
 are findings on the built design, from its sign-off runs, the benches and the
 layout records.
 
