@@ -23,9 +23,11 @@ CHECK_SRAM_MODEL ?= tb/models/fakeregfile_128x64.sv
 .PHONY: checks checks-port checks-top check-cases
 .PHONY: check-scan-port check-scan-top check-reset-port check-reset-top-rtl check-reset-top
 .PHONY: check-rate-switch-port check-rate-switch-port-timed check-rate-switch-top check-rate-switch-top-timed
+.PHONY: check-mux-after-shift-port
 
 checks: checks-port checks-top
-checks-port: check-scan-port check-reset-port check-reset-top-rtl check-rate-switch-port check-rate-switch-port-timed
+checks-port: check-scan-port check-reset-port check-reset-top-rtl check-rate-switch-port check-rate-switch-port-timed \
+  check-mux-after-shift-port
 checks-top: check-scan-top check-reset-top check-rate-switch-top check-rate-switch-top-timed
 
 # scan shift through every chain
@@ -86,6 +88,14 @@ check-rate-switch-top-timed: $(foreach corner,slow fast,$(CHECKS_DIR)/sdf/lrx_po
 	  --work $(CHECKS_DIR)/rate_switch_top_slow --result $(CHECKS_DIR)/rate_switch_top_slow.txt
 	$(SWITCH_TOP_TIMED) --top-sdf $(CHECKS_DIR)/sdf/alewife_lrx_fast.sdf --sdf $(CHECKS_DIR)/sdf/lrx_port_fast.sdf \
 	  --work $(CHECKS_DIR)/rate_switch_top_fast --result $(CHECKS_DIR)/rate_switch_top_fast.txt
+
+# clock mux from shifted states, through a 40 ns port reset, 20 seeds at each rate
+MUX_SHIFT_CHECK = $(PYTHON) scripts/check_mux_after_shift.py --simulator "$(NETLIST_SIM)" --jobs $(CHECK_THREADS) \
+  --bench tb/check_pulses.sv tb/check_overlap.sv tb/check_mux_after_shift.sv --chains $(CHECK_PORT_CHAINS)
+
+check-mux-after-shift-port:
+	$(call check_result,mux_after_shift_port,$(MUX_SHIFT_CHECK) --netlist $(CHECK_PORT_NETLIST) \
+	  --work $(CHECKS_DIR)/mux_after_shift_port --result $(CHECKS_DIR)/mux_after_shift_port/result.txt)
 
 # delays of the routed partition with its parasitics, one corner a session
 # The scan input's checks that hold whatever SE is are dropped. The switch-over runs
