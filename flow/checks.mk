@@ -158,6 +158,8 @@ check-cases:
 	  --work $(CHECKS_DIR)/case_reset_removed --result $(CHECKS_DIR)/case_reset_removed.txt,$(CHECKS_DIR)/case_reset_removed.txt)
 	@$(call expect_failure,$(SWITCH_CHECK) $(SWITCH_PORT_BENCH) --netlist $(CHECK_PORT_NETLIST) --edits tests/cases/clock_mux_gates_open.edits \
 	  --work $(CHECKS_DIR)/case_gates_open --result $(CHECKS_DIR)/case_gates_open.txt,$(CHECKS_DIR)/case_gates_open.txt)
+	@$(call expect_failure,$(MUX_SHIFT_CHECK) --netlist $(CHECK_PORT_NETLIST) --edits tests/cases/clock_mux_enable_a_holds.edits \
+	  --work $(CHECKS_DIR)/case_enable_a_holds --result $(CHECKS_DIR)/case_enable_a_holds.txt,$(CHECKS_DIR)/case_enable_a_holds.txt)
 
 check-cases: case-floorplan-top
 
