@@ -23,12 +23,12 @@ CHECK_SRAM_MODEL ?= tb/models/fakeregfile_128x64.sv
 .PHONY: checks checks-port checks-top check-cases
 .PHONY: check-scan-port check-scan-top check-reset-port check-reset-top-rtl check-reset-top
 .PHONY: check-rate-switch-port check-rate-switch-port-timed check-rate-switch-top check-rate-switch-top-timed
-.PHONY: check-mux-after-shift-port
+.PHONY: check-mux-after-shift-port check-mux-after-shift-top
 
 checks: checks-port checks-top
 checks-port: check-scan-port check-reset-port check-reset-top-rtl check-rate-switch-port check-rate-switch-port-timed \
   check-mux-after-shift-port
-checks-top: check-scan-top check-reset-top check-rate-switch-top check-rate-switch-top-timed
+checks-top: check-scan-top check-reset-top check-rate-switch-top check-rate-switch-top-timed check-mux-after-shift-top
 
 # scan shift through every chain
 SCAN_CHECK = $(PYTHON) scripts/check_scan_shift.py --bench tb/check_scan_shift.sv --simulator "$(NETLIST_SIM)"
@@ -89,13 +89,23 @@ check-rate-switch-top-timed: $(foreach corner,slow fast,$(CHECKS_DIR)/sdf/lrx_po
 	$(SWITCH_TOP_TIMED) --top-sdf $(CHECKS_DIR)/sdf/alewife_lrx_fast.sdf --sdf $(CHECKS_DIR)/sdf/lrx_port_fast.sdf \
 	  --work $(CHECKS_DIR)/rate_switch_top_fast --result $(CHECKS_DIR)/rate_switch_top_fast.txt
 
-# clock mux from shifted states, through a 40 ns port reset, 20 seeds at each rate
+# clock mux from shifted states, through a 40 ns port reset: on the partition 20 seeds at
+# each rate, on the top 20 seeds with four ports at each rate
 MUX_SHIFT_CHECK = $(PYTHON) scripts/check_mux_after_shift.py --simulator "$(NETLIST_SIM)" --jobs $(CHECK_THREADS) \
   --bench tb/check_pulses.sv tb/check_overlap.sv tb/check_mux_after_shift.sv --chains $(CHECK_PORT_CHAINS)
 
 check-mux-after-shift-port:
 	$(call check_result,mux_after_shift_port,$(MUX_SHIFT_CHECK) --netlist $(CHECK_PORT_NETLIST) \
 	  --work $(CHECKS_DIR)/mux_after_shift_port --result $(CHECKS_DIR)/mux_after_shift_port/result.txt)
+
+MUX_SHIFT_TOP_CHECK = $(PYTHON) scripts/check_mux_after_shift.py --simulator "$(NETLIST_SIM)" --jobs $(CHECK_THREADS) \
+  --bench tb/check_pulses.sv tb/check_overlap.sv tb/check_mux_after_shift_top.sv --top-level \
+  --netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) --partition-netlist $(CHECK_PORT_NETLIST) \
+  --partition-chains $(CHECK_PORT_CHAINS) --extra $(CHECK_SRAM_MODEL) --timeout 1200
+
+check-mux-after-shift-top:
+	$(call check_result,mux_after_shift_top,$(MUX_SHIFT_TOP_CHECK) \
+	  --work $(CHECKS_DIR)/mux_after_shift_top --result $(CHECKS_DIR)/mux_after_shift_top/result.txt)
 
 # delays of the routed partition with its parasitics, one corner a session
 # The scan input's checks that hold whatever SE is are dropped. The switch-over runs
@@ -160,6 +170,8 @@ check-cases:
 	  --work $(CHECKS_DIR)/case_gates_open --result $(CHECKS_DIR)/case_gates_open.txt,$(CHECKS_DIR)/case_gates_open.txt)
 	@$(call expect_failure,$(MUX_SHIFT_CHECK) --netlist $(CHECK_PORT_NETLIST) --edits tests/cases/clock_mux_enable_a_holds.edits \
 	  --work $(CHECKS_DIR)/case_enable_a_holds --result $(CHECKS_DIR)/case_enable_a_holds.txt,$(CHECKS_DIR)/case_enable_a_holds.txt)
+	@$(call expect_failure,$(MUX_SHIFT_TOP_CHECK) --edits tests/cases/clock_mux_enable_a_holds.edits --seeds 2 \
+	  --work $(CHECKS_DIR)/case_enable_a_holds_top --result $(CHECKS_DIR)/case_enable_a_holds_top.txt,$(CHECKS_DIR)/case_enable_a_holds_top.txt)
 
 check-cases: case-floorplan-top
 

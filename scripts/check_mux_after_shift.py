@@ -19,8 +19,9 @@ PHASE_PS = {0: 500.0, 1: 1030.0}
 NARROWEST_PS = 500.0
 OUTPUTS = ("port_clk", "qw_clk")
 
-STATE = re.compile(r"^CHECK STATE ([01xzXZ]+)$")
-FOLLOW = re.compile(r"^CHECK FOLLOW (\d+) ([\d.]+) ([\d.]+)$")
+PORTS = 8
+STATE = re.compile(r"^CHECK STATE (\d+) ([01xzXZ]+)$")
+FOLLOW = re.compile(r"^CHECK FOLLOW (\d+) (\d+) ([\d.]+)$")
 
 
 def mux_flops(module):
@@ -40,19 +41,24 @@ def mux_flops(module):
     return flops
 
 
-def bench_nets(netlist):
-    module = read_netlist.read_top(netlist)
-    flops = mux_flops(module)
-    state = ", ".join(("!" if inverted else "") + f"dut.{check_rate_switch.reference(net)}"
-                      for _, net, inverted in flops)
-    return check_rate_switch.mux_nets(netlist, False) + f"`define MUX_STATE {{{state}}}\n", flops
+def bench_nets(partition, top_level):
+    """Macros for the bench: the mux output and gates, and a line of each mux's flops."""
+    flops = mux_flops(read_netlist.read_top(partition))
+    reports = []
+    for port in range(PORTS if top_level else 1):
+        scope = f"dut.u_port{port}." if top_level else "dut."
+        state = ", ".join(("!" if inverted else "") + scope + check_rate_switch.reference(net)
+                          for _, net, inverted in flops)
+        reports.append(f'$display("CHECK STATE {port} %b", {{{state}}});')
+    return (check_rate_switch.mux_nets(partition, top_level)
+            + "`define REPORT_STATES \\\n  " + " \\\n  ".join(reports) + "\n"), flops
 
 
 def simulate(args, include, rate_b, seed, shifts):
-    name = f"rate_{'b' if rate_b else 'a'}_seed{seed}"
+    name = f"seed{seed}" if args.top_level else f"rate_{'b' if rate_b else 'a'}_seed{seed}"
     work = args.work / name
-    argv = shlex.split(args.simulator) + [*map(str, args.bench), str(args.netlist_used),
-                                          "--top", "check_mux_after_shift", "--work", str(work),
+    argv = shlex.split(args.simulator) + [*map(str, args.bench), *map(str, args.netlists), *map(str, args.extra),
+                                          "--top", args.bench_top, "--work", str(work),
                                           "--include", str(include), "--timeout", str(args.timeout),
                                           "--plusarg", f"+seed={seed}", "--plusarg", f"+shifts={shifts}"]
     if rate_b:
@@ -63,32 +69,41 @@ def simulate(args, include, rate_b, seed, shifts):
     return done.returncode, done.stdout, work / "mux.log"
 
 
-def judge(rate_b, code, output, log):
-    """Faults of one run, its mux state after the shift and its figures."""
-    faults = []
-    state = None
-    follow = None
+def read_output(code, output, log):
+    """Bench figures of one run, with the mux states and follow counts of each port."""
+    states = {}
+    follows = {}
     rest = []
     for line in output.splitlines():
         if match := STATE.match(line.strip()):
-            state = match[1].lower()
+            states[int(match[1])] = match[2].lower()
         elif match := FOLLOW.match(line.strip()):
-            follow = (int(match[1]), float(match[2]), float(match[3]))
+            follows[int(match[1])] = (int(match[2]), float(match[3]))
         else:
             rest.append(line)
     run = check_rate_switch.read_run("\n".join(rest))
-    faults += run["faults"]
+    run["states"] = states
+    run["follows"] = follows
+    run["faults"] = list(run["faults"])
     if run["done"] is None or run["judge"] is None:
-        return [f"the bench did not finish (exit {code}, log {log})"], state, {}
-    if code:
-        faults.append(f"simulation exit {code}, log {log}")
+        run["faults"].append(f"the bench did not finish (exit {code}, log {log})")
+    elif code:
+        run["faults"].append(f"simulation exit {code}, log {log}")
+    return run
+
+
+def judge(run, port, rate_b):
+    """Faults of one port in one run, its mux state after the shift and its figures."""
+    faults = []
+    state = run["states"].get(port)
+    follow = run["follows"].get(port)
     if state is None or not re.fullmatch(r"[01]+", state):
         faults.append(f"mux state after the shift not known: {state}")
     if follow is None:
         faults.append("no report of the outputs against the selected clock")
     elif follow[0]:
         faults.append(f"outputs differ from pclk_{'b' if rate_b else 'a'} {follow[0]} times, first at {follow[1]:.3f} ns")
-    overlap = run["overlap"].get(0)
+    overlap = run["overlap"].get(port)
     if overlap is None or overlap[0]:
         faults.append(f"both gates open together {overlap[0] if overlap else '?'} times, first at "
                       f"{overlap[1] if overlap else 0:.3f} ns")
@@ -100,13 +115,13 @@ def judge(rate_b, code, output, log):
     least = int(RUN_NS * 1000.0 / (2 * phase)) - 2
     figures = {}
     for name in OUTPUTS:
-        unknown = run["unknown"].get((0, name))
+        unknown = run["unknown"].get((port, name))
         if unknown is None or unknown[0]:
             faults.append(f"{name} unknown {unknown[0] if unknown else '?'} times, first at "
                           f"{unknown[1] if unknown else 0:.3f} ns")
         for level in ("high", "low"):
-            entry = run["pulses"].get((0, name, steady, level))
-            stray = run["pulses"].get((0, name, other, level))
+            entry = run["pulses"].get((port, name, steady, level))
+            stray = run["pulses"].get((port, name, other, level))
             if entry is None or stray is None:
                 faults.append(f"{name}: no report of {level} pulses")
                 continue
@@ -121,7 +136,7 @@ def judge(rate_b, code, output, log):
             if count and (abs(narrowest - phase) > 0.5 or abs(widest - phase) > 0.5):
                 faults.append(f"{name}: {level} pulses {narrowest:.1f} to {widest:.1f} ps, not the input's {phase:.0f} ps")
     for level in ("high", "low"):
-        entry = run["pulses"].get((0, "port_clk_in_reset", steady, level))
+        entry = run["pulses"].get((port, "port_clk_in_reset", steady, level))
         if entry:
             figures[("reset", level)] = entry
     return faults, state, figures
@@ -129,12 +144,16 @@ def judge(rate_b, code, output, log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", type=Path, required=True, help="the partition's netlist")
-    parser.add_argument("--chains", type=Path, required=True, help="the partition's chain file")
+    parser.add_argument("--netlist", type=Path, required=True, help="the partition's netlist, or the top's")
+    parser.add_argument("--chains", type=Path, required=True, help="the netlist's chain file")
+    parser.add_argument("--top-level", action="store_true", help="the netlist is the top, with partitions in it")
+    parser.add_argument("--partition-netlist", type=Path, help="the partition's netlist, for the top")
+    parser.add_argument("--partition-chains", type=Path, help="the partition's chain file, for the top")
+    parser.add_argument("--extra", type=Path, nargs="*", default=[], help="further models, such as the SRAM's")
     parser.add_argument("--bench", type=Path, nargs="+", required=True)
     parser.add_argument("--simulator", required=True, help="command that runs a netlist bench")
-    parser.add_argument("--seeds", type=int, default=20, help="shift seeds at each rate")
-    parser.add_argument("--edits", type=Path, help="test case: edits made to a copy of the netlist")
+    parser.add_argument("--seeds", type=int, default=20, help="shift seeds at each rate on the partition, in all on the top")
+    parser.add_argument("--edits", type=Path, help="test case: edits made to a copy of the partition's netlist")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--result", type=Path, required=True)
@@ -143,7 +162,8 @@ def main():
 
     args.work.mkdir(parents=True, exist_ok=True)
     args.result.parent.mkdir(parents=True, exist_ok=True)
-    lines = [f"netlist {args.netlist}", f"chains {args.chains}", "delays none, functional cell models"]
+    lines = [f"netlist {args.netlist}" + (f" with {args.partition_netlist}" if args.top_level else ""),
+             f"chains {args.chains}", "delays none, functional cell models"]
     faults = []
 
     def finish():
@@ -154,16 +174,26 @@ def main():
         return 0 if not faults else 1
 
     try:
-        args.netlist_used = args.netlist
+        partition = args.partition_netlist if args.top_level else args.netlist
+        if partition is None or (args.top_level and args.partition_chains is None):
+            raise ValueError("the top needs the partition's netlist and chain file")
+        for path in [args.netlist, partition, *args.extra]:
+            if not path.exists():
+                raise ValueError(f"{path} is missing")
         if args.edits:
             edits = read_netlist.read_edits(args.edits)
-            args.netlist_used = args.work / f"edited_{args.netlist.name}"
-            args.netlist_used.write_text(read_netlist.apply_edits(args.netlist.read_text(), edits))
-            lines.append(f"test case {args.edits}: {len(edits)} edits, netlist copy {args.netlist_used}")
+            edited = args.work / f"edited_{partition.name}"
+            edited.write_text(read_netlist.apply_edits(partition.read_text(), edits))
+            lines.append(f"test case {args.edits}: {len(edits)} edits, netlist copy {edited}")
+            partition = edited
+        args.netlists = [args.netlist, partition] if args.top_level else [partition]
         chains = check_scan_shift.read_chains(args.chains)
+        if args.top_level:
+            instances = {f"u_port{port}" for port in range(PORTS)}
+            chains = check_scan_shift.expand(chains, check_scan_shift.read_chains(args.partition_chains), instances)
         include = args.work / "nets"
         include.mkdir(exist_ok=True)
-        nets, flops = bench_nets(args.netlist_used)
+        nets, flops = bench_nets(partition, args.top_level)
         (include / "mux_after_shift_nets.svh").write_text(nets)
     except (OSError, ValueError, KeyError) as error:
         faults.append(f"can't read the inputs: {error}")
@@ -173,41 +203,61 @@ def main():
     shifts = max(len(names) for names in chains.values()) + 8
     lines.append(f"{shifts} shift cycles of random data, then test_mode low, rst_port_n low for 40 ns from the "
                  f"later port clock's start, and {RUN_NS:.0f} ns judged after its release")
-    lines.append(f"pclk_a 1.0 ns, pclk_b 2.06 ns starting 0 to 2.06 ns after it, {args.seeds} seeds at each rate")
+    if args.top_level:
+        # alternate ports at rate b, swapped from one seed to the next
+        args.bench_top = "check_mux_after_shift_top"
+        runs = [(None, seed) for seed in range(1, args.seeds + 1)]
+        rates = lambda seed, port: (port % 2) ^ (seed % 2 == 0)
+        ports = list(range(PORTS))
+        lines.append(f"pclk_a 1.0 ns, pclk_b 2.06 ns starting 17 + 281 * port ps after it, {args.seeds} seeds, "
+                     f"odd ports at rate b on odd seeds and even ports on even seeds")
+    else:
+        # each rate takes its own seeds, so that the two see different mux states
+        args.bench_top = "check_mux_after_shift"
+        runs = [(rate_b, rate_b * args.seeds + index) for rate_b in (0, 1) for index in range(1, args.seeds + 1)]
+        rates = lambda seed, port: int(seed > args.seeds)
+        ports = [0]
+        lines.append(f"pclk_a 1.0 ns, pclk_b 2.06 ns starting 0 to 2.06 ns after it, {args.seeds} seeds at each rate")
     lines.append("mux state bits: " + " ".join(f"{index}={name[len('u_clock_mux.'):].split('$')[0]}"
                                                 for index, (name, _, _) in enumerate(flops)))
 
-    # each rate takes its own seeds, so that the two see different mux states
-    runs = [(rate_b, rate_b * args.seeds + index) for rate_b in (0, 1) for index in range(1, args.seeds + 1)]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         outputs = list(pool.map(lambda run: simulate(args, include, run[0], run[1], shifts), runs))
 
-    lines.append(f"{'rate':<6}{'seed':>5}  {'mux state':<{max(len(flops), 9)}}{'port_clk hi/lo':>17}{'qw_clk hi/lo':>17}"
+    width = max(len(flops), 9)
+    lines.append(f"{'rate':<6}{'seed':>5}{'port':>6}  {'mux state':<{width}}{'port_clk hi/lo':>17}{'qw_clk hi/lo':>17}"
                  f"{'in reset hi/lo':>17}  result")
     states = {0: set(), 1: set()}
     failed = 0
+    judged = 0
     narrowest_reset = (float("inf"), "")
-    for (rate_b, seed), (code, output, log) in zip(runs, outputs):
-        run_faults, state, figures = judge(rate_b, code, output, log)
+    for (_, seed), (code, output, log) in zip(runs, outputs):
+        run = read_output(code, output, log)
+        faults += [f"seed {seed}: {fault}" for fault in run["faults"]]
+        for port in ports:
+            rate_b = rates(seed, port)
+            where = f"rate {'ab'[rate_b]} seed {seed}" + (f" port {port}" if args.top_level else "")
+            port_faults, state, figures = judge(run, port, rate_b)
 
-        def pair(name):
-            widths = [figures.get((name, level)) for level in ("high", "low")]
-            return "/".join(f"{entry[1]:.1f}" if entry and entry[0] else "-" for entry in widths)
+            def pair(name):
+                widths = [figures.get((name, level)) for level in ("high", "low")]
+                return "/".join(f"{entry[1]:.1f}" if entry and entry[0] else "-" for entry in widths)
 
-        lines.append(f"{'ab'[rate_b]:<6}{seed:>5}  {state or '?':<{max(len(flops), 9)}}{pair('port_clk'):>17}"
-                     f"{pair('qw_clk'):>17}{pair('reset'):>17}  {'ok' if not run_faults else 'WRONG'}")
-        if state:
-            states[rate_b].add(state)
-        for level in ("high", "low"):
-            entry = figures.get(("reset", level))
-            if entry and entry[1] < narrowest_reset[0]:
-                narrowest_reset = (entry[1], f"{level}, rate {'ab'[rate_b]} seed {seed} at {entry[2]:.3f} ns")
-        failed += bool(run_faults)
-        faults += [f"rate {'ab'[rate_b]} seed {seed}: {fault}" for fault in run_faults]
+            lines.append(f"{'ab'[rate_b]:<6}{seed:>5}{port:>6}  {state or '?':<{width}}{pair('port_clk'):>17}"
+                         f"{pair('qw_clk'):>17}{pair('reset'):>17}  {'ok' if not port_faults else 'WRONG'}")
+            if state:
+                states[rate_b].add(state)
+            for level in ("high", "low"):
+                entry = figures.get(("reset", level))
+                if entry and entry[0] and entry[1] < narrowest_reset[0]:
+                    narrowest_reset = (entry[1], f"{level}, {where} at {entry[2]:.3f} ns")
+            judged += 1
+            failed += bool(port_faults)
+            faults += [f"{where}: {fault}" for fault in port_faults]
 
     lines.append(f"distinct mux states after the shift: {len(states[0])} at rate a, {len(states[1])} at rate b")
     lines.append(f"narrowest port_clk pulse during the reset, not judged: {narrowest_reset[0]:.1f} ps ({narrowest_reset[1]})")
-    lines.append(f"runs: {len(runs)}, failed {failed}")
+    lines.append(f"ports judged: {judged} in {len(runs)} runs, failed {failed}")
     return finish()
 
 

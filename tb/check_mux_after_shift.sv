@@ -121,7 +121,7 @@ module check_mux_after_shift;
       #2 scan_clk = 1'b1;
       #2 scan_clk = 1'b0;
     end
-    $display("CHECK STATE %b", `MUX_STATE);
+    `REPORT_STATES
 
     // out of test mode with every clock low, then a port reset on both running clocks
     #2 scan_en = 1'b0;
@@ -141,7 +141,7 @@ module check_mux_after_shift;
     u_qw_clk.report();
     u_overlap.report();
     u_reset_port_clk.report();
-    $display("CHECK FOLLOW %0d %0.3f %0.3f", misses, miss_at, b_start);
+    $display("CHECK FOLLOW 0 %0d %0.3f", misses, miss_at);
     $display("CHECK DONE %0.3f", $realtime);
     $finish;
   end
