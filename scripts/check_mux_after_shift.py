@@ -21,7 +21,7 @@ OUTPUTS = ("port_clk", "qw_clk")
 
 PORTS = 8
 STATE = re.compile(r"^CHECK STATE (\d+) ([01xzXZ]+)$")
-FOLLOW = re.compile(r"^CHECK FOLLOW (\d+) (\d+) ([\d.]+)$")
+FOLLOW = re.compile(r"^CHECK FOLLOW (\d+) (\d+) ([\d.]+) ([\d.]+)$")
 
 
 def mux_flops(module):
@@ -78,7 +78,7 @@ def read_output(code, output, log):
         if match := STATE.match(line.strip()):
             states[int(match[1])] = match[2].lower()
         elif match := FOLLOW.match(line.strip()):
-            follows[int(match[1])] = (int(match[2]), float(match[3]))
+            follows[int(match[1])] = (int(match[2]), float(match[3]), float(match[4]))
         else:
             rest.append(line)
     run = check_rate_switch.read_run("\n".join(rest))
@@ -139,6 +139,8 @@ def judge(run, port, rate_b):
         entry = run["pulses"].get((port, "port_clk_in_reset", steady, level))
         if entry:
             figures[("reset", level)] = entry
+    if follow:
+        figures["margin"] = follow[2]
     return faults, state, figures
 
 
@@ -231,6 +233,7 @@ def main():
     failed = 0
     judged = 0
     narrowest_reset = (float("inf"), "")
+    margin = (float("inf"), "")
     for (_, seed), (code, output, log) in zip(runs, outputs):
         run = read_output(code, output, log)
         faults += [f"seed {seed}: {fault}" for fault in run["faults"]]
@@ -251,12 +254,16 @@ def main():
                 entry = figures.get(("reset", level))
                 if entry and entry[0] and entry[1] < narrowest_reset[0]:
                     narrowest_reset = (entry[1], f"{level}, {where} at {entry[2]:.3f} ns")
+            if figures.get("margin", float("inf")) < margin[0]:
+                margin = (figures["margin"], where)
             judged += 1
             failed += bool(port_faults)
             faults += [f"{where}: {fault}" for fault in port_faults]
 
     lines.append(f"distinct mux states after the shift: {len(states[0])} at rate a, {len(states[1])} at rate b")
     lines.append(f"narrowest port_clk pulse during the reset, not judged: {narrowest_reset[0]:.1f} ps ({narrowest_reset[1]})")
+    lines.append(f"latest settling during the reset: outputs last differ from the selected pin {margin[0]:.3f} ns "
+                 f"before the release ({margin[1]})")
     lines.append(f"ports judged: {judged} in {len(runs)} runs, failed {failed}")
     return finish()
 

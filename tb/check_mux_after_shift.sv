@@ -26,6 +26,8 @@ module check_mux_after_shift;
   int                shifts = 0;
   int                misses = 0;
   realtime           miss_at = 0.0;
+  realtime           settled_at = 0.0;
+  realtime           released_at = 0.0;
 
   wire               qw_clk;
   wire               selected = rate_b ? pclk_b : pclk_a;
@@ -91,16 +93,20 @@ module check_mux_after_shift;
   // during the reset, reported only
   check_pulses #("port_clk_in_reset") u_reset_port_clk (`MUX_OUT, in_reset, rate_b, last_change, window);
 
-  // the cell models have no delays, so both outputs must equal the selected pin 10 ps
-  // after any edge
+  // the cell models have no delays, so after the reset both outputs must equal the
+  // selected pin 10 ps after any edge. during the reset the last difference is kept.
   always @(pclk_a or pclk_b or qw_clk or `MUX_OUT) begin
-    if (judge) begin
+    if (clocks_on) begin
       #0.01;
-      if (judge && (qw_clk !== selected || `MUX_OUT !== selected)) begin
-        if (misses == 0) begin
-          miss_at = $realtime;
+      if (qw_clk !== selected || `MUX_OUT !== selected) begin
+        if (!judge) begin
+          settled_at = $realtime;
+        end else begin
+          if (misses == 0) begin
+            miss_at = $realtime;
+          end
+          misses++;
         end
-        misses++;
       end
     end
   end
@@ -132,6 +138,7 @@ module check_mux_after_shift;
     #(b_start + hold);
     in_reset = 1'b0;
     rst_port_n = 1'b1;
+    released_at = $realtime;
     judge = 1'b1;
     $display("CHECK JUDGE %0.3f", $realtime);
     #(run);
@@ -141,7 +148,7 @@ module check_mux_after_shift;
     u_qw_clk.report();
     u_overlap.report();
     u_reset_port_clk.report();
-    $display("CHECK FOLLOW 0 %0d %0.3f", misses, miss_at);
+    $display("CHECK FOLLOW 0 %0d %0.3f %0.3f", misses, miss_at, released_at - settled_at);
     $display("CHECK DONE %0.3f", $realtime);
     $finish;
   end

@@ -21,6 +21,7 @@ module check_mux_after_shift_top;
   realtime           last_change = -1.0e6;
   realtime           window = 0.0;
   realtime           hold = 40.0;
+  realtime           released_at = 0.0;
   realtime           run = 200.0;
   int                seed = 1;
   int                shifts = 0;
@@ -39,6 +40,7 @@ module check_mux_after_shift_top;
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     int      misses = 0;
     realtime miss_at = 0.0;
+    realtime settled_at = 0.0;
     wire     selected = rate_b[port] ? pclk_b[port] : pclk_a[port];
 
     initial begin
@@ -57,14 +59,19 @@ module check_mux_after_shift_top;
     check_pulses #("port_clk_in_reset", port) u_reset_port_clk (mux_out[port], !rst_port_n[port] && clocks_on,
                                                                 rate_b[port], last_change, window);
 
+    // outputs against the selected pin, as on the partition
     always @(pclk_a[port] or pclk_b[port] or qw_clk[port] or mux_out[port]) begin
-      if (judge) begin
+      if (clocks_on) begin
         #0.01;
-        if (judge && (qw_clk[port] !== selected || mux_out[port] !== selected)) begin
-          if (misses == 0) begin
-            miss_at = $realtime;
+        if (qw_clk[port] !== selected || mux_out[port] !== selected) begin
+          if (!judge) begin
+            settled_at = $realtime;
+          end else begin
+            if (misses == 0) begin
+              miss_at = $realtime;
+            end
+            misses++;
           end
-          misses++;
         end
       end
     end
@@ -74,7 +81,7 @@ module check_mux_after_shift_top;
       u_qw_clk.report();
       u_overlap.report();
       u_reset_port_clk.report();
-      $display("CHECK FOLLOW %0d %0d %0.3f", port, misses, miss_at);
+      $display("CHECK FOLLOW %0d %0d %0.3f %0.3f", port, misses, miss_at, released_at - settled_at);
     end
   end
 
@@ -153,6 +160,7 @@ module check_mux_after_shift_top;
     #2 clocks_on = 1'b1;
     #(2.06 + hold);
     rst_port_n = '1;
+    released_at = $realtime;
     judge = 1'b1;
     $display("CHECK JUDGE %0.3f", $realtime);
     #(run);
