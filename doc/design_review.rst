@@ -129,11 +129,12 @@ B7    minor    The top places 69,107 cells against 30,844     Cells are counted 
 B8    minor    The README picture shows only wiring, so the   The picture shows placement with the ``fclk``    ``make picture``
                partitions, the SRAM row and the clock trunk   trunk and clock tree above it, and the routed
                cannot be told apart.                          partition has its own.
-B9    minor    ``phy_rate_b`` changed while ``test_mode`` is  ``phy_rate_b`` must not change in test mode, and sign-off's gate simulations from
-               high, or a scan shift, leaves the clock mux's  after a shift each port reset is held 40 ns with random and all-ones states; no run
-               flip-flops in a state that only the port       both port clocks running, as in a rate switch.   shifts before a port reset (open)
-               clocks clear, so a port reset released at once
-               can start on the old clock.
+B9    minor    ``phy_rate_b`` changed while ``test_mode`` is  ``phy_rate_b`` must not change in test mode, and ``check-mux-after-shift-port`` and
+               high, or a scan shift, leaves the clock mux's  after a shift each port reset is held 40 ns with ``check-mux-after-shift-top``,
+               flip-flops in a state that only the port       both port clocks running, as in a rate switch.   random shifts at both rates, case
+               clocks clear, so a port reset released at once                                                  ``clock_mux_enable_a_holds``. No
+               can start on the old clock.                                                                     run changes the rate in test mode
+                                                                                                               (open).
 B10   minor    The top's channels, pin sides and macro        ``make check-floorplan-top`` judges them on the  top floorplan check and its three
                placement were printed by the flow but judged  routed top.                                      failing cases (record 020)
                by no check.
