@@ -3,7 +3,8 @@ Checks added after release 1.0
 
 The commits after release 1.0 change no RTL, constraint or layout script.
 They add bench stimulus for mutants that had survived, a check of the top's
-floorplan, and two rules of the specification for test mode. Each was run on
+floorplan, two rules of the specification for test mode and a check of the
+clock mux after a scan shift. Each was run on
 the release layouts, and a clean ``make signoff`` of the new head followed.
 
 Mutants
@@ -74,6 +75,27 @@ The specification now bars a change of ``phy_rate_b`` while ``test_mode``
 is high, and asks for the 40 ns port reset of a rate switch after the chains
 were shifted, because a shift loads the clock mux's flip-flops. No run
 shifts the chains before a port reset.
+
+Clock mux after a scan shift
+----------------------------
+
+``make check-mux-after-shift-port`` and ``check-mux-after-shift-top`` shift
+random data through every chain of the routed netlists, which loads the
+clock mux's flip-flops, leave test mode, hold a 40 ns port reset with both
+port clocks running and judge the mux output and ``qw_clk`` for 200 ns after
+the release, with cell models without delays. They were run on the routed
+netlists of 8e5771a (the release's layouts) after the clean run below, and
+are not part of it::
+
+  partition: ports judged: 40 in 40 runs, failed 0 (20 distinct mux states at each rate)
+  top:       ports judged: 160 in 20 runs, failed 0 (79 and 76 distinct mux states)
+  latest settling: outputs last differ from the selected pin 31.9 ns (partition)
+                   and 32.1 ns (top) before the release
+  narrowest pulse during the reset, not judged: 77.0 ps (partition), 10.0 ps (top)
+
+With side A's gate enable made to keep its shifted value
+(``clock_mux_enable_a_holds``), 24 of 40 partition runs and 7 of 16 top ports
+fail, each a run whose shifted enable disagrees with the rate.
 
 Clean run of the head
 ---------------------
