@@ -129,11 +129,20 @@ if {$rate_mode} {
             lappend data_inputs $port
         }
     }
+    # qw_clk is left out because it is scan_clk forwarded to the top's write stage, not data.
+    # With an output delay the timer takes the clock's own path to the pin as a data path and
+    # reports it as a hold miss of about 200 ps.
+    set data_outputs {}
+    foreach port [all_outputs] {
+        if {[get_property $port full_name] ne "qw_clk"} {
+            lappend data_outputs $port
+        }
+    }
     set outside [at_mean_arrival scan_clk]
     set_input_delay {*}$outside -max 4000 $data_inputs
     set_input_delay {*}$outside -min 0 $data_inputs
-    set_output_delay {*}$outside -max 4000 [all_outputs]
-    set_output_delay {*}$outside -min 0 [all_outputs]
+    set_output_delay {*}$outside -max 4000 $data_outputs
+    set_output_delay {*}$outside -min 0 $data_outputs
 }
 
 # the rest applies to the rate modes and the views

@@ -135,12 +135,3 @@ proc arrival_summary {scene clock root_pin} {
     set spread [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
     return [list [llength $middles] $mean $spread $latest]
 }
-
-# In scan shift the constraints time every output against the mean register arrival, the
-# forwarded clock's pin too, which must lead that arrival. The sign-off timer ends no path
-# at a clock's own source port, so the flow leaves that hold check out too, rather than
-# let repairs pad the forwarded clock's branch.
-proc spare_forwarded_clock {port shift_mode} {
-    set_mode $shift_mode
-    set_false_path -hold -to [get_ports $port]
-}

@@ -31,7 +31,6 @@ report_check_types -max_slew -max_capacitance -violators > ${reports}_limits_sta
 
 # timing of every mode at every corner
 read_built_constraints $modes $::env(SDC_FILE) $final_corners final
-spare_forwarded_clock $forwarded_clock_port scan_shift
 set_mode [lindex $modes 0]
 report_scenes $modes $final_corners ${reports}_timing.txt
 foreach corner $final_corners {

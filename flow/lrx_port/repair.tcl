@@ -20,7 +20,6 @@ puts "static nets: [llength $static_cells] buffers on $static_ports kept"
 
 # constraints after the tree
 read_built_constraints $modes $::env(SDC_FILE) $repair_corners
-spare_forwarded_clock $forwarded_clock_port scan_shift
 set_mode [lindex $modes 0]
 estimate_parasitics -placement
 report_scenes $modes $repair_corners ${reports}_before.txt

@@ -10,7 +10,6 @@ set reports $build_dir/reports/route
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 read_built_constraints $modes $::env(SDC_FILE) $repair_corners
-spare_forwarded_clock $forwarded_clock_port scan_shift
 set_mode [lindex $modes 0]
 
 # global route
