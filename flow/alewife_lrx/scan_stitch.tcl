@@ -101,8 +101,8 @@ proc linked {from to} {
 # holds the same count. The chain enters at the east end of its band, beside the last
 # partition's scan outputs, and sweeps west to the scan outputs on the west edge. In each
 # port column it takes half of the column's fabric flip-flops, then the port's write
-# stage, then the other half, and the ring node last, so that it changes domain only
-# where the constraints bound the crossing.
+# stage, then the other half. The ring node's flip-flops of the band come last, wherever
+# they lie, so that the chain changes domain only where the constraints bound the crossing.
 set partitions {}
 set centres {}
 foreach inst [$block getInsts] {
@@ -141,20 +141,36 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     incr first
   }
   set segments [dict create]
+  set ring {}
   foreach unit $band {
     set domain [lindex $unit 3]
-    dict lappend segments "[column_of [lindex $unit 0]] [expr {$domain eq "fabric" || $domain eq "ring" ? $domain : "port"}]" $unit
+    if {$domain eq "ring"} {
+      lappend ring $unit
+    } else {
+      dict lappend segments "[column_of [lindex $unit 0]] [expr {$domain eq "fabric" ? $domain : "port"}]" $unit
+    }
   }
   set chain {}
   for {set column [expr {[llength $centres] - 1}]} {$column >= 0} {incr column -1} {
     set parts {}
-    foreach kind {fabric port ring} {
+    foreach kind {fabric port} {
       dict set parts $kind [expr {[dict exists $segments "$column $kind"] ? [sweep [dict get $segments "$column $kind"] $scan_strip_width] : {}}]
     }
     set fabric [dict get $parts fabric]
     set half [expr {[llength $fabric] / 2}]
-    lappend chain {*}[lrange $fabric 0 [expr {$half - 1}]] {*}[dict get $parts port] {*}[lrange $fabric $half end] {*}[dict get $parts ring]
+    lappend chain {*}[lrange $fabric 0 [expr {$half - 1}]] {*}[dict get $parts port] {*}[lrange $fabric $half end]
   }
+  # A ring flip-flop may follow only a fabric one, so the band's last fabric flip-flop
+  # moves to the end when port flip-flops come after it.
+  if {[llength $ring]} {
+    set last [lsearch -index 3 -exact -all $chain fabric]
+    if {[llength $last] && [lindex $last end] < [llength $chain] - 1} {
+      set index [lindex $last end]
+      set unit [lindex $chain $index]
+      set chain [linsert [lreplace $chain $index $index] end $unit]
+    }
+  }
+  lappend chain {*}[sweep $ring $scan_strip_width]
   set domain partition
   foreach unit $chain {
     if {![linked $domain [lindex $unit 3]]} {
