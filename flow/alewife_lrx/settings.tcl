@@ -34,12 +34,15 @@ set site asap7sc7p5t
 set core_margin 2.16
 set partition_channel 6.0
 set sram_channel 7.0
-set sram_gap 4.3
+# The rows between the partitions and the SRAMs take the write stage's repair and hold
+# buffers of every port beside the SRAM channels. With a gap of 4.3 um they were full,
+# and the router left markers there, so the gap takes rows from the port buffer band.
+set sram_gap 6.46
 # Rows between the die's south edge and the partitions hold a buffer for each port
 # that meets a partition pin, and the delay cells of those ports. The band is a
 # multiple of both the row height and the M4 and M5 track pitch, so the partitions'
 # pins stay on the top's tracks.
-set port_row_band 4.32
+set port_row_band 2.16
 set egress_band 20.0
 set macro_halo 1.0
 set row_min_width 3.0
