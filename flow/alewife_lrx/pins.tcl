@@ -61,14 +61,19 @@ dict for {k names} $egress {
 # fabric clock at the middle of the north edge
 place_at [$block findBTerm fclk] $pin_layer_vertical [expr {$die_right / 2}] $die_top
 
-# ring, test and the rest on the west edge, above the partitions
+# ring, test and the rest on the west edge, beside the egress band
+# The SRAMs block the layers below M5, so pins in front of the SRAM row sent every
+# wire through the gap west of the first SRAM into the band above the partitions,
+# where port 0's write data are buffered, and the router left markers there.
 set rest {}
 foreach bterm [$block getBTerms] {
   if {![dict exists $placed [$bterm getName]] && [$bterm getSigType] ni {POWER GROUND}} {
     lappend rest [$bterm getName]
   }
 }
-set y [expr {$sram_y + $west_pin_pitch}]
+set sram_top [expr {$sram_y + $sram_height}]
+set y [expr {$sram_top + ($core_top - $sram_top - [llength $rest] * $west_pin_pitch) / 2}]
+set y [expr {round($y / $west_pin_pitch) * $west_pin_pitch}]
 foreach name [lsort -dictionary $rest] {
   place_at [$block findBTerm $name] $pin_layer_horizontal 0 $y
   set y [expr {$y + $west_pin_pitch}]
