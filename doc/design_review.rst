@@ -114,13 +114,13 @@ B5    serious  ``fclk`` reaches its latest register 352.3 ps  After routing, the
                Six cell stages take 316.8 ps of it and the    threshold voltage, whose cells share their       (record 014)
                wires 35.5 ps, so wider wires could win        layout with the standard ones. Three stages
                little.                                        gain about 12 ps each and the wiring stays.
-B6    serious  Changes to the top's clock tree before         None in the layout. Changes to a closed top      top route, record 014
-               routing left the router with 66 to 423         that keep every cell's size and pins are made
-               markers, all within 30 um of the west end of   after routing. The crowding at the west end of
-               the band between the partitions and the        the band stands as a weakness.
-               SRAMs. That band carries the queue pins of
-               every partition, the ring node and the ring
-               clock's test mux with its 19 balance buffers.
+B6    serious  Changes to the top's clock tree before         The rows between the partitions and the SRAMs    top route, records 014 and 021,
+               routing left the router with 66 to 423         were full. They grow from 4.32 to 6.48 um,       and the route of the new floorplan
+               markers, all within 30 um of the west end of   taken from the port buffer band below the        with the partition of release 1.0
+               the band between the partitions and the        partitions, and the ring, reset and test pins
+               SRAMs. That band carries the queue pins of     move beside the egress band, so that their
+               every partition, the ring node and the ring    wires no longer pass the first SRAM into those
+               clock's test mux with its 19 balance buffers.  rows. The die stays as it was.
                Moving those buffers into the channel beside
                it moved the markers over partition 0.
 B7    minor    The top places 69,107 cells against 30,844     Cells are counted by class from the routed       ``make area``

@@ -13,14 +13,13 @@ layout.
 Pins, packets, credit, resets and registers are specified in the interface
 specification (``interface.rst``), and clocking, sizes and floorplan in the
 design plan (``plan.rst``). Figures name the run that made them, most of
-them the clean sign-off of both levels in record 018. Its top is the layout
-of record 013 with the ``fclk`` trunk and tap buffers swapped to the kit's
-low threshold voltage after routing, which kept every wire (record 014).
-Release 1.0 (commit c949857, record 019) rebuilt the same layouts, with the
-top's routing equal byte for byte, and gave the same sign-off figures. Its
-flat timing joins both levels' parasitics at the partition pins and puts the
-write stage at most 82.6 ps from the partition's registers. Figures that rest on the SRAM's typical-only timing and power view are
-marked as estimates.
+them the clean sign-off of both levels in record 021. Its layouts follow
+release 1.0 (commit c949857, record 019) with the partition's ``scan_shift``
+constraints corrected at ``qw_clk``, more rows between the partitions and
+the SRAMs, and the ring, reset and test pins moved up the west edge beside
+the egress band. The pins of the south and north edges did not move. Figures
+that rest on the SRAM's typical-only timing and power view are marked as
+estimates.
 
 Outline and pins
 ----------------
@@ -45,14 +44,13 @@ over core M7      2     ``VDD`` and ``VSS`` straps (see Supply)
 
 Every signal pin is 0.024 um wide and reaches 0.084 um in from the edge, on
 the M4 or M5 track grid (0.048 um). Pin positions below are the centers read
-from the routed top of record 014 (``build/alewife_lrx/final.def``). The
-change of that record moved no pin.
+from the routed top of record 021 (``build/alewife_lrx/final.def``).
 
 South edge
 ~~~~~~~~~~
 
 Each pin on the south edge lies on the same track as the partition pin that
-it connects to, which is 6.48 um further north. Port K's 308 pins run from
+it connects to, which is 4.32 um further north. Port K's 308 pins run from
 x = 6.252 + 49.296 K to 47.292 + 49.296 K um, in the order below from west to
 east. The partition spreads its pins evenly over its M5 tracks, so
 neighboring pins are 0.144 or 0.096 um apart. Buses carry the port index outermost, so bit i of a
@@ -98,24 +96,24 @@ West edge
 ~~~~~~~~~
 
 ``scan_in[k]`` sits at the height of chain k's input on partition 0, one in
-each eighth of the partition's height. The other 34 west pins follow above
-the partitions, at a pitch of 0.192 um in name order.
+each eighth of the partition's height. The other 34 west pins sit beside the
+egress band, at a pitch of 0.192 um in name order.
 
 ====================================== ===== =======================
 Pins, south to north                   Count y (um)
 ====================================== ===== =======================
-``scan_in[0]`` to ``scan_in[7]``       8     15.276, 30.636, 46.044,
-                                             61.404, 76.812, 92.220,
-                                             107.580, 122.988
-``rclk``                               1     136.284
-``ring_in_data[0]`` to ``[7]``         8     136.476 to 137.820
-``ring_in_first``, ``ring_in_valid``   2     138.012, 138.204
-``ring_out_data[0]`` to ``[7]``        8     138.396 to 139.740
-``ring_out_first``, ``ring_out_valid`` 2     139.932, 140.124
-``rst_fab_n``, ``rst_ring_n``          2     140.316, 140.508
-``scan_clk``, ``scan_en``              2     140.700, 140.892
-``scan_out[0]`` to ``scan_out[7]``     8     141.084 to 142.428
-``test_mode``                          1     142.620
+``scan_in[0]`` to ``scan_in[7]``       8     13.116, 28.476, 43.884,
+                                             59.244, 74.652, 90.060,
+                                             105.420, 120.828
+``rclk``                               1     176.460
+``ring_in_data[0]`` to ``[7]``         8     176.652 to 177.996
+``ring_in_first``, ``ring_in_valid``   2     178.188, 178.380
+``ring_out_data[0]`` to ``[7]``        8     178.572 to 179.916
+``ring_out_first``, ``ring_out_valid`` 2     180.108, 180.300
+``rst_fab_n``, ``rst_ring_n``          2     180.492, 180.684
+``scan_clk``, ``scan_en``              2     180.876, 181.068
+``scan_out[0]`` to ``scan_out[7]``     8     181.260 to 182.604
+``test_mode``                          1     182.796
 ====================================== ===== =======================
 
 Supply
@@ -150,9 +148,9 @@ to the M7 pins is not part of these figures.
 =========== ======= ================== ================== ==========
 Level       Share   VDD                VSS                Run
 =========== ======= ================== ================== ==========
-partition   1%      0.234% (1.64 mV)   0.229% (1.60 mV)   018
-top         2%      1.525% (10.7 mV)   1.66% (11.6 mV)    018
-both        3%      1.76%              1.89%
+partition   1%      0.275% (1.92 mV)   0.258% (1.81 mV)   021
+top         2%      1.369% (9.58 mV)   1.185% (8.30 mV)   021
+both        3%      1.64%              1.44%
 =========== ======= ================== ================== ==========
 
 The top's worst points lie over partitions 6 (``VDD``) and 7 (``VSS``). Its
@@ -172,9 +170,9 @@ Clock         Pin                 Period   Uncertainty  Reaches
               49.296 K                                  K's write stage and four SRAM write clocks
 ``pclk_bK``   south, x 26.844 +   2000 ps  60 / 8 ps    the same in rate B
               49.296 K
-``rclk``      west, y 136.284     10 ns    300 / 8 ps   ring registers of the top and every
+``rclk``      west, y 176.460     10 ns    300 / 8 ps   ring registers of the top and every
                                                         partition
-``scan_clk``  west, y 140.700     10 ns    300 / 8 ps   every flip-flop and SRAM clock in
+``scan_clk``  west, y 180.876     10 ns    300 / 8 ps   every flip-flop and SRAM clock in
                                                         ``scan_shift``
 ============= =================== ======== ============ ==========================================
 
@@ -193,23 +191,23 @@ on the far side of a budgeted port at the pin arrival plus the insertion
 below. A difference between the two shortens the budget of either the inputs
 or the outputs. The references are port K's write-stage registers for the
 ``pcs_`` and ``nbr_`` pins, the egress registers for ``eg_`` and the top's
-ring node for ``ring_``. Sign-off gives these mean arrivals (record 018):
+ring node for ``ring_``. Sign-off gives these mean arrivals (record 021):
 
 ============ ============== ======================= ============== ============== ===
 Clock        Mode           Reference registers     SS mean (ps)   FF mean (ps)   Run
 ============ ============== ======================= ============== ============== ===
-``fclk``     rate modes     at ``eg_`` pins (2,200) 266.2          158.4          018
-``pclk_aK``  ``rate_a``     port K's write stage    376.1 to 386.1 218.1 to 228.9 018
-``pclk_bK``  ``rate_b``     port K's write stage    374.2 to 385.0 216.9 to 227.9 018
-``rclk``     rate modes     at ``ring_`` pins (15)  334.7          191.9          018
-``scan_clk`` ``scan_shift`` at data pins (2,319)    683.5          389.8          018
+``fclk``     rate modes     at ``eg_`` pins (2,200) 265.4          158.2          021
+``pclk_aK``  ``rate_a``     port K's write stage    368.0 to 369.5 212.6 to 213.6 021
+``pclk_bK``  ``rate_b``     port K's write stage    365.6 to 367.3 211.2 to 212.2 021
+``rclk``     rate modes     at ``ring_`` pins (15)  355.6          204.0          021
+``scan_clk`` ``scan_shift`` at data pins (2,319)    681.1          388.6          021
 ============ ============== ======================= ============== ============== ===
 
 The swap of record 014 moved every ``fclk`` sink 34.9 ps earlier at SS, and
 ``scan_clk`` passes the same trunk in ``scan_shift``. The port clock and ring
 clock trees were not changed.
 
-The flow's clock report of the layout of record 014 (``make final-top``,
+The flow's clock report of the layout of record 021 (``make final-top``,
 ``build/alewife_lrx/reports/final_clocks_MODE_CORNER.txt``) gives every
 sink, in ps. Spread is the difference between the earliest and latest sink,
 each taken at the mean of its early and late arrival. Ranges run over the
@@ -219,27 +217,27 @@ eight ports.
 Sinks                          Count  SS             SS     SS           FF             FF     FF
                                       mean           latest spread       mean           latest spread
 ============================== ====== ============== ====== ============ ============== ====== ============
-``fclk``, registers            11,802 263.5          310.8  43.3         156.1          183.2  27.2
-``fclk``, SRAM read clocks     32     238.1          259.9  7.3          141.2          155.4  6.8
-``pclk_aK``, write stage       316    376.9 to 387.6 455.8  31.1 to 43.0 218.3 to 229.4 273.9  22.5 to 30.5
-``pclk_aK``, SRAM write clocks 4      349.5 to 357.6 396.7  10.1 to 15.0 209.9 to 216.5 242.5  10.9 to 16.2
-``pclk_aK``, partition K       \-     419.3 to 419.7 \-     \-           222.5 to 222.6 \-     \-
-``pclk_bK``, write stage       316    374.9 to 386.2 454.8  31.1 to 43.0 217.0 to 228.3 273.1  22.5 to 30.5
-``rclk``, top's registers      33     327.5          351.1  2.2          187.0          200.3  1.6
+``fclk``, registers            11,802 263.0          313.3  48.5         156.3          185.7  28.1
+``fclk``, SRAM read clocks     32     238.0          262.8  11.8         141.7          157.8  9.4
+``pclk_aK``, write stage       316    368.0 to 370.1 438.5  30.7 to 39.2 212.4 to 213.7 257.6  23.8 to 29.0
+``pclk_aK``, SRAM write clocks 4      344.2 to 345.1 382.8  11.2 to 13.1 206.3 to 206.9 231.1  12.2 to 13.6
+``pclk_aK``, partition K       \-     420.1 to 420.3 \-     \-           223.0 to 223.1 \-     \-
+``pclk_bK``, write stage       316    365.8 to 367.9 436.8  30.7 to 39.1 211.0 to 212.2 256.4  23.8 to 29.0
+``rclk``, top's registers      33     351.0          375.3  0.8          200.6          214.6  1.1
 ============================== ====== ============== ====== ============ ============== ====== ============
 
 The SRAM clock rows rest on the SRAM's typical-only view for the pin loads
 and are estimates. Inside each partition, the port clock reaches its latest
-register 463.9 ps after the partition's pin at SS, against the 595 ps target,
-with a skew of 33.7 ps against 80 ps (partition clock check, record 018). The
-write stage runs 31.7 to 42.7 ps and the SRAM write clocks 61.7 to 70.1 ps
-ahead of the partition's registers at SS (top clock check, record 018). Flat
-timing across both levels put the write stage at most 82.7 ps from the
-partition's registers, against 100 ps (record 018).
+register 465.3 ps after the partition's pin at SS, against the 595 ps target,
+with a skew of 35.0 ps against 80 ps (partition clock check, record 021). The
+write stage runs 50.0 to 52.3 ps and the SRAM write clocks 75.0 to 75.9 ps
+ahead of the partition's registers at SS (top clock check, record 021). Flat
+timing across both levels put the write stage at most 90.4 ps from the
+partition's registers, against 100 ps (record 021).
 
-``fclk`` reaches its latest register 314.5 ps after the pin at SS in flat
-timing with sign-off's parasitics, with a skew of 48.6 ps (record 018). The
-flow's own extraction gives 310.8 ps at the latest register and 259.9 ps at
+``fclk`` reaches its latest register 317.1 ps after the pin at SS in flat
+timing with sign-off's parasitics, with a skew of 53.0 ps (record 021). The
+flow's own extraction gives 313.3 ps at the latest register and 262.8 ps at
 the latest SRAM read clock.
 
 Port budgets
@@ -284,10 +282,10 @@ derated by 10% either way instead, because its view is typical only. In the
 rate modes the arcs of the idle port clock are disabled at the partition pins
 and stopped at the write stage's clock gates and the SRAM write clocks.
 
-All port checks passed in the sign-off run of record 018. The tightest port
-paths are the ``nbr_`` outputs in ``rate_a``, with 21.0 to 26.1 ps of setup
+All port checks passed in the sign-off run of record 021. The tightest port
+paths are the ``nbr_`` outputs in ``rate_a``, with 20.6 to 24.6 ps of setup
 slack at SS over the eight ports, and about 490 ps in ``rate_b`` (``make
-final-top``, ``final_MODE_slow_setup.txt`` of the layout of record 014, on the
+final-top``, ``final_MODE_slow_setup.txt`` of the layout of record 021, on the
 flow's extraction).
 
 Resets
@@ -356,9 +354,10 @@ without a pulse shorter than either clock's half period. The switch-over
 simulation makes 50 switches each way on each of eight ports, with a
 different phase between the two clocks on each, and judges the mux output
 and ``qw_clk``. With the cells' functional models no pulse was narrower than
-500 ps on the routed partition or the routed top (record 018). With delays
-at SS the steady clock at the mux output is high 508.5 ps and low 491.5 ps,
-and no switch makes a pulse narrower than that (records 015 and 018).
+500 ps on the routed partition or the routed top (record 021). With delays
+at SS the steady clock at the top's mux outputs is high 508.4 ps and low
+491.6 ps, and no switch makes a pulse narrower than that (records 015 and
+021).
 
 Region configuration
 --------------------
@@ -410,19 +409,19 @@ in.
 Chain  ``scan_in``   ``scan_out``   Cells     Each         Top's own    Output
        y (um)        y (um)                   partition
 ====== ============= ============== ========= ============ ============ ==========
-0      15.276        141.084        6,467     584          1,795        inverted
-1      30.636        141.276        6,467     584          1,795        inverted
-2      46.044        141.468        6,460     583          1,796        same
-3      61.404        141.660        6,467     584          1,795        inverted
-4      76.812        141.852        6,467     584          1,795        inverted
-5      92.220        142.044        6,460     583          1,796        same
-6      107.580       142.236        6,467     584          1,795        inverted
-7      122.988       142.428        6,460     583          1,796        same
+0      13.116        181.260        6,467     584          1,795        inverted
+1      28.476        181.452        6,467     584          1,795        inverted
+2      43.884        181.644        6,460     583          1,796        same
+3      59.244        181.836        6,467     584          1,795        inverted
+4      74.652        182.028        6,467     584          1,795        inverted
+5      90.060        182.220        6,460     583          1,796        same
+6      105.420       182.412        6,467     584          1,795        inverted
+7      120.828       182.604        6,460     583          1,796        same
 ====== ============= ============== ========= ============ ============ ==========
 
 Lengths and inversions come from the scan shift simulation through every
 chain on the routed netlists (``make check-scan-top``,
-``build/checks/scan_shift_top.txt``, record 018) and agree with the chain
+``build/checks/scan_shift_top.txt``, record 021) and agree with the chain
 files ``build/alewife_lrx/scan_chains.txt`` and
 ``build/lrx_port/scan_chains.txt``.
 
@@ -437,20 +436,20 @@ the same bench.
 ============================== ========== ===============================================
 Part                           Power      Run
 ============================== ========== ===============================================
-macro, ``rate_a``, TT          347.8 mW   018, estimate
-top's own cells                38.5 mW    018
-32 SRAMs                       230.9 mW   018, estimate (182.9 mW from the view and
+macro, ``rate_a``, TT          347.2 mW   021, estimate
+top's own cells                38.1 mW    021
+32 SRAMs                       230.9 mW   021, estimate (182.9 mW from the view and
                                           1.5 mW added for each SRAM)
-8 partitions                   78.3 mW    9.78 mW each (018)
-partition, ``rate_a``, TT      9.78 mW    018 (clock 1.85 mW, sequential 4.60 mW,
-                                          combinational 3.34 mW)
+8 partitions                   78.2 mW    9.77 mW each (021)
+partition, ``rate_a``, TT      9.77 mW    021 (clock 1.85 mW, sequential 4.60 mW,
+                                          combinational 3.32 mW)
 macro, ``rate_b``              not run
 macro, ``scan_shift``          not run
 ============================== ========== ===============================================
 
 The split of the macro's power comes from sign-off's power of each instance
-in record 018 (``build/signoff/alewife_lrx/power/instances.tsv``). The
-309.2 mW that sign-off reports as macro power holds both the SRAMs and the
+in record 021 (``build/signoff/alewife_lrx/power/instances.tsv``). The
+309.1 mW that sign-off reports as macro power holds both the SRAMs and the
 partitions. The SRAM figures rest on the SRAM's typical-only view and are
 estimates.
 
@@ -459,7 +458,7 @@ Hand-off views
 
 ``make views`` writes both levels' views into ``build/views/LEVEL/`` from
 their finished layouts. ``make signoff`` builds and checks them last, from
-the layouts that it has just signed off (record 018). Record 016 describes
+the layouts that it has just signed off (record 021). Record 016 describes
 them.
 
 =================================== ============================================== ============== ===========
@@ -501,18 +500,21 @@ integration.
 The models leave out the global derate, input drivers and power, and time
 the asynchronous inputs and ``scan_in`` without a hold check. The 900 ps
 bounds of those pins are in the handed-off constraints and must be applied
-by the chip. The models agreed with flat timing of both netlists within 3.8
+by the chip. The models agreed with flat timing of both netlists within 9.3
 ps at every ``pcs_``, ``nbr_``, ``eg_`` and ``ring_`` pin, at SS and FF in
-both rate modes, on the flow's extraction (record 016).
+both rate modes, on the flow's extraction (record 021, 3.8 ps in record
+016). The largest gap is the hold check of ``eg_ready`` at SS, where the
+model's slack is 9.3 ps below flat timing's, so the model is pessimistic
+there.
 
 Known limits
 ------------
 
 * Timing at the SRAM pins, the SRAM clock arrivals, the SRAMs' power and the
   top's IR drop rest on the SRAM's typical-only view and are estimates. So
-  does the number of hold cells on the SRAM pins (8,641 in ``make area`` on
-  the layout of record 013, whose cells record 018 keeps), which that view's
-  50 ps hold at every corner put there.
+  does the number of hold cells on the SRAM pins (9,006 in ``make area`` on
+  the layout of record 021), which that view's 50 ps hold at every corner put
+  there.
 * The top's GDS holds no SRAM layout (see Hand-off views).
 * The link round trip must stay within 16 ns. The frozen RTL keeps a tag that
   arrives after a port reset has ended, so a longer link would leave a tag in
@@ -526,18 +528,14 @@ Known limits
   afterwards.
 * The kit has no antenna rules, so antennas were not checked. Sign-off's DRC
   accepts the marker classes that a stock ASAP7 block also has, of which the
-  top's run counted 108,603 markers (record 018).
+  top's run counted 107,091 markers (record 021).
 * The models and SPEF files carry the flow's extraction. Against sign-off's,
   the models are up to 12 ps optimistic on hold at the ``ring_`` inputs at SS
   (record 016).
 * In partitions 1 to 7, ``ring_in_data[0]`` and ``scan_in[2]`` carry one
   signal and its complement, because chain 2 ends on the ``ring_out_data[0]``
   register. The models time each pin on its own.
-* Timed alone with its handed-off ``scan_shift`` constraints, the partition
-  shows a hold miss of 215.6 ps at ``qw_clk``, which those constraints time
-  as data. It is not a real path, and the partition's sign-off passed
-  (record 016).
-* The band between the partitions and the SRAMs is crowded at its west end.
-  A change to the top that moves cells before routing can leave router
-  markers there again (record 014).
+* The SRAM channels are full, so the routing of the SRAM pins has little
+  room to spare. Three different builds of the present floorplan routed
+  without a marker (record 021).
 * Power was measured in ``rate_a`` only.

@@ -165,9 +165,9 @@ its place is freed one cycle after it is taken.
 Placed cells
 ~~~~~~~~~~~~
 
-The routed layouts of records 012 (partition) and 013 (top) hold the cells
-below, counted by ``make area`` (``flow/common/cell_area.py``) from each
-level's final DEF and its synthesized netlist. Areas are the cells' LEF
+The routed layouts of record 021 hold the cells below, counted by ``make
+area`` (``flow/common/cell_area.py``) from each level's final DEF and its
+synthesized netlist. Areas are the cells' LEF
 outlines. Flip-flops are all scan flip-flops after the scan swap. Taps include
 the end caps, and fill is filler cells only, because the flow places no decap
 cells. A cell that fits no class would be counted as other and fail the table.
@@ -177,28 +177,28 @@ Class                          Partition            Top
 ------------------------------ -------------------- --------------------
 \                              Cells     Area (um2) Cells     Area (um2)
 ============================== ========= ========== ========= ==========
-logic                          11,838    1,266.4    16,404    1,340.2
+logic                          11,838    1,266.4    16,400    1,340.1
 flip-flops (scan)              4,669     1,706.2    14,363    5,235.3
-clock gates                    78        26.8       600       419.9
+clock gates                    78        26.8       598       418.5
 tie cells                      14        0.6        2,072     90.6
-clock tree buffers             239       56.6       328       79.1
-hold and delay cells           2,965     189.8      19,650    1,594.8
-repair buffers (setup, slew)   1,782     153.7      13,432    1,198.7
-port buffers                   334       22.3       2,258     166.1
-**placed cells**               21,919    3,422.4    69,107    10,124.6
+clock tree buffers             239       56.6       332       80.0
+hold and delay cells           2,916     186.9      20,513    1,659.5
+repair buffers (setup, slew)   1,782     153.7      12,825    1,145.7
+port buffers                   334       22.1       2,253     165.8
+**placed cells**               21,870    3,419.4    69,356    10,135.5
 taps                           1,141     33.3       11,764    343.0
-fill                           58,064    1,603.8    193,386   5,509.5
+fill                           58,156    1,606.8    193,639   5,498.6
 SRAMs                          0         0          32        8,988.7
 partitions                     0         0          8         43,350.9
 other                          0         0          0         0
 ============================== ========= ========== ========= ==========
 
-The block places 244,459 cells (eight partitions of 21,919 and the top's
-69,107), against the estimate of about 224,000 (eight partitions of 26,000
+The block places 244,316 cells (eight partitions of 21,870 and the top's
+69,356), against the estimate of about 224,000 (eight partitions of 26,000
 and 16,000 at the top). Synthesis gave 166,860 (17,002 a partition and 30,844
-at the top). The partition grows by 29% in layout and the top by 124%.
+at the top). The partition grows by 29% in layout and the top by 125%.
 
-Hold cells are the top's largest class, 28% of its placed cells and 16% of
+Hold cells are the top's largest class, 30% of its placed cells and 16% of
 their area. The top's repair times hold in every mode at the slow and the fast
 corner with a 15 ps margin, and before it ran the fast corner missed hold at
 3,083 endpoints in ``rate_a`` and 3,707 in ``scan_shift`` (repair log of
@@ -208,19 +208,19 @@ reaches through buffers and logic, and by the rows it is placed in.
 =========================================== ===== ==================================== ======
 Endpoints delayed (top)                     Cells Rows (top)                           Cells
 =========================================== ===== ==================================== ======
-SRAM ``wdata_in``                           8,143 logic channels of the SRAM row       11,810
-SRAM ``waddr_in``, ``wen_in``, ``raddr_in`` 498   egress band                          4,805
-flip-flop data inputs                       5,197 between the partitions and the SRAMs 1,715
-flip-flop scan inputs (SI)                  3,418 port buffer band                     1,061
-output ports                                1,850 channels between the partitions      259
-several kinds                               544
+SRAM ``wdata_in``                           8,527 logic channels of the SRAM row       11,933
+SRAM ``waddr_in``, ``wen_in``, ``raddr_in`` 479   egress band                          4,612
+flip-flop data inputs                       5,770 between the partitions and the SRAMs 3,015
+flip-flop scan inputs (SI)                  3,549 port buffer band                     949
+output ports                                1,552 channels between the partitions      4
+several kinds, or a clock gate              636
 =========================================== ===== ==================================== ======
 
 Most of them sit in the SRAM channels on the write side. The SRAM's timing
 view is a typical one, used unchanged at every corner, and asks for 50 ps of
 hold on every write pin. At FF the write-stage registers' clock-to-output is
 far shorter, so each of the 2,048 write-data pins gets about four buffers.
-The 8,641 cells on SRAM pins rest on the SRAM's typical-only view and are an
+The 9,006 cells on SRAM pins rest on the SRAM's typical-only view and are an
 estimate. The data inputs are mostly the write-stage registers fed from
 partition pins and the first stage of the write-pointer synchronizers, and the
 scan inputs are mostly the chains through the read side's row buffers. At the
@@ -228,11 +228,12 @@ top the hold cells are BUFx2 and BUFx4 buffers, not the kit's HB delay cells,
 because the top's stages keep the don't-use list, which names every ``xp``
 cell, while the partition's repair uses HB1xp67 to HB4xp67.
 
-The partition's hold cells are 13.5% of its cells. 2,224 of them delay scan
-inputs and 704 data inputs. The top's 2,072 tie cells come from placement's
+The partition's hold cells are 13.3% of its cells. 2,144 of them delay scan
+inputs and 716 data inputs. The top's 2,072 tie cells come from placement's
 repair, which gives each tied pin of the SRAMs and partitions a tie cell of its
-own. Its repair buffers come from timing-driven placement, setup repair (2,180)
-and the route stage's slew repair (4,145).
+own. Its repair buffers come from timing-driven placement, setup repair (1,833
+inserted and 455 removed) and the route stage's slew repair (3,458), as the
+repair and route logs of record 021 count them.
 
 Floorplan
 ---------
@@ -252,16 +253,19 @@ supply pins.
    :width: 30%
    :alt: routed partition, placed cells with the clock tree above the registers
 
-The picture of the routed partition (record 012), drawn by ``make picture``,
+The picture of the routed partition (record 021), drawn by ``make picture``,
 shows its placed cells in blue and, in yellow, the clock nets from the clock
 pins through the mux and the tree's buffers. The nets from the last buffers to
 the registers are left out.
 
-The top places the eight partitions abreast above a band of 4.32 um along
+The top places the eight partitions abreast above a band of 2.16 um along
 the south edge, port 0 at the west, at a pitch of 49.296 um, which leaves
 channels of 6.042 um between them (the limit is 10 um). The band holds a
 buffer for each die pin that meets a partition pin, and the delay cells of
-those pins. The 32 SRAMs form one row 4.32 um above the partitions.
+those pins. The 32 SRAMs form one row 6.48 um above the partitions. The rows
+between hold the repair and hold buffers of the queue pins beside the SRAM
+channels. At 4.32 um they were full and the router left markers there, so
+they took 2.16 um from the band below the partitions (record 021).
 Each port's four SRAMs make a quad of 47.464 um: two facing pairs, the west
 memory of each pair mirrored, around a logic channel of 6.984 um that holds the
 pair's write stage and read capture registers. With the 1 um halo the channel
@@ -269,7 +273,8 @@ rows are 4.98 um long, so every row segment gets its own taps. The egress band
 above the SRAM row is 20.13 um high and holds each port's read side above its
 own column, with that port's ``eg_`` pins on the north edge above it. ``fclk``
 enters at the middle of the north edge, and the ring, reset and test pins are
-on the west edge.
+on the west edge beside the egress band. In front of the SRAM row, which
+blocks M1 to M4, their wires had to pass the gap west of the first SRAM.
 
 =================== ========================
 Item                Size
@@ -277,8 +282,9 @@ Item                Size
 die                 398.736 x 191.970 um (2.08:1)
 core inset          2.160 um
 partition           43.254 x 125.280 um
-port buffer band    4.320 um
+port buffer band    2.160 um
 partition pitch     49.296 um
+partitions to SRAMs 6.480 um
 channel             6.042 um
 SRAM                8.360 x 33.600 um
 SRAM quad           47.464 um

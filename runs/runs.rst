@@ -6,36 +6,48 @@ reached, in the main mode unless noted, at the slow corner for setup and the
 fast corner for hold. A dash means the run did not reach or report that
 figure.
 
-=== =========================== ========= ===================== ========= ======== =========== ======== === ============
-No. Run                         Level     Stage reached         WNS (ps)  TNS (ps) Hold (ps)   Overflow DRC Area
-=== =========================== ========= ===================== ========= ======== =========== ======== === ============
-001 trial synthesis, 32 entries partition synthesis             +1 (est.) -        -           -        -   16,534 cells
-001 trial synthesis, 64 entries partition synthesis             +4 (est.) -        -           -        -   16,986 cells
-002 first placement             partition detailed placement    +44.8     0        -           0        -   62.6% util.
-003 CI path                     partition global placement      -         -        -           -        -   -
-004 first top placement         top       placement             -1844     -31,300  -7.1        0        -   31,140 cells
-004 top placement, constraints  top       placement             -68.3     -197     +8.9        0        -   -
-005 measurement clock tree      top       clock tree (estimate) -15.6     -35.1    +8.9        -        -   -
-008 full sign-off               partition GDS                   +112      0        +8.1        0        0   68.0% util.
-009 full sign-off, recorded     partition GDS, SIGNOFF PASS     +112      0        +8.1        0        0   68.0% util.
-010 first routed top            top       detailed route        +31.1     0        -124 (scan) 4        3   -
-011 top sign-off, layout groups top       GDS                   +17.5     0        -215 (scan) 0        0   -
-011 partition qw_clk tap moved  partition GDS                   +114.3    0        +10.6       0        1   -
-012 full sign-off, recorded     partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
-013 full sign-off, recorded     top       GDS, SIGNOFF PASS     +16.4     0        +3.7 (scan) 0        0   84.9% util.
-014 fclk root split in two      top       GDS (flow)            -12.9     -        -9.1 (scan) 0        0   skew 75.7 ps
-014 one root to eight taps      top       detailed route        -         -        -           0        83  -
-014 low-Vt trunk before route   top       detailed route        -         -        -           0        148 -
-014 same, delay cells for hold  top       detailed route        -         -        -           0        66  -
-014 ring balance in channel     top       detailed route        -         -        -           0        423 -
-014 low-Vt trunk after route    top       GDS (flow)            +12.2     0        +12.4       0        0   84.9% util.
-018 clean make signoff          partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
-018 clean make signoff          top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
-019 release 1.0, --release      partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
-019 release 1.0, --release      top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
-020 clean run after release     partition GDS, SIGNOFF PASS     +123.3    0        +11.5       0        0   68.3% util.
-020 clean run after release     top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan) 0        0   84.9% util.
-=== =========================== ========= ===================== ========= ======== =========== ======== === ============
+=== =========================== ========= ===================== ========= ======== ============ ======== === ============
+No. Run                         Level     Stage reached         WNS (ps)  TNS (ps) Hold (ps)    Overflow DRC Area
+=== =========================== ========= ===================== ========= ======== ============ ======== === ============
+001 trial synthesis, 32 entries partition synthesis             +1 (est.) -        -            -        -   16,534 cells
+001 trial synthesis, 64 entries partition synthesis             +4 (est.) -        -            -        -   16,986 cells
+002 first placement             partition detailed placement    +44.8     0        -            0        -   62.6% util.
+003 CI path                     partition global placement      -         -        -            -        -   -
+004 first top placement         top       placement             -1844     -31,300  -7.1         0        -   31,140 cells
+004 top placement, constraints  top       placement             -68.3     -197     +8.9         0        -   -
+005 measurement clock tree      top       clock tree (estimate) -15.6     -35.1    +8.9         -        -   -
+008 full sign-off               partition GDS                   +112      0        +8.1         0        0   68.0% util.
+009 full sign-off, recorded     partition GDS, SIGNOFF PASS     +112      0        +8.1         0        0   68.0% util.
+010 first routed top            top       detailed route        +31.1     0        -124 (scan)  4        3   -
+011 top sign-off, layout groups top       GDS                   +17.5     0        -215 (scan)  0        0   -
+011 partition qw_clk tap moved  partition GDS                   +114.3    0        +10.6        0        1   -
+012 full sign-off, recorded     partition GDS, SIGNOFF PASS     +123.3    0        +11.5        0        0   68.3% util.
+013 full sign-off, recorded     top       GDS, SIGNOFF PASS     +16.4     0        +3.7 (scan)  0        0   84.9% util.
+014 fclk root split in two      top       GDS (flow)            -12.9     -        -9.1 (scan)  0        0   skew 75.7 ps
+014 one root to eight taps      top       detailed route        -         -        -            0        83  -
+014 low-Vt trunk before route   top       detailed route        -         -        -            0        148 -
+014 same, delay cells for hold  top       detailed route        -         -        -            0        66  -
+014 ring balance in channel     top       detailed route        -         -        -            0        423 -
+014 low-Vt trunk after route    top       GDS (flow)            +12.2     0        +12.4        0        0   84.9% util.
+018 clean make signoff          partition GDS, SIGNOFF PASS     +123.3    0        +11.5        0        0   68.3% util.
+018 clean make signoff          top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan)  0        0   84.9% util.
+019 release 1.0, --release      partition GDS, SIGNOFF PASS     +123.3    0        +11.5        0        0   68.3% util.
+019 release 1.0, --release      top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan)  0        0   84.9% util.
+020 clean run after release     partition GDS, SIGNOFF PASS     +123.3    0        +11.5        0        0   68.3% util.
+020 clean run after release     top       GDS, SIGNOFF PASS     +16.4     0        +9.4 (scan)  0        0   84.9% util.
+021 qw_clk out of shift delays  partition GDS (flow)            +115.0    0        +13.0        0        0   -
+021 same top floorplan          top       detailed route        -         -        -            0        19  -
+021 ring mux at band's west end top       detailed route        -         -        -            0        12  -
+021 west pins by egress band    top       detailed route        -         -        -            0        9   -
+021 rows above partitions 6.48  top       GDS (flow)            +16.5     0        +12.0        0        2   -
+021 same, V3 off SRAM pin edge  top       detailed route        -         -        -            0        2   -
+021 same, port logic in rows    top       scan stitch           -         -        -            -        -   -
+021 6.48 um rows and west pins  top       GDS (flow)            +20.6     0        +10.2 (scan) 0        0   -
+021 same, release 1.0 partition top       GDS (flow)            -50.1     -        +3.4 (scan)  0        0   -
+021 same, other placement draw  top       GDS (flow)            +16.7     0        +6.9 (scan)  0        0   -
+021 clean make signoff          partition GDS, SIGNOFF PASS     +121.8    0        +13.0        0        0   68.2% util.
+021 clean make signoff          top       GDS, SIGNOFF PASS     +31.4     0        +11.4 (scan) 0        0   84.9% util.
+=== =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
 not layout runs, nor are 015 (switch-over simulation), 016 (hand-off views)

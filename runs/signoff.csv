@@ -3,33 +3,33 @@ alewife_lrx,bench_rate_a_gbps,256
 alewife_lrx,bench_rate_a_payload_gbps,226.475
 alewife_lrx,bench_rate_b_gbps,128
 alewife_lrx,bench_rate_b_payload_gbps,112.091
-alewife_lrx,cell_area_um2,10124.6
+alewife_lrx,cell_area_um2,10135.5
 alewife_lrx,core_area_um2,74012.2
 alewife_lrx,die_area_um2,76545.3
-alewife_lrx,excepted_endpoints,4906
+alewife_lrx,excepted_endpoints,4894
 alewife_lrx,exceptions,25
-alewife_lrx,hold_slack_ns,0.009428
+alewife_lrx,hold_slack_ns,0.004935
 alewife_lrx,max_delays_ns,0.9
 alewife_lrx,period_ns,0.9412
-alewife_lrx,power_mw,347.758
-alewife_lrx,setup_slack_ns,0.016371
+alewife_lrx,power_mw,347.171
+alewife_lrx,setup_slack_ns,0.031369
 alewife_lrx,synth_cells,30844
-alewife_lrx,timed_endpoints,110332
-alewife_lrx,wire_length_um,483345
+alewife_lrx,timed_endpoints,110326
+alewife_lrx,wire_length_um,432979
 lrx_port,bench_rate_a_gbps,256
 lrx_port,bench_rate_a_payload_gbps,225.728
 lrx_port,bench_rate_b_gbps,128
 lrx_port,bench_rate_b_payload_gbps,112.091
-lrx_port,cell_area_um2,3422.44
+lrx_port,cell_area_um2,3419.39
 lrx_port,core_area_um2,5059.49
 lrx_port,die_area_um2,5418.86
 lrx_port,excepted_endpoints,488
 lrx_port,exceptions,18
-lrx_port,hold_slack_ns,0.011527
+lrx_port,hold_slack_ns,0.013037
 lrx_port,max_delays_ns,1.35
 lrx_port,period_ns,1
-lrx_port,power_mw,9.78363
-lrx_port,setup_slack_ns,0.123313
+lrx_port,power_mw,9.76966
+lrx_port,setup_slack_ns,0.121806
 lrx_port,synth_cells,17002
 lrx_port,timed_endpoints,29288
-lrx_port,wire_length_um,142917
+lrx_port,wire_length_um,142963
