@@ -17,9 +17,10 @@ them the clean sign-off of both levels in record 021. Its layouts follow
 release 1.0 (commit c949857, record 019) with the partition's ``scan_shift``
 constraints corrected at ``qw_clk``, more rows between the partitions and
 the SRAMs, and the ring, reset and test pins moved up the west edge beside
-the egress band. The pins of the south and north edges did not move. Figures
-that rest on the SRAM's typical-only timing and power view are marked as
-estimates.
+the egress band. The pins of the south and north edges did not move.
+Release 1.1 (commit 6cf6067, record 022) rebuilt the same layouts byte for
+byte and signed them off under ``--release``. Figures that rest on the SRAM's
+typical-only timing and power view are marked as estimates.
 
 Outline and pins
 ----------------
