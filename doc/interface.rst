@@ -182,6 +182,8 @@ Both may retire an entry in the same cycle, in which case element 0 of the
 match outputs holds the older tag. A tag entered with the table full is
 dropped and flagged as an overflow, even if an entry retires in the same
 cycle.
+A tag that arrives while ``nbr_credit_restart`` is high is dropped without
+a flag (see Port reset).
 
 A tag entered on ``nbr_tag`` in the same port cycle as, or before, the word
 that holds the first slot of its response arrives on ``pcs_rx_data`` is in the
@@ -241,22 +243,46 @@ port cycle, packet framing starts again at slot 0 of the next word, and the
 initial credit is returned once the queue is running. A word with
 ``pcs_rx_restart`` high at any other time is an idle word.
 
+While ``nbr_credit_restart[K]`` is high, the port also drops every tag that
+arrives on ``nbr_tag``. Such a tag was entered before the neighbor saw the
+restart, and the neighbor has discarded it. The rule is judged at the pins: a
+tag is dropped if and only if ``nbr_credit_restart[K]`` is high in the port
+cycle in which ``nbr_tag_valid[K]`` is high. A dropped tag is not counted as an
+overflow. ``pcs_rx_data`` and ``nbr_tag`` are the only neighbor inputs that a
+restart can leave stale, and the words are already discarded until the restart
+word.
+
+The rule relies on the neighbor for three things:
+
+* It enters no tag while it sees ``nbr_credit_restart`` high.
+* Its tag path is no slower than its word path. A tag that the neighbor enters
+  before it sends a word reaches ``nbr_tag`` no later than that word reaches
+  ``pcs_rx_data``.
+* It sends restart words only after it has seen ``nbr_credit_restart`` rise.
+
+A tag entered before the neighbor saw the rise therefore arrives no later than
+the first restart word, while the output is still high, since the output falls
+only in the port cycle after the restart word that ends the restart. A tag
+entered after the neighbor saw the fall arrives after the fall. A neighbor
+whose tag path is slower than its word path must delay its first restart word
+by the difference.
+
 A restart word still in flight from one restart would end the next one early,
 so ``rst_port_n[K]`` must not be asserted again until the neighbor can have
 stopped sending restart words, that is one link round trip (from
 ``nbr_credit_restart`` at the pin to ``pcs_rx_data`` at the pin) after
-``nbr_credit_restart`` falls. The neighbor enters no tag while it sees
-``nbr_credit_restart`` high.
+``nbr_credit_restart`` falls.
 
-The link round trip is at most 16 ns in either rate, that is 16 port cycles
-in rate A and 8 in rate B. It is counted from an ``nbr_`` output at the pin,
+The link round trip is at most 64 ns in either rate, that is 64 port cycles
+in rate A and 32 in rate B. It is counted from an ``nbr_`` output at the pin,
 through the neighbor's reaction, to the ``pcs_`` or ``nbr_`` input that
-answers it at the pin. The bound equals the shortest port reset. A tag that
-the neighbor enters before it sees ``nbr_credit_restart`` rise then reaches
-the pin while the port is still in reset, and is dropped. The port does not
-drop a tag that arrives after its reset has ended, even while
-``nbr_credit_restart`` is still high, so a longer link would leave a tag in
-the table that the neighbor has discarded.
+answers it at the pin. It sets the reset spacing above and, with the credit
+return, the credit that a channel needs to run at full rate (see the plan).
+The tag and restart rules above hold for any round trip.
+
+Release 1.1 does not drop tags while ``nbr_credit_restart`` is high. It keeps
+a tag that arrives after its reset has ended, so it needs a round trip of at
+most 16 ns, the shortest port reset.
 
 A port reset also restarts that port's queue (below), and the port takes a new
 region configuration from the ring registers when its queue restarts.

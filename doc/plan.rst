@@ -115,13 +115,29 @@ write-stage registers and a two-stage synchronizer on ``fclk``, the read is
 issued in the next cycle, and the read pointer passes a two-stage synchronizer
 back on the port clock. The credit return leaves at most six port cycles after
 the read. With a full row waiting, the internal round trip is therefore about
-20 port cycles, which at 8 slots a cycle is 160 slots. The sender and the
-neighbor outside add their own latency. With the default split
-(32/64/32 rows) a channel carrying a third of the traffic covers a round trip
-of 93 cycles, and a channel carrying all of it covers 31 cycles with 32 rows
-and 63 cycles with 64 rows. A 16-row region (120 slots) runs at full rate only
-while its traffic is at most 6 slots a cycle over a 20-cycle loop. That is the
-cost of small regions, and the configuration chooses it.
+20 port cycles, which at 8 slots a cycle is 160 slots. The link adds its own
+round trip (at most 64 ns, 64 port cycles in rate A and 32 in rate B), so a
+channel that takes a full word every port cycle needs credit for 8 slots times
+the sum:
+
+====== ================== ============== ===================================
+Rate   Loop, port cycles  Credit needed  Region that covers it
+====== ================== ============== ===================================
+A      64 + 20 = 84       672 slots      none (85 rows, above the 64 allowed)
+B      32 + 20 = 52       416 slots      64 rows (504 slots)
+====== ================== ============== ===================================
+
+A channel of ``R`` rows therefore carries at most ``(8R - 8) / 84`` slots a
+port cycle in rate A with the longest link: 1.4 for 16 rows, 2.95 for 32 rows
+and 6.0 for 64 rows. With the default split (32/64/32 rows) traffic spread
+evenly over the three channels (2.67 slots a cycle each) runs at full rate in
+both rates. A single channel that carries all of the traffic in rate A is
+held to 6.0 of 8 slots a cycle (75%) by a 64-row region, and no region
+configuration gives it full rate, because the next power of two is the whole
+queue. In rate B the 64-row channel of the default split carries all of the
+traffic at full rate. A 16-row region (120 slots) covers 6 slots a cycle
+over the internal loop alone and 1.4 slots a cycle with a 64 ns link. That is
+the cost of small regions, and the configuration chooses it.
 
 Throughput
 ~~~~~~~~~~
