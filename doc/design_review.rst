@@ -8,7 +8,9 @@ and the testbench run or flow run that covers it. Bench runs are named by
 their plusargs (``+test=NAME``) in ``tb/alewife_lrx_tb.sv``. A second round,
 on the plan and the first specification, added rows S1 to S6. Rows B1 to B10
 are findings on the built design, from its sign-off runs, the benches and the
-layout records.
+layout records. Rows E1 to E6 come from a review of the tag drop ECO
+(``doc/eco.rst``), by a reviewer who had no part in it and read only the
+specification and the ECO's plan.
 
 First round
 -----------
@@ -138,4 +140,45 @@ B9    minor    ``phy_rate_b`` changed while ``test_mode`` is  ``phy_rate_b`` mus
 B10   minor    The top's channels, pin sides and macro        ``make check-floorplan-top`` judges them on the  top floorplan check and its three
                placement were printed by the flow but judged  routed top.                                      failing cases (record 020)
                by no check.
+===== ======== ============================================== ================================================ ==================================
+
+Tag drop ECO
+------------
+
+===== ======== ============================================== ================================================ ==================================
+Id    Severity Failing case                                   Fix                                              Test or run
+===== ======== ============================================== ================================================ ==================================
+E1    serious  The neighbor discards read A's tag at a        Once the neighbor has seen the rise it sends no  ``port_reset`` behind a 64 ns link
+               restart, enters the same tag value for a new   response to a read whose tag it entered before.  in the ECO bench, matches checked
+               read after the fall, then forwards A's late    The timing rule for responses holds for tags     at the pins
+               response. It retires the new read's entry and  entered after the last restart ended.
+               the new read's own response mismatches. The
+               response timing rule also promised the
+               dropped tag a place in the table.
+E2    minor    A tag arrives one cycle after ``rst_port_n``   The rule covers every cycle from the first one   ``port_reset`` in the ECO bench
+               falls, before ``nbr_credit_restart`` rises.    with ``rst_port_n`` low until                    (tags up to the neighbor's view
+               The pin rule said it is entered, but the port  ``nbr_credit_restart`` is low again.             of the rise)
+               drops it or clears it with the reset.
+E3    serious  Reset spacing counted from the assertion       ``rst_port_n`` may be asserted at any time and   message model (resets at any time,
+               forbids any reset while a restart is pending,  is released no earlier than one link round       release rule); ECO bench spacing
+               so a partner that sends no restart word can    trip after the last fall of                      check on the release edge
+               neither be reset nor switched. A reset         ``nbr_credit_restart``, a fall just after the
+               asserted one cycle before a restart word       assertion included.
+               arrives lets that word end the old restart,
+               and a tag entered during the short fall is
+               kept after the next restart ends early.
+E4    minor    Credit returned one cycle before the rise      The neighbor sees all ``nbr_`` outputs of a      credit checks of ``port_reset`` in
+               reaches the neighbor after it has seen the     port in pin order.                               the ECO bench, whose neighbor sees
+               rise and zeroed its credit. It then holds 8                                                     every output with one delay
+               slots more than the port counts.
+E5    minor    A fabric reset during a port restart lets the  A port restart takes precedence. The count is    message model (both resets at
+               queue run before ``nbr_credit_restart``        zero while the output is high, discarded slots   once); the RTL already behaves so
+               falls. The fabric reset rule would return      are not counted, and the initial credit is
+               credit then, the port reset rule not before    returned after the fall.
+               the fall.
+E6    minor    Release 1.1 was said to hold for a 16 ns       The interface gives the round trip for which     case ``bench_link_beyond_round_trip``
+               round trip. With a 16 ns reset, the rise four  release 1.1 holds, less than 14 ns in rate A     (16 ns in rate B fails on the
+               cycles late and a 16 ns link in rate B, a tag  and 12 ns in rate B.                             release)
+               entered before the neighbor saw the rise
+               arrives after the reset ended.
 ===== ======== ============================================== ================================================ ==================================

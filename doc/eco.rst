@@ -1,8 +1,9 @@
 Tag drop ECO
 ============
 
-Release 1.1 supports a link round trip of at most 16 ns. The chip's longest
-link, through a retimer, has a round trip of 64 ns in either rate. On such a
+Release 1.1 specifies a link round trip of at most 16 ns, and it holds only
+for a shorter one (interface, Port reset). The chip's longest link, through a
+retimer, has a round trip of 64 ns in either rate. On such a
 link a tag that the neighbor entered before it saw ``nbr_credit_restart`` rise
 can reach the pin after the port's reset has ended. Release 1.1 keeps it, the
 neighbor has discarded it, and every later response mismatches. The ECO drops

@@ -185,9 +185,10 @@ cycle.
 A tag that arrives while ``nbr_credit_restart`` is high is dropped without
 a flag (see Port reset).
 
-A tag entered on ``nbr_tag`` in the same port cycle as, or before, the word
-that holds the first slot of its response arrives on ``pcs_rx_data`` is in the
-table when that response is compared. So is a tag entered one port cycle after
+A tag entered on ``nbr_tag`` after the last port restart has ended, in the
+same port cycle as, or before, the word that holds the first slot of its
+response arrives on ``pcs_rx_data``, is in the table when that response is
+compared. So is a tag entered one port cycle after
 that word. A tag entered later than that is not. Responses are stored in the queue
 whatever the outcome of the compare.
 
@@ -245,20 +246,25 @@ initial credit is returned once the queue is running. A word with
 
 While ``nbr_credit_restart[K]`` is high, the port also drops every tag that
 arrives on ``nbr_tag``. Such a tag was entered before the neighbor saw the
-restart, and the neighbor has discarded it. The rule is judged at the pins: a
-tag is dropped if and only if ``nbr_credit_restart[K]`` is high in the port
-cycle in which ``nbr_tag_valid[K]`` is high. A dropped tag is not counted as an
-overflow. ``pcs_rx_data`` and ``nbr_tag`` are the only neighbor inputs that a
+restart, and the neighbor has discarded it. At the pins, a tag is dropped,
+or entered and then cleared by the reset, if it arrives in or after the first
+port cycle in which ``rst_port_n[K]`` is low and before the port cycle in
+which ``nbr_credit_restart[K]`` is low again. A tag that arrives in any other
+cycle is entered. A dropped tag is not counted as an overflow. ``pcs_rx_data`` and ``nbr_tag`` are the only neighbor inputs that a
 restart can leave stale, and the words are already discarded until the restart
 word.
 
-The rule relies on the neighbor for three things:
+The rule relies on the neighbor for these things:
 
 * It enters no tag while it sees ``nbr_credit_restart`` high.
 * Its tag path is no slower than its word path. A tag that the neighbor enters
   before it sends a word reaches ``nbr_tag`` no later than that word reaches
   ``pcs_rx_data``.
 * It sends restart words only after it has seen ``nbr_credit_restart`` rise.
+* Once it has seen the rise, it sends no response to a read whose tag it
+  entered before that.
+* It sees all ``nbr_`` outputs of a port in the order in which they leave the
+  pins, so that credit and matches sent before the rise are seen before it.
 
 A tag entered before the neighbor saw the rise therefore arrives no later than
 the first restart word, while the output is still high, since the output falls
@@ -267,11 +273,15 @@ entered after the neighbor saw the fall arrives after the fall. A neighbor
 whose tag path is slower than its word path must delay its first restart word
 by the difference.
 
-A restart word still in flight from one restart would end the next one early,
-so ``rst_port_n[K]`` must not be asserted again until the neighbor can have
-stopped sending restart words, that is one link round trip (from
-``nbr_credit_restart`` at the pin to ``pcs_rx_data`` at the pin) after
-``nbr_credit_restart`` falls.
+A restart word still in flight from one restart would end the next one early.
+``rst_port_n[K]`` may be asserted at any time, but it must not be released
+earlier than one link round trip (from ``nbr_credit_restart`` at the pin to
+``pcs_rx_data`` at the pin) after the last fall of ``nbr_credit_restart[K]``.
+That includes a fall in the few cycles after ``rst_port_n[K]`` is asserted,
+when a restart word can still end the previous restart before the reset
+reaches the port. Every restart word sent before the neighbor saw that fall
+then arrives while the port is in reset. A reset asserted while
+``nbr_credit_restart[K]`` is still high needs no spacing.
 
 The link round trip is at most 64 ns in either rate, that is 64 port cycles
 in rate A and 32 in rate B. It is counted from an ``nbr_`` output at the pin,
@@ -281,8 +291,11 @@ return, the credit that a channel needs to run at full rate (see the plan).
 The tag and restart rules above hold for any round trip.
 
 Release 1.1 does not drop tags while ``nbr_credit_restart`` is high. It keeps
-a tag that arrives after its reset has ended, so it needs a round trip of at
-most 16 ns, the shortest port reset.
+a tag that arrives after its reset has ended, so it needs every tag entered
+before the neighbor saw the rise to arrive before the port leaves reset. With
+the shortest reset (16 ns) and the rise up to four port cycles after the
+reset, that holds only for a round trip of less than 14 ns in rate A and
+12 ns in rate B, counting the two cycles of the reset synchronizer.
 
 A port reset also restarts that port's queue (below), and the port takes a new
 region configuration from the ring registers when its queue restarts.
@@ -298,7 +311,10 @@ kept and responses whose data is discarded still retire their tags.
 While a port's queue is restarting, received slots are discarded. Each port
 keeps count of the credit that its sender holds (credit returned less slots
 received). When the queue runs again, each channel returns its initial credit
-less that count. A packet that is still arriving when the queue starts again is
+less that count. A port restart takes precedence: while
+``nbr_credit_restart[K]`` is high the count is zero, the slots of discarded
+words are not counted, and the initial credit is returned only after the
+fall. A packet that is still arriving when the queue starts again is
 discarded to its end, and its remaining slots are credited back as they arrive,
 so the first slot written to each channel is a header. The region
 configuration in use is kept.
