@@ -10,7 +10,8 @@ on the plan and the first specification, added rows S1 to S6. Rows B1 to B10
 are findings on the built design, from its sign-off runs, the benches and the
 layout records. Rows E1 to E6 come from a review of the tag drop ECO
 (``doc/eco.rst``), by a reviewer who had no part in it and read only the
-specification and the ECO's plan.
+specification and the ECO's plan. Row E7 was found while the ECO's bench was
+written.
 
 First round
 -----------
@@ -181,4 +182,10 @@ E6    minor    Release 1.1 was said to hold for a 16 ns       The interface give
                cycles late and a 16 ns link in rate B, a tag  and 12 ns in rate B.                             release)
                entered before the neighbor saw the rise
                arrives after the reset ended.
+E7    minor    A neighbor may send a word with                The neighbor sends restart words only while it   ECO bench: the neighbor sends idle
+               ``pcs_rx_restart`` high outside a restart,     sees ``nbr_credit_restart`` high. The port still restart words only on runs with an
+               which the port takes as idle. On a 64 ns link  takes one at any other time as idle.             undelayed link
+               one sent just before a short port reset
+               arrives after the reset and ends the restart
+               early.
 ===== ======== ============================================== ================================================ ==================================

@@ -241,8 +241,10 @@ in progress, and sends words with ``pcs_rx_restart`` high and every slot idle
 until ``nbr_credit_restart`` falls. The first such word that arrives after the
 port has left reset ends the restart. ``nbr_credit_restart`` falls in the next
 port cycle, packet framing starts again at slot 0 of the next word, and the
-initial credit is returned once the queue is running. A word with
-``pcs_rx_restart`` high at any other time is an idle word.
+initial credit is returned once the queue is running. The port takes a word
+with ``pcs_rx_restart`` high at any other time as an idle word, but the
+neighbor must not send one then, because one still in flight when a later
+reset ends would end that restart early.
 
 While ``nbr_credit_restart[K]`` is high, the port also drops every tag that
 arrives on ``nbr_tag``. Such a tag was entered before the neighbor saw the
@@ -260,7 +262,8 @@ The rule relies on the neighbor for these things:
 * Its tag path is no slower than its word path. A tag that the neighbor enters
   before it sends a word reaches ``nbr_tag`` no later than that word reaches
   ``pcs_rx_data``.
-* It sends restart words only after it has seen ``nbr_credit_restart`` rise.
+* It sends restart words only while it sees ``nbr_credit_restart`` high, so
+  only after it has seen the rise.
 * Once it has seen the rise, it sends no response to a read whose tag it
   entered before that.
 * It sees all ``nbr_`` outputs of a port in the order in which they leave the
