@@ -8,6 +8,7 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/area.mk
 include flow/views.mk
+include flow/eco.mk
 
 LEVELS := lrx_port alewife_lrx
 
@@ -19,7 +20,7 @@ LEVELS := lrx_port alewife_lrx
 # the early sign-off of both levels; the five parts run side by side
 CI_JOBS ?= 5
 test:
-	$(MAKE) -j$(CI_JOBS) signoff-ci early ci-port
+	$(MAKE) -j$(CI_JOBS) signoff-ci early ci-port eco-ci
 
 signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
@@ -52,11 +53,14 @@ SIGNOFF_TOP_JOBS ?= 12
 signoff:
 	-$(MAKE) final-port views-port
 	-$(MAKE) -j4 signoff-port final-top checks-port check-clocks-port check-vt-port
-	-$(MAKE) -j4 signoff-top checks-top check-clocks-top check-chains-top check-vt-top check-floorplan-top area
-	-$(MAKE) -j3 flat-timing views views-check
-	@for result in $(BUILD)/checks/*.txt; do echo "$$result: $$(tail -1 $$result)"; done
-	@for level in $(LEVELS); do $(PYTHON) -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
-	  $$level $(BUILD)/signoff/$$level/report.json || echo "$$level: no sign-off result"; done
+	-$(MAKE) -j5 signoff-top checks-top check-clocks-top check-chains-top check-vt-top check-floorplan-top area eco-port
+	-$(MAKE) -j5 flat-timing views views-check signoff-eco-port eco-top eco-checks-port eco-arcs
+	-$(MAKE) -j4 signoff-eco-top eco-checks-top
+	-$(MAKE) -j3 eco-flat-timing eco-views eco-views-check
+	@for result in $(BUILD)/checks/*.txt $(ECO_BUILD)/checks/*.txt; do echo "$$result: $$(tail -1 $$result)"; done
+	@for run in signoff/lrx_port signoff/alewife_lrx eco/signoff/lrx_port eco/signoff/alewife_lrx; do \
+	  $(PYTHON) -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	  $$run $(BUILD)/$$run/report.json || echo "$$run: no sign-off result"; done
 
 signoff-top: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 	$(SIGNOFF) run signoff/alewife_lrx.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/alewife_lrx
