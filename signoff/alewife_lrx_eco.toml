@@ -103,11 +103,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by location after global placement"
 
-# release 1.1's matcher, and the drop condition inverted, on the ECO's sources
+# release 1.1's matcher, the drop condition inverted and stuck, on the ECO's sources
 [[fault]]
 patch = "tests/cases/eco_tag_drop_removed.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/eco_tag_drop_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_tag_drop_always.patch"
 fails = "bench"
