@@ -12,10 +12,12 @@ const
   MAX_DATA: 1;
   ENTRIES: 2;
   TAGS: 3;
-  LINK_DEPTH: 2;
+  LINK_DEPTH: 3;
   NBR_DEPTH: 3;
   PORT_RESETS: 2;
   FABRIC_RESETS: 1;
+  -- false gives the rule of release 1.1, which drops tags only in reset
+  DROP_TAGS_IN_RESTART: true;
 
 type
   channel_t: 0..CHANNELS - 1;
@@ -26,11 +28,11 @@ type
   view_t: 0..MOVING;
   row_t: 0..REGION_ROWS - 1;
   data_t: 0..MAX_DATA;
-  tag_t: 0..TAGS - 1;
+  tag_t: scalarset(TAGS);
   entry_t: 0..ENTRIES - 1;
   entries_t: 0..ENTRIES;
 
-  word_kind_t: enum { HEADER, DATA, RESTART };
+  word_kind_t: enum { HEADER, DATA, RESTART, TAG };
   word_t: record
     kind: word_kind_t;
     channel: channel_t;
@@ -58,7 +60,7 @@ var
   issued: array [entry_t] of tag_t;
   issued_count: entries_t;
 
-  -- pcs link and nbr pins
+  -- pcs link with nbr_tag, and nbr pins
   link: array [0..LINK_DEPTH - 1] of word_t;
   link_count: 0..LINK_DEPTH;
   nbr_path: array [0..NBR_DEPTH - 1] of nbr_event_t;
@@ -139,16 +141,26 @@ begin
   link_count := link_count + 1;
 end;
 
-procedure link_pop();
+procedure link_remove(k: 0..LINK_DEPTH - 1);
 begin
   for i: 0..LINK_DEPTH - 1 do
-    if i + 1 < link_count then
+    if i >= k & i + 1 < link_count then
       link[i] := link[i + 1];
-    else
+    elsif i + 1 >= link_count then
       undefine link[i];
     endif;
   endfor;
   link_count := link_count - 1;
+end;
+
+function first_tag(): 0..LINK_DEPTH;
+begin
+  for i: 0..LINK_DEPTH - 1 do
+    if i < link_count & link[i].kind = TAG then
+      return i;
+    endif;
+  endfor;
+  return LINK_DEPTH;
 end;
 
 procedure nbr_push(b: nbr_event_t);
@@ -226,7 +238,8 @@ var n: 0..LINK_DEPTH;
 begin
   n := 0;
   for i: 0..LINK_DEPTH - 1 do
-    if i < link_count & link[i].kind != RESTART & link[i].channel = c then
+    if i < link_count & (link[i].kind = HEADER | link[i].kind = DATA)
+       & link[i].channel = c then
       n := n + 1;
     endif;
   endfor;
@@ -374,19 +387,45 @@ begin
          + owed[c] + fill[c] + reserve[c];
 end;
 
+-- the neighbor's list is matches in flight, the port's table, tags in flight
 function table_follows(): boolean;
+var n: 0..ENTRIES + NBR_DEPTH + LINK_DEPTH;
 begin
-  if table_count > issued_count then
-    return false;
-  endif;
-  for i: entry_t do
-    if i < table_count then
-      if table[i] != issued[i + issued_count - table_count] then
+  n := 0;
+  for i: 0..NBR_DEPTH - 1 do
+    if i < nbr_count & nbr_path[i].kind = MATCH then
+      if n >= issued_count then
         return false;
       endif;
+      if nbr_path[i].tag != issued[n] then
+        return false;
+      endif;
+      n := n + 1;
     endif;
   endfor;
-  return true;
+  for i: entry_t do
+    if i < table_count then
+      if n >= issued_count then
+        return false;
+      endif;
+      if table[i] != issued[n] then
+        return false;
+      endif;
+      n := n + 1;
+    endif;
+  endfor;
+  for i: 0..LINK_DEPTH - 1 do
+    if i < link_count & link[i].kind = TAG then
+      if n >= issued_count then
+        return false;
+      endif;
+      if link[i].tag != issued[n] then
+        return false;
+      endif;
+      n := n + 1;
+    endif;
+  endfor;
+  return n = issued_count;
 end;
 
 function crossings_settled(): boolean;
@@ -520,10 +559,21 @@ begin
   link_push(w);
 end;
 
-ruleset c: channel_t; length: data_t; t: tag_t do
-  rule "neighbor starts a packet"
-    !restart_seen & !sending & link_count < LINK_DEPTH
-    & sender_credit[c] >= 1 + length & (c = RESPONSE | t = 0)
+procedure send_header(w: word_t);
+begin
+  link_push(w);
+  sender_credit[w.channel] := sender_credit[w.channel] - 1 - w.length;
+  if w.length > 0 then
+    sending := true;
+    sending_channel := w.channel;
+    sending_left := w.length;
+  endif;
+end;
+
+ruleset c: channel_t; length: data_t do
+  rule "neighbor starts a request"
+    c != RESPONSE & !restart_seen & !sending & link_count < LINK_DEPTH
+    & sender_credit[c] >= 1 + length
   ==>
   var w: word_t;
   begin
@@ -531,16 +581,23 @@ ruleset c: channel_t; length: data_t; t: tag_t do
     w.kind := HEADER;
     w.channel := c;
     w.length := length;
-    if c = RESPONSE then
-      w.tag := t;
-    endif;
-    link_push(w);
-    sender_credit[c] := sender_credit[c] - 1 - length;
-    if length > 0 then
-      sending := true;
-      sending_channel := c;
-      sending_left := length;
-    endif;
+    send_header(w);
+  end;
+end;
+
+ruleset length: data_t; t: tag_t do
+  rule "neighbor starts a response"
+    !restart_seen & !sending & link_count < LINK_DEPTH
+    & sender_credit[RESPONSE] >= 1 + length
+  ==>
+  var w: word_t;
+  begin
+    undefine w;
+    w.kind := HEADER;
+    w.channel := RESPONSE;
+    w.length := length;
+    w.tag := t;
+    send_header(w);
   end;
 end;
 
@@ -562,29 +619,29 @@ end;
 
 ruleset t: tag_t do
   rule "neighbor enters a tag"
-    !restart_seen & issued_count < ENTRIES
+    !restart_seen & issued_count < ENTRIES & link_count < LINK_DEPTH
     & !(exists i: entry_t do i < issued_count & issued[i] = t endexists)
   ==>
+  var w: word_t;
   begin
     issued[issued_count] := t;
     issued_count := issued_count + 1;
-    if !port_reset then
-      assert table_count < ENTRIES "tag table overflow";
-      table[table_count] := t;
-      table_count := table_count + 1;
-    endif;
+    undefine w;
+    w.kind := TAG;
+    w.tag := t;
+    link_push(w);
   end;
 end;
 
 -- port
 
 rule "port takes a word"
-  link_count > 0 & nbr_count < NBR_DEPTH - 1
+  link_count > 0 & link[0].kind != TAG & nbr_count < NBR_DEPTH - 1
 ==>
 var w: word_t;
 begin
   w := link[0];
-  link_pop();
+  link_remove(0);
   if port_reset then
     -- in reset, nothing is taken
   elsif credit_restart then
@@ -597,6 +654,21 @@ begin
     take_header(w);
   elsif w.kind = DATA then
     take_data(w);
+  endif;
+end;
+
+-- a tag may pass words sent before it, never one sent after it
+rule "port takes a tag"
+  first_tag() < LINK_DEPTH
+==>
+var t: tag_t;
+begin
+  t := link[first_tag()].tag;
+  link_remove(first_tag());
+  if !port_reset & !(DROP_TAGS_IN_RESTART & credit_restart) then
+    assert table_count < ENTRIES "tag table overflow";
+    table[table_count] := t;
+    table_count := table_count + 1;
   endif;
 end;
 
@@ -702,7 +774,7 @@ begin
 end;
 
 rule "port reset released"
-  port_reset & crossings_settled() & restart_seen & !level_in_flight()
+  port_reset & crossings_settled()
 ==>
 begin
   port_reset := false;
@@ -854,5 +926,8 @@ cover "orphan response"
   & link[0].kind = HEADER & link[0].channel = RESPONSE;
 cover "first row read after a restart"
   fabric_running & exists c: channel_t do first_row[c] & available(c) > 0 endexists;
+cover "tag in flight after the reset"
+  !port_reset & credit_restart & first_tag() < LINK_DEPTH;
+cover "tag behind a word" first_tag() > 0 & first_tag() < LINK_DEPTH;
 cover "mismatch at the head" table_count = 2 & nbr_count = 0 & link_count > 0
   & link[0].kind = HEADER & link[0].channel = RESPONSE & link[0].tag != table[0];
