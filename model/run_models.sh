@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/model
 limit=
 mutant=
+also=
 wide=0
 
 usage() {
@@ -32,29 +33,39 @@ for tool in rumur cc timeout; do
 done
 mkdir -p "$work"
 
-# mutations, one sed each
+# mutations, one sed each, and the error each must give
 mutation() {
   case $1 in
     early-clear)
       model=lrx_messages
-      edit='s/^  port_state = HALTED \& !port_reset \& seen_fab_ack$/  port_state = HALTED \& !port_reset/' ;;
+      edit='s/^  port_state = HALTED \& !port_reset \& seen_fab_ack$/  port_state = HALTED \& !port_reset/'
+      expected='invariant "no pointer jump seen by the fabric" failed' ;;
     restart-spacing)
       model=lrx_messages
-      edit='s/^  \& (credit_restart | last_restart_over())$/  \& true/' ;;
+      edit='s/^  \& (credit_restart | last_restart_over())$/  \& true/'
+      expected='invariant "tag table follows the neighbor" failed'
+      also='invariant "port books match the sender" failed' ;;
     flush-reserve)
       model=lrx_write_pipeline
-      edit='s/^  return waiting(FOCUS) \& reserve >= ROW_SLOTS - fill\[FOCUS\];$/  return waiting(FOCUS);/' ;;
+      edit='s/^  return waiting(FOCUS) \& reserve >= ROW_SLOTS - fill\[FOCUS\];$/  return waiting(FOCUS);/'
+      expected=': queue overrun' ;;
     flush-waiting)
       model=lrx_write_pipeline
-      edit='s/^  return fill\[c\] > 0 \& ended\[c\] \& count\[c\] = 0 \& buffer_count = 0;$/  return fill[c] > 0 \& ended[c] \& count[c] = 0;/' ;;
+      edit='s/^  return fill\[c\] > 0 \& ended\[c\] \& count\[c\] = 0 \& buffer_count = 0;$/  return fill[c] > 0 \& ended[c] \& count[c] = 0;/'
+      expected=': write buffer overflow' ;;
     balance-as-written)
       model=lrx_write_pipeline
-      edit='s/^    ROW_SLOTS \* (REGION_ROWS - accounted())$/    ROW_SLOTS * (REGION_ROWS - unread())/' ;;
+      edit='s/^    ROW_SLOTS \* (REGION_ROWS - accounted())$/    ROW_SLOTS * (REGION_ROWS - unread())/'
+      expected='invariant "credit balance" failed' ;;
     *)
       echo "unknown mutant $1" >&2
       usage ;;
   esac
 }
+
+# tags dropped only in reset, as in release 1.1
+frozen_edit='s/^  DROP_TAGS_IN_RESTART: true;$/  DROP_TAGS_IN_RESTART: false;/'
+frozen_expected='invariant "tag table follows the neighbor" failed'
 
 # three-slot words and rows, over ten minutes
 widen() {
@@ -88,6 +99,21 @@ check() {
   return 0
 }
 
+# an expected failure passes only on one of its own error lines, never on a time-out
+caught() {
+  local line
+  case $verdict in
+    "time-out"*|ok) return 1 ;;
+  esac
+  for line in "$@"; do
+    [ -n "$line" ] || continue
+    case $verdict in
+      *"$line"*) return 0 ;;
+    esac
+  done
+  return 1
+}
+
 if [ -n "$mutant" ]; then
   mutation "$mutant"
   name=$model
@@ -98,8 +124,8 @@ if [ -n "$mutant" ]; then
   fi
   check "$name" "$work/$name.mutant.m" || exit 1
   echo "$name with $mutant: $verdict ($explored, ${elapsed} s)"
-  if [ "$verdict" = ok ]; then
-    echo "FAIL: mutant $mutant was not caught"
+  if ! caught "$expected" "$also"; then
+    echo "FAIL: mutant $mutant was not caught with $expected"
     exit 1
   fi
   exit 0
@@ -119,6 +145,25 @@ for name in $names; do
   echo "$name: $verdict, $explored, ${elapsed} s wall"
   [ "$verdict" = ok ] || failed=1
 done
+
+if [ $wide -eq 0 ]; then
+  name=lrx_messages
+  sed "$frozen_edit" "$root/model/$name.m" > "$work/$name.frozen.m"
+  if cmp -s "$root/model/$name.m" "$work/$name.frozen.m"; then
+    echo "FAIL ${name}_frozen: tag rule switch not found"
+    failed=1
+  elif check "${name}_frozen" "$work/$name.frozen.m"; then
+    echo "${name}_frozen: $verdict, $explored, ${elapsed} s wall"
+    if caught "$frozen_expected"; then
+      echo "${name}_frozen: fails as expected with the release 1.1 tag rule"
+    else
+      echo "FAIL ${name}_frozen: expected $frozen_expected"
+      failed=1
+    fi
+  else
+    failed=1
+  fi
+fi
 
 if [ $failed -ne 0 ]; then
   echo "FAIL: see the logs in $work"
