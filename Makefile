@@ -56,7 +56,7 @@ signoff:
 	-$(MAKE) -j5 signoff-top checks-top check-clocks-top check-chains-top check-vt-top check-floorplan-top area eco-port
 	-$(MAKE) -j5 flat-timing views views-check signoff-eco-port eco-top eco-checks-port eco-arcs
 	-$(MAKE) -j4 signoff-eco-top eco-checks-top
-	-$(MAKE) -j3 eco-flat-timing eco-views eco-views-check
+	-$(MAKE) -j3 eco-flat-timing eco-views eco-views-check eco-paths
 	@for result in $(BUILD)/checks/*.txt $(ECO_BUILD)/checks/*.txt; do echo "$$result: $$(tail -1 $$result)"; done
 	@for run in signoff/lrx_port signoff/alewife_lrx eco/signoff/lrx_port eco/signoff/alewife_lrx; do \
 	  $(PYTHON) -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \

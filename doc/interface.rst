@@ -276,8 +276,9 @@ entered after the neighbor saw the fall arrives after the fall. A neighbor
 whose tag path is slower than its word path must delay its first restart word
 by the difference.
 
-A restart word still in flight from one restart would end the next one early.
-``rst_port_n[K]`` may be asserted at any time, but it must not be released
+A restart word still in flight from one restart would end the next one early,
+and a tag entered before the neighbor saw the new rise would then arrive after
+the fall and be kept. ``rst_port_n[K]`` may be asserted at any time, but it must not be released
 earlier than one link round trip (from ``nbr_credit_restart`` at the pin to
 ``pcs_rx_data`` at the pin) after the last fall of ``nbr_credit_restart[K]``.
 That includes a fall in the few cycles after ``rst_port_n[K]`` is asserted,

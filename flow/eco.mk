@@ -13,7 +13,7 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_THREADS ?= 8
 
 .PHONY: eco eco-sources eco-port eco-top eco-views eco-checks-port eco-checks-top eco-flat-timing
-.PHONY: signoff-eco-port signoff-eco-top eco-ci eco-arcs
+.PHONY: signoff-eco-port signoff-eco-top eco-ci eco-arcs eco-paths
 
 # patched copy of the RTL, the benches and the reference model
 $(ECO_SOURCES)/stamp: FORCE
@@ -95,6 +95,18 @@ eco-arcs: eco-port
 	  $(PYTHON) scripts/liberty_changes.py $(PORT_BUILD)/views/lrx_port_$$corner.lib $(ECO_PORT)/views/lrx_port_$$corner.lib \
 	    > $(ECO_BUILD)/reports/liberty_changes_$$corner.txt || exit 1; \
 	  echo "$$corner: $$(head -1 $(ECO_BUILD)/reports/liberty_changes_$$corner.txt)"; done
+
+# sign-off slack of the paths that the ECO changed, before and after, at both levels
+ECO_PORT_ENDPOINTS := 'u_response_matcher.tag_valid*/D' nbr_credit_restart
+ECO_TOP_ENDPOINTS := 'nbr_credit_restart*'
+eco-paths:
+	@mkdir -p $(ECO_BUILD)/reports
+	$(PYTHON) scripts/endpoint_slacks.py --before $(BUILD)/signoff/lrx_port --after $(ECO_BUILD)/signoff/lrx_port \
+	  $(foreach endpoint,$(ECO_PORT_ENDPOINTS),--endpoint $(endpoint)) > $(ECO_BUILD)/reports/endpoint_slacks_lrx_port.txt
+	$(PYTHON) scripts/endpoint_slacks.py --before $(BUILD)/signoff/alewife_lrx --after $(ECO_BUILD)/signoff/alewife_lrx \
+	  $(foreach endpoint,$(ECO_TOP_ENDPOINTS),--endpoint $(endpoint)) > $(ECO_BUILD)/reports/endpoint_slacks_alewife_lrx.txt
+	@tail -1 $(ECO_BUILD)/reports/endpoint_slacks_lrx_port.txt
+	@tail -1 $(ECO_BUILD)/reports/endpoint_slacks_alewife_lrx.txt
 
 # sign-off of the ECO levels
 signoff-eco-port: eco-port

@@ -88,10 +88,10 @@ def main():
     print(f"{len(before)} tables before, {len(after)} after, {len(changes)} differ by {args.threshold} or more")
     print(f"{'pin':28} {'related pin':12} {'type':16} {'table':16} {'largest change':>14}")
     for largest, (pin, related, kind, table) in changes[:args.count]:
-        shown = "added or removed" if largest == float("inf") else f"{largest:+.3f}"
+        shown = "reshaped" if largest == float("inf") else f"{largest:+.3f}"
         print(f"{pin:28} {related:12} {kind:16} {table:16} {shown:>14}")
-    added = [key for largest, key in changes if largest == float("inf")]
-    print(f"tables added or removed: {len(added)}")
+    reshaped = [key for largest, key in changes if largest == float("inf")]
+    print(f"tables added, removed or of another size: {len(reshaped)}")
     return 0
 
 
