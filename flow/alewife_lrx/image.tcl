@@ -54,7 +54,7 @@ foreach net $trunk_nets {
 }
 
 # The trunk's wire is thinner than a pixel, so a ruler marks it from the first tap to
-# the last.
+# the last. The viewer adds the ruler's length to its label.
 set taps {}
 foreach inst [$block getInsts] {
   if {[string match fclk_tap* [$inst getName]]} {
@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 if {[llength $taps]} {
   set xs [lmap {x y} $taps {set x}]
   set y [lindex $taps 1]
-  gui::add_ruler [tcl::mathfunc::min {*}$xs] $y [tcl::mathfunc::max {*}$xs] $y "fclk trunk" fclk_trunk 0
+  gui::add_ruler [tcl::mathfunc::min {*}$xs] $y [tcl::mathfunc::max {*}$xs] $y "fclk trunk, first to last tap, um" fclk_trunk 0
 }
 puts "clock nets highlighted: [llength $trunk_nets] on the fclk trunk, $tree_nets below it"
 
