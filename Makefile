@@ -17,8 +17,9 @@ LEVELS := lrx_port alewife_lrx
 
 # continuous integration: sources, bench and mutants at both levels, the
 # partition's flow through global placement with its checks and equivalence,
-# the early sign-off of both levels; the five parts run side by side
-CI_JOBS ?= 5
+# the early sign-off of both levels, and the ECO's sources and bench at both
+# levels; the six parts run side by side
+CI_JOBS ?= 6
 test:
 	$(MAKE) -j$(CI_JOBS) signoff-ci early ci-port eco-ci
 
@@ -43,7 +44,8 @@ model:
 	bash model/run_models.sh
 
 # every level from a clean checkout to GDS, the sign-off command on each, then
-# the project's own checks; a failing step does not stop the ones after it
+# the project's own checks, and the same for the ECO on the routed release;
+# a failing step does not stop the ones after it
 # The partition's sign-off runs while the top is laid out, and the top's own checks
 # while the top is signed off. The top's run reads the partition's, so it waits for it.
 # Flat timing needs both runs' parasitics, and the hand-off views come last.
