@@ -38,6 +38,8 @@ type
     channel: channel_t;
     length: data_t;
     tag: tag_t;
+    -- a restart word sent before the neighbor saw the last fall
+    stale: boolean;
   end;
 
   nbr_kind_t: enum { CREDIT, MATCH, RISE, FALL };
@@ -66,7 +68,8 @@ var
   nbr_path: array [0..NBR_DEPTH - 1] of nbr_event_t;
   nbr_count: 0..NBR_DEPTH;
 
-  -- port
+  -- port, with rst_port_n at the pin and as the port sees it
+  reset_pin: boolean;
   port_reset: boolean;
   credit_restart: boolean;
   port_state: queue_state_t;
@@ -218,13 +221,16 @@ begin
   return false;
 end;
 
-function last_restart_over(): boolean;
+-- one link round trip after the last fall
+function spacing_over(): boolean;
 begin
-  if restart_seen | level_in_flight() then
-    return false;
-  endif;
+  for i: 0..NBR_DEPTH - 1 do
+    if i < nbr_count & nbr_path[i].kind = FALL then
+      return false;
+    endif;
+  endfor;
   for i: 0..LINK_DEPTH - 1 do
-    if i < link_count & link[i].kind = RESTART then
+    if i < link_count & link[i].kind = RESTART & link[i].stale then
       return false;
     endif;
   endfor;
@@ -474,6 +480,7 @@ begin
   undefine nbr_path;
   nbr_count := 0;
 
+  reset_pin := true;
   port_reset := true;
   credit_restart := true;
   port_state := HALTED;
@@ -546,6 +553,11 @@ rule "neighbor sees restart fall"
 ==>
 begin
   restart_seen := false;
+  for i: 0..LINK_DEPTH - 1 do
+    if i < link_count & link[i].kind = RESTART then
+      link[i].stale := true;
+    endif;
+  endfor;
   nbr_pop();
 end;
 
@@ -556,6 +568,7 @@ var w: word_t;
 begin
   undefine w;
   w.kind := RESTART;
+  w.stale := false;
   link_push(w);
 end;
 
@@ -646,6 +659,7 @@ begin
     -- in reset, nothing is taken
   elsif credit_restart then
     if w.kind = RESTART then
+      cover "restart ended between the pin and the reset" reset_pin;
       credit_restart := false;
       push_level(FALL);
       clear_frame();
@@ -753,12 +767,19 @@ begin
 end;
 
 rule "port reset asserted"
-  !port_reset & port_resets_left > 0
-  & (credit_restart | last_restart_over())
+  !reset_pin & port_resets_left > 0
+==>
+begin
+  reset_pin := true;
+  port_resets_left := port_resets_left - 1;
+end;
+
+-- the two-stage synchronizer in front of the port
+rule "port takes the reset"
+  reset_pin & !port_reset
 ==>
 begin
   port_reset := true;
-  port_resets_left := port_resets_left - 1;
   if !credit_restart then
     credit_restart := true;
     push_level(RISE);
@@ -775,8 +796,10 @@ end;
 
 rule "port reset released"
   port_reset & crossings_settled()
+  & spacing_over()
 ==>
 begin
+  reset_pin := false;
   port_reset := false;
 end;
 
@@ -907,7 +930,7 @@ invariant "tag table follows the neighbor"
   outside_port_restart() -> table_follows();
 
 liveness "queue runs with all credit home"
-  !port_reset & !fabric_reset & port_state = RUNNING & fabric_running
+  !reset_pin & !port_reset & !fabric_reset & port_state = RUNNING & fabric_running
   & !credit_restart & !restart_seen & nbr_count = 0 & link_count = 0
   & forall c: channel_t do sender_credit[c] = INITIAL endforall;
 

@@ -42,9 +42,8 @@ mutation() {
       expected='invariant "no pointer jump seen by the fabric" failed' ;;
     restart-spacing)
       model=lrx_messages
-      edit='s/^  \& (credit_restart | last_restart_over())$/  \& true/'
-      expected='invariant "tag table follows the neighbor" failed'
-      also='invariant "port books match the sender" failed' ;;
+      edit='s/^  \& spacing_over()$/  \& true/'
+      expected='invariant "tag table follows the neighbor" failed' ;;
     flush-reserve)
       model=lrx_write_pipeline
       edit='s/^  return waiting(FOCUS) \& reserve >= ROW_SLOTS - fill\[FOCUS\];$/  return waiting(FOCUS);/'
