@@ -10,7 +10,7 @@ wide=0
 
 usage() {
   echo "usage: $0 [--mutant NAME] [--wide] [--limit SECONDS]" >&2
-  echo "mutants: early-clear restart-spacing flush-reserve flush-waiting balance-as-written" >&2
+  echo "mutants: early-clear restart-spacing spacing-when-high flush-reserve flush-waiting balance-as-written" >&2
   exit 2
 }
 
@@ -43,6 +43,13 @@ mutation() {
     restart-spacing)
       model=lrx_messages
       edit='s/^  \& spacing_over()$/  \& true/'
+      expected='invariant "tag table follows the neighbor" failed' ;;
+    spacing-when-high)
+      model=lrx_messages
+      edit='s/^  reset_pin: boolean;$/&\n  pin_while_high: boolean;/
+s/^  port_resets_left := PORT_RESETS;$/&\n  pin_while_high := false;/
+s/^  port_resets_left := port_resets_left - 1;$/&\n  pin_while_high := credit_restart;/
+s/^  \& spacing_over()$/  \& (spacing_over() | pin_while_high)/'
       expected='invariant "tag table follows the neighbor" failed' ;;
     flush-reserve)
       model=lrx_write_pipeline
