@@ -160,10 +160,10 @@ E2    minor    A tag arrives one cycle after ``rst_port_n``   The rule covers ev
                falls, before ``nbr_credit_restart`` rises.    with ``rst_port_n`` low until                    (tags up to the neighbor's view
                The pin rule said it is entered, but the port  ``nbr_credit_restart`` is low again.             of the rise)
                drops it or clears it with the reset.
-E3    serious  Reset spacing counted from the assertion       ``rst_port_n`` may be asserted at any time and   message model (resets at any time,
-               forbids any reset while a restart is pending,  is released no earlier than one link round       release rule); ECO bench spacing
-               so a partner that sends no restart word can    trip after the last fall of                      check on the release edge
-               neither be reset nor switched. A reset         ``nbr_credit_restart``, a fall just after the
+E3    serious  Reset spacing counted from the assertion       ``rst_port_n`` may be asserted at any time and   message model (reset pin apart from
+               forbids any reset while a restart is pending,  is released no earlier than one link round       the port's reset, release rule,
+               so a partner that sends no restart word can    trip after the last fall of                      mutations ``restart-spacing`` and
+               neither be reset nor switched. A reset         ``nbr_credit_restart``, a fall just after the    ``spacing-when-high``)
                asserted one cycle before a restart word       assertion included.
                arrives lets that word end the old restart,
                and a tag entered during the short fall is

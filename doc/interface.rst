@@ -284,8 +284,9 @@ earlier than one link round trip (from ``nbr_credit_restart`` at the pin to
 That includes a fall in the few cycles after ``rst_port_n[K]`` is asserted,
 when a restart word can still end the previous restart before the reset
 reaches the port. Every restart word sent before the neighbor saw that fall
-then arrives while the port is in reset. A reset asserted while
-``nbr_credit_restart[K]`` is still high needs no spacing.
+then arrives while the port is in reset. A reset needs no spacing only if
+``nbr_credit_restart[K]`` stays high from the last release until the reset
+reaches the port.
 
 The link round trip is at most 64 ns in either rate, that is 64 port cycles
 in rate A and 32 in rate B. It is counted from an ``nbr_`` output at the pin,
