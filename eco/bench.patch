@@ -78,7 +78,7 @@
  
    // egress in test mode
    bit test_egress = 0;
-@@ -390,6 +392,20 @@
+@@ -390,28 +392,46 @@
      return real'(agent[port].round_trip_cycles()) * (phy_rate_b[port] ? PCLK_B_PERIOD : PCLK_A_PERIOD);
    endfunction
  
@@ -99,22 +99,50 @@
    // reset pins move between clock edges
    task automatic assert_port_reset(int port);
      #0.013;
-@@ -400,12 +416,14 @@
-       fail($sformatf("rst_port_n[%0d] asserted %0.3f ns after nbr_credit_restart[%0d] fell, within one link round trip",
-                      port, $realtime - restart_fall[port], port));
+-    // Restart words stay on the link until the neighbor has seen the fall of
+-    // nbr_credit_restart, and one of them would end the new restart.
+-    if (rst_port_n[port] && nbr_credit_restart[port] === 1'b0 &&
+-        (agent[port].restarting || $realtime - restart_fall[port] < round_trip_ns(port)))
+-      fail($sformatf("rst_port_n[%0d] asserted %0.3f ns after nbr_credit_restart[%0d] fell, within one link round trip",
+-                     port, $realtime - restart_fall[port], port));
      rst_port_n[port] = 1'b0;
 +    reset_start[port] = $realtime;
      agent[port].port_reset_asserted($realtime);
    endtask
  
++  // Restart words sent before the neighbor saw the last fall of
++  // nbr_credit_restart must reach the port while it is in reset, so the
++  // release waits one link round trip after that fall. A fall in the first
++  // cycles of the reset, before it reaches the port, counts too.
    task automatic release_port_reset(int port);
      #0.013;
++    if ($realtime - restart_fall[port] < round_trip_ns(port))
++      fail({$sformatf("rst_port_n[%0d] released %0.3f ns after nbr_credit_restart[%0d] fell, ", port,
++                      $realtime - restart_fall[port], port),
++            $sformatf("within one link round trip of %0.3f ns", round_trip_ns(port))});
      rst_port_n[port] = 1'b1;
 +    reset_length[port] = $realtime - reset_start[port];
    endtask
  
    // Assert the reset again for exactly the minimum time as soon as the first
-@@ -799,13 +817,16 @@
+   // credit after a restart shows on the pins, the earliest sign there that
+-  // port_halt has fallen, and no earlier than one link round trip after
+-  // nbr_credit_restart fell. The pins are polled every 10 ps.
++  // port_halt has fallen, but late enough that its release comes one link
++  // round trip after nbr_credit_restart fell. The pins are polled every 10 ps.
+   task automatic reset_after_restart(int port);
+     realtime limit;
+     realtime asserted;
+@@ -423,7 +443,7 @@
+       agent[port].error("no credit 1000 ns after the reset was released");
+       return;
+     end
+-    while ($realtime - restart_fall[port] < round_trip_ns(port))
++    while ($realtime - restart_fall[port] < round_trip_ns(port) - MIN_RESET)
+       #0.01;
+     $display("port %0d reset again %0.3f ns after nbr_credit_restart fell, link round trip %0.3f ns", port,
+              $realtime - restart_fall[port], round_trip_ns(port));
+@@ -799,13 +819,16 @@
      for (int k = 0; k < PORTS; k++) begin
        traffic(k, 100, 0, 0, 100);
        agent[k].tag_percent = 60;
@@ -131,7 +159,7 @@
      end
      wait_ns(rate_b ? 400.0 : 300.0);
      if (rate_b)
-@@ -820,6 +841,12 @@
+@@ -820,6 +843,12 @@
      for (int k = 0; k < PORTS; k++)
        agent[k].window_open = 0;
      drain_and_check();
@@ -144,7 +172,7 @@
      lowest = 1.0e9;
      lowest_payload = 1.0e9;
      for (int k = 0; k < PORTS; k++) begin
-@@ -886,7 +913,8 @@
+@@ -886,7 +915,8 @@
  
    // Tags entered in the last cycle before a port reset and in its first cycle
    // are dropped with it, so a response to a tag entered after the restart
@@ -154,7 +182,7 @@
    task automatic tags_around_reset(int port);
      lrx_ring_request request;
      realtime limit;
-@@ -899,11 +927,13 @@
+@@ -899,11 +929,13 @@
      @(posedge port_clock[port]);
      agent[port].enter_tag(8'h11);
      @(posedge port_clock[port]);
@@ -168,7 +196,7 @@
  
      agent[port].enter_tag(8'h33);
      agent[port].send(4, 0, 8'h33);
-@@ -913,8 +943,8 @@
+@@ -913,8 +945,8 @@
      if (agent[port].script.size() > 0 || agent[port].model.matcher.retired.size() > 0)
        agent[port].error("tag 33 entered after the restart was not returned on nbr_match_tag within 200 ns");
      request = ring.post(0, port, ADDR_STATUS, 8'h00);
@@ -179,7 +207,7 @@
      for (int a = ADDR_MISMATCH_COUNT; a <= ADDR_ORPHAN_COUNT; a++) begin
        request = ring.post(0, port, 8'(a), 8'h00);
        request.expect_data = 8'h00;
-@@ -934,6 +964,7 @@
+@@ -934,6 +966,7 @@
        agent[k].zero_percent = 5;
        agent[k].full_percent = 30;
        agent[k].tag_on_restart_exit = 1;
@@ -187,7 +215,7 @@
      end
      wait_ns(200.0);
      for (int k = 0; k < PORTS; k++) begin
-@@ -946,6 +977,7 @@
+@@ -946,6 +979,7 @@
        $display("port %0d reset with %0d slots of a packet to send and %s", k,
                 agent[k].active ? agent[k].total - agent[k].index : 0,
                 (eg_valid[k] === 1'b1) ? "a row held on the egress" : "no row on the egress");
@@ -195,7 +223,7 @@
        assert_port_reset(k);
        asserted = $realtime;
        if (k == 0) begin
-@@ -964,6 +996,8 @@
+@@ -964,6 +998,8 @@
        wait_ns(20.0);
        agent[k].ready_percent = 70;
        wait_ports_ready(8'(1 << k), 0, 1000.0);
@@ -204,7 +232,7 @@
        wait_ns(120.0);
      end
      ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
-@@ -994,8 +1028,10 @@
+@@ -994,8 +1030,10 @@
      // The first row of each channel after the restart is taken before the
      // next reset, so that the bench can tell the restarts apart.
      reset_ports(8'h01, MIN_RESET);
@@ -215,7 +243,7 @@
      limit = $realtime + 300.0;
      while (!(agent[0].fresh_row_seen[0] && agent[0].fresh_row_seen[1] && agent[0].fresh_row_seen[2]) &&
             $realtime < limit)
-@@ -1637,7 +1673,7 @@
+@@ -1637,7 +1675,7 @@
      for (int k = 0; k < PORTS; k++) begin
        agent[k] = new(k, seed);
        agent[k].egress_credit = 1;
@@ -374,7 +402,21 @@
        pin_restart_words[1] = pin_restart_words[0];
        pin_restart_words[0] = word_valid_pin && word_restart_pin;
      endfunction
-@@ -889,9 +949,13 @@
+@@ -813,9 +873,12 @@
+       if (judging) begin
+         if ($isunknown(match_valid))
+           error($sformatf("unknown value on nbr_match_valid %b", match_valid));
++        // A reset may be asserted within a link delay after a fall. The
++        // neighbor still ends its restart when it sees that fall, because it
++        // must not send restart words while it sees the flag low.
+         if (restart_out === 1'b1 && !restarting)
+           enter_restart(now);
+-        else if (restarting && reset_n && restart_out === 1'b0)
++        else if (restarting && restart_out === 1'b0)
+           exit_restart(now);
+         if (restarting && reset_n && restart_words > RESTART_WORDS_TO_END + round_trip_cycles())
+           error($sformatf("nbr_credit_restart still high after %0d restart words", restart_words));
+@@ -889,9 +952,13 @@
        end
  
        // next word
@@ -389,7 +431,7 @@
          word_valid = 1;
          word_restart = 1;
          word = '0;
-@@ -912,13 +976,21 @@
+@@ -912,13 +979,21 @@
        end
  
        // neighbor tags
@@ -412,7 +454,7 @@
          tag_valid = 1;
          tags_waiting.push_back(tag);
        end
-@@ -926,8 +998,6 @@
+@@ -926,8 +1001,6 @@
        if (trace)
          $display("%0.3f ns %s word: valid %b restart %b tag %b %h credit %0d %0d %0d data %h", now, name(), word_valid,
                   word_restart, tag_valid, tag, credit[0], credit[1], credit[2], word);
