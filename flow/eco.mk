@@ -36,7 +36,7 @@ eco-sources: $(ECO_SOURCES)/rtl/lrx_port.f
 # made again there.
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) lrx_port_FILES=$(ECO_SOURCES)/rtl/lrx_port.f \
   CHECK_PORT_RTL=$(ECO_SOURCES)/rtl/lrx_port.f CHECK_TOP_RTL=$(ECO_SOURCES)/rtl/alewife_lrx.f \
-  -o $(ECO_PORT)/finish.odb -o $(ECO_TOP)/eco.odb -o $(ECO_TOP)/scan_stitch.odb
+  -o $(ECO_PORT)/finish.odb -o $(ECO_TOP)/eco.odb -o $(ECO_TOP)/scan_stitch.odb -o $(ECO_TOP)/synth.v
 
 # patched RTL synthesized again, which the ECO netlist is proved equal to
 $(ECO_PORT)/synth.v: $(ECO_SOURCES)/rtl/lrx_port.f FORCE
@@ -83,8 +83,7 @@ $(ECO_TOP)/eco.odb: $(TOP_BUILD)/finish.odb
 	cp $(TOP_BUILD)/reports/*.txt $(ECO_TOP)/reports/
 
 eco-top: $(ECO_TOP)/eco.odb eco-port
-	@$(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_PORT)/finish.odb -o $(ECO_TOP)/eco.odb \
-	  $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
+	@$(ECO_MAKE) $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
 	@cmp $(TOP_BUILD)/final.def $(ECO_TOP)/final.def && echo "ECO top DEF equals the release's"
 
 # the partition's timing arcs that the ECO changed, for the integration notes

@@ -115,3 +115,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/eco_tag_drop_always.patch"
 fails = "bench"
+
+# a port reset released within one link round trip of a fall that followed its assertion
+[[fault]]
+patch = "tests/cases/eco_bench_release_inside_round_trip.patch"
+fails = "bench"

@@ -27,7 +27,7 @@ PHYSICAL = ("taps", "fill", "SRAMs", "partitions")
 # Clock trees: the tree builder (clkbuf_), the top's own trunk, branches, write-stage
 # and SRAM clock buffers and scan balance chain, the partition's mended clock nets,
 # root delay and forwarded clock buffer. Repair: the names of setup, slew and length
-# repair, remapped gates included.
+# repair, remapped gates included. The ECO's gates on a routed level are logic.
 FLOW_NAMES = (
     ("clock tree buffers", r"clkbuf_.*"),
     ("clock tree buffers", r"fclk_(trunk\d+_\d+|tap\d+|column\d+_(branch|leaf)\d+)"),
@@ -41,6 +41,7 @@ FLOW_NAMES = (
     ("repair buffers (setup, slew)", r"clone_\d+_.*"),
     ("port buffers", r"port_buffer\d*"),
     ("port buffers", r"scan_head\d+"),
+    ("logic", r"eco_.*"),
 )
 FLOW_PATTERNS = [(kind, re.compile(pattern)) for kind, pattern in FLOW_NAMES]
 
