@@ -19,8 +19,37 @@ constraints corrected at ``qw_clk``, more rows between the partitions and
 the SRAMs, and the ring, reset and test pins moved up the west edge beside
 the egress band. The pins of the south and north edges did not move.
 Release 1.1 (commit 6cf6067, record 022) rebuilt the same layouts byte for
-byte and signed them off under ``--release``. Figures that rest on the SRAM's
-typical-only timing and power view are marked as estimates.
+byte and signed them off under ``--release``. Release 1.2 is release 1.1 with
+the tag drop ECO (below). Figures that rest on the SRAM's typical-only timing
+and power view are marked as estimates.
+
+Changes in release 1.2
+----------------------
+
+The tag drop ECO (``eco.rst``) lets the block serve links of up to 64 ns round
+trip in either rate, where release 1.1 held only for less than 14 ns in rate
+A and 12 ns in rate B. For the chip this changes the following.
+
+* The port drops every tag that arrives on ``nbr_tag`` from the first port
+  cycle in which ``rst_port_n[K]`` is low until ``nbr_credit_restart[K]`` is
+  low again. The neighbor's tag path must be no slower than its word path, it
+  sends restart words only while it sees ``nbr_credit_restart[K]`` high, it
+  sends no response to a read whose tag it entered before it saw the rise,
+  and it sees the ``nbr_`` outputs of a port in pin order (interface, Port
+  reset).
+* ``rst_port_n[K]`` may be asserted at any time and is released no earlier
+  than one link round trip after the last fall of ``nbr_credit_restart[K]``
+  (Resets below).
+* A channel needs more credit to run at full rate on a long link. With the
+  default split, traffic spread evenly over the three channels runs at full
+  rate with a 64 ns link, and a single channel carrying all of it in rate A
+  runs at 75% at most (plan, Credit round trip).
+* The pins, the abstract (LEF) and the outline of both levels are those of
+  release 1.1. The top's own layout is release 1.1's byte for byte, and its
+  layout stream carries the ECO partition in all eight places.
+* The partition's timing views are rebuilt. The clock-to-output arcs of
+  ``nbr_credit_restart`` are up to 4.3 ps slower at SS and 1.9 ps at FF, and
+  no other arc moves by more than 0.8 ps (record 023, ``make eco-arcs``).
 
 Outline and pins
 ----------------
@@ -323,9 +352,10 @@ After ``rst_port_n[K]`` rises, the port waits for the first restart word
 ``nbr_credit_restart[K]`` and returns its initial credit once the queue runs.
 Bit K of the top node's ``QUEUE_RUN`` register is 1 while port K's queue
 runs. The link round trip, from an ``nbr_`` output pin through the neighbor
-back to the input pin that answers it, must not exceed 16 ns in either rate,
-and ``rst_port_n[K]`` must not fall again until one link round trip after
-``nbr_credit_restart[K]`` has fallen.
+back to the input pin that answers it, must not exceed 64 ns in either rate.
+``rst_port_n[K]`` may fall at any time, but it must not rise again until one
+link round trip after the last fall of ``nbr_credit_restart[K]``, counting a
+fall in the first cycles after ``rst_port_n[K]`` fell.
 
 A power-up that needs no second port reset runs as follows:
 
@@ -517,9 +547,8 @@ Known limits
   the layout of record 021), which that view's 50 ps hold at every corner put
   there.
 * The top's GDS holds no SRAM layout (see Hand-off views).
-* The link round trip must stay within 16 ns. The frozen RTL keeps a tag that
-  arrives after a port reset has ended, so a longer link would leave a tag in
-  the matcher that the neighbor has discarded.
+* The link round trip must stay within 64 ns. Release 1.1, without the ECO,
+  holds only for less than 14 ns in rate A and 12 ns in rate B.
 * The read side reads up to five rows ahead of the egress handshake and frees
   a row's credit at the read, not at the take.
 * A flush of a partial row may be put off without bound while the other

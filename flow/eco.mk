@@ -125,6 +125,9 @@ eco-checks-top: eco-top
 eco-flat-timing eco-views eco-views-check: eco-%: eco-top
 	-@$(ECO_MAKE) -o $(ECO_TOP)/finish.odb $*
 
+# the views are checked once they are all written
+eco-views-check: eco-views
+
 # what continuous integration checks of the ECO: its sources, their bench and the lock
 eco-ci: eco-sources
 	$(SIGNOFF) run signoff/lrx_port_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lrx_port_eco

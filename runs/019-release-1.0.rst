@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c949857 (tag ``release-1.0``). ``make signoff
+Release 1.0 is commit c949857. ``make signoff
 SIGNOFF_FLAGS=--release`` was run in a fresh clone of that commit, with
 ``build/`` empty and an empty HOME, on a newly installed machine of the same
 kind. It built both levels from RTL to GDS, ran the sign-off command with

@@ -24,6 +24,6 @@ figure of record 021 holds for this release. Flat timing::
   rate_a      fast  hold        11.3         0.0      0       31.1    33.2/188.4    ...  PASS
   scan_shift  fast  hold         6.6         0.0      0          -           -/-    ...  PASS
 
-Release 1.0 (commit c949857, record 019) stays tagged. It differs in the
+Release 1.0 is commit c949857 (record 019). It differs in the
 partition's ``scan_shift`` constraints at ``qw_clk`` and in the top's
 floorplan and west pins (record 021), not in the RTL.

@@ -49,6 +49,8 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 021 clean make signoff          top       GDS, SIGNOFF PASS     +31.4     0        +11.4 (scan) 0        0   84.9% util.
 022 release 1.1, --release      partition GDS, SIGNOFF PASS     +121.8    0        +13.0        0        0   68.2% util.
 022 release 1.1, --release      top       GDS, SIGNOFF PASS     +31.4     0        +11.4 (scan) 0        0   84.9% util.
+023 tag drop ECO, by group      partition ECO to GDS            +121.7    0        +13.0        0        0   1 cell added
+023 tag drop ECO, by group      top       views and GDS         +31.4     0        +11.4 (scan) 0        0   none changed
 === =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are

@@ -16,6 +16,23 @@ alewife_lrx,setup_slack_ns,0.031369
 alewife_lrx,synth_cells,30844
 alewife_lrx,timed_endpoints,110326
 alewife_lrx,wire_length_um,432979
+alewife_lrx_eco,bench_rate_a_gbps,256
+alewife_lrx_eco,bench_rate_a_payload_gbps,226.005
+alewife_lrx_eco,bench_rate_b_gbps,128
+alewife_lrx_eco,bench_rate_b_payload_gbps,112.366
+alewife_lrx_eco,cell_area_um2,10135.5
+alewife_lrx_eco,core_area_um2,74012.2
+alewife_lrx_eco,die_area_um2,76545.3
+alewife_lrx_eco,excepted_endpoints,4894
+alewife_lrx_eco,exceptions,25
+alewife_lrx_eco,hold_slack_ns,0.004935
+alewife_lrx_eco,max_delays_ns,0.9
+alewife_lrx_eco,period_ns,0.9412
+alewife_lrx_eco,power_mw,338.092
+alewife_lrx_eco,setup_slack_ns,0.031369
+alewife_lrx_eco,synth_cells,30844
+alewife_lrx_eco,timed_endpoints,110326
+alewife_lrx_eco,wire_length_um,432979
 lrx_port,bench_rate_a_gbps,256
 lrx_port,bench_rate_a_payload_gbps,225.728
 lrx_port,bench_rate_b_gbps,128
@@ -33,3 +50,20 @@ lrx_port,setup_slack_ns,0.121806
 lrx_port,synth_cells,17002
 lrx_port,timed_endpoints,29288
 lrx_port,wire_length_um,142963
+lrx_port_eco,bench_rate_a_gbps,256
+lrx_port_eco,bench_rate_a_payload_gbps,225.707
+lrx_port_eco,bench_rate_b_gbps,128
+lrx_port_eco,bench_rate_b_payload_gbps,112.366
+lrx_port_eco,cell_area_um2,3419.48
+lrx_port_eco,core_area_um2,5059.49
+lrx_port_eco,die_area_um2,5418.86
+lrx_port_eco,excepted_endpoints,488
+lrx_port_eco,exceptions,18
+lrx_port_eco,hold_slack_ns,0.013037
+lrx_port_eco,max_delays_ns,1.35
+lrx_port_eco,period_ns,1
+lrx_port_eco,power_mw,8.23253
+lrx_port_eco,setup_slack_ns,0.121722
+lrx_port_eco,synth_cells,17007
+lrx_port_eco,timed_endpoints,29288
+lrx_port_eco,wire_length_um,142965
