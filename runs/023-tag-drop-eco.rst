@@ -83,15 +83,19 @@ partition hold, FF          +13.0            +13.0
 top setup, SS               +31.4 / +31.4    +31.4 / +31.4
 top hold, FF / scan SS      +11.9 / +4.9     +11.9 / +4.9
 partition power, ``rate_a`` 9.77 mW          8.23 mW
-top power, ``rate_a``       347.2 mW         338.1 mW
+top power, ``rate_a``       347.2 mW         325.8 mW
 =========================== ================ ================
 
 The power figures fall because the sign-off activity run simulates the first
 2 us of the workload, and behind the 64 ns link more of that window is spent
 before the ports run at full rate. A first version of the ECO bench, which
 started its short port resets later, gave 9.77 mW and 269.0 mW, so the
-figures follow the stimulus, not the gate. The top's figure is an estimate on
-the SRAM's typical-only view.
+figures follow the stimulus, not the gate. The top's figure counts each
+partition at the power of the partition's own sign-off run. The top's group
+run here read the partition's first group run, made with the first bench, and
+recorded 338.1 mW, which the release run then missed by more than 2%
+(record 024). The top's figure is an estimate on the SRAM's typical-only
+view.
 
 Function
 --------

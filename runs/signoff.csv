@@ -28,7 +28,7 @@ alewife_lrx_eco,exceptions,25
 alewife_lrx_eco,hold_slack_ns,0.004935
 alewife_lrx_eco,max_delays_ns,0.9
 alewife_lrx_eco,period_ns,0.9412
-alewife_lrx_eco,power_mw,338.092
+alewife_lrx_eco,power_mw,325.795
 alewife_lrx_eco,setup_slack_ns,0.031369
 alewife_lrx_eco,synth_cells,30844
 alewife_lrx_eco,timed_endpoints,110326
