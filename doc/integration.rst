@@ -19,8 +19,8 @@ constraints corrected at ``qw_clk``, more rows between the partitions and
 the SRAMs, and the ring, reset and test pins moved up the west edge beside
 the egress band. The pins of the south and north edges did not move.
 Release 1.1 (commit 6cf6067, record 022) rebuilt the same layouts byte for
-byte and signed them off under ``--release``. Release 1.2 is release 1.1 with
-the tag drop ECO (below). Figures that rest on the SRAM's typical-only timing
+byte and signed them off under ``--release``. Release 1.2 (commit 50df3c3,
+record 024) is release 1.1 with the tag drop ECO (below). Figures that rest on the SRAM's typical-only timing
 and power view are marked as estimates.
 
 Changes in release 1.2

@@ -51,6 +51,9 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 022 release 1.1, --release      top       GDS, SIGNOFF PASS     +31.4     0        +11.4 (scan) 0        0   84.9% util.
 023 tag drop ECO, by group      partition ECO to GDS            +121.7    0        +13.0        0        0   1 cell added
 023 tag drop ECO, by group      top       views and GDS         +31.4     0        +11.4 (scan) 0        0   none changed
+024 release 1.2 at 1e3833f      top       ECO, SIGNOFF FAIL     +31.4     0        +11.4 (scan) 0        0   power record
+024 release 1.2, --release      partition ECO, SIGNOFF PASS     +121.7    0        +13.0        0        0   1 cell added
+024 release 1.2, --release      top       ECO, SIGNOFF PASS     +31.4     0        +11.4 (scan) 0        0   none changed
 === =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
