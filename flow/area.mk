@@ -6,6 +6,9 @@ AREA_LEVELS := lrx_port alewife_lrx
 AREA_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)
 AREA_alewife_lrx_LEFS = $(firstword $(wildcard $(LAYOUT_BUILD)/lrx_port/views/lrx_port.lef) $(PARTITION_LEF))
 
+# the top's area targets
+AREA_alewife_lrx_BARS := hold=8000 placed=57000 ties=200 channel_fill=85
+
 .PHONY: area $(addprefix area-,$(AREA_LEVELS))
 area: $(addprefix area-,$(AREA_LEVELS))
 $(addprefix area-,$(AREA_LEVELS)): area-%: $(BUILD)/checks/area_%.txt
@@ -13,7 +16,7 @@ $(addprefix area-,$(AREA_LEVELS)): area-%: $(BUILD)/checks/area_%.txt
 $(BUILD)/checks/area_%.txt: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/synth.v flow/common/cell_area.py
 	@mkdir -p $(@D)
 	@$(PYTHON) flow/common/cell_area.py --def $< --netlist $(LAYOUT_BUILD)/$*/synth.v --holds \
-	  $(foreach lef,$(AREA_LEFS) $(AREA_$*_LEFS),--lef $(lef)) > $@.new \
+	  $(foreach lef,$(AREA_LEFS) $(AREA_$*_LEFS),--lef $(lef)) $(foreach bar,$(AREA_$*_BARS),--bar $(bar)) > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -28,9 +31,16 @@ picture-port: $(LAYOUT_BUILD)/lrx_port/final.def flow/lrx_port/image.tcl
 	  $(OPENROAD) -gui -no_splash -exit flow/lrx_port/image.tcl > $(BUILD)/logs/picture_lrx_port.log 2>&1 \
 	  || { tail -5 $(BUILD)/logs/picture_lrx_port.log; exit 1; }
 
-# the area table must fail on a cell that fits no class
-check-cases: area-case
-.PHONY: area-case
+# the area table must fail on a cell that fits no class, and on a figure over its bar
+check-cases: area-case area-bar-case
+.PHONY: area-case area-bar-case
+area-bar-case:
+	@mkdir -p $(BUILD)/checks
+	@! $(PYTHON) flow/common/cell_area.py --def tests/cases/area_bar.def \
+	  --netlist tests/cases/area_unknown_cell.v --bar hold=0 $(foreach lef,$(AREA_LEFS),--lef $(lef)) \
+	  > $(BUILD)/checks/case_area_bar.txt \
+	  && tail -1 $(BUILD)/checks/case_area_bar.txt | grep '^FAIL: hold and delay cells 1 over 0$$'
+
 area-case:
 	@mkdir -p $(BUILD)/checks
 	@! $(PYTHON) flow/common/cell_area.py --def tests/cases/area_unknown_cell.def \

@@ -31,7 +31,7 @@ PHYSICAL = ("taps", "fill", "SRAMs", "partitions")
 FLOW_NAMES = (
     ("clock tree buffers", r"clkbuf_.*"),
     ("clock tree buffers", r"fclk_(trunk\d+_\d+|tap\d+|column\d+_(branch|leaf)\d+)"),
-    ("clock tree buffers", r"write_clock\d+_(leaf|west|east)\d*"),
+    ("clock tree buffers", r"write_clock\d+_(leaf|west|east|channel)\d*"),
     ("clock tree buffers", r"sram_(rclk|wclk)\d+_\d+"),
     ("clock tree buffers", r"scan_balance\d*"),
     ("clock tree buffers", r"(clock_mend|port_clock_delay)\d*"),
@@ -44,6 +44,10 @@ FLOW_NAMES = (
     ("logic", r"eco_.*"),
 )
 FLOW_PATTERNS = [(kind, re.compile(pattern)) for kind, pattern in FLOW_NAMES]
+
+# figures that --bar can hold to a limit
+BAR_FIGURES = {"hold": "hold and delay cells", "placed": "placed cells", "ties": "tie cells",
+               "channel_fill": "SRAM channel fill %"}
 
 MASTER_CLASSES = (
     ("taps", re.compile(r"TAPCELL_")),
@@ -68,7 +72,7 @@ def read_lef(paths):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "MACRO" or (words[0] == "SITE" and words[-1] != ";"):
                 macro = words[1]
             elif macro and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
@@ -96,6 +100,7 @@ def read_def(path, want_nets):
     units = None
     components = []
     nets = []
+    rows = []
     section = None
     entry = []
     with open(path) as handle:
@@ -106,6 +111,10 @@ def read_def(path, want_nets):
             if section is None:
                 if words[0] == "UNITS":
                     units = int(words[3])
+                elif words[0] == "ROW" and units:
+                    # ROW name site x y orient DO count BY 1 STEP step 0
+                    rows.append((words[2], int(words[3]) / units, int(words[4]) / units,
+                                 int(words[7]) * int(words[11]) / units))
                 elif words[0] == "COMPONENTS":
                     section = "components"
                 elif words[0] == "NETS" and want_nets:
@@ -136,7 +145,7 @@ def read_def(path, want_nets):
         raise SystemExit(f"{path}: no UNITS line")
     if not components:
         raise SystemExit(f"{path}: no COMPONENTS")
-    return components, nets
+    return components, nets, rows
 
 
 def classify(name, master, kinds, netlist, gate_names):
@@ -209,7 +218,7 @@ def hold_endpoints(components, nets, classes, directions):
     return counts
 
 
-def bands(components, classes, sizes):
+def block_edges(components, classes, sizes):
     edges = {}
     for name, master, location in components:
         kind = classes.get(name)
@@ -219,7 +228,41 @@ def bands(components, classes, sizes):
                 height = width
             low, high = edges.get(kind, (location[1], location[1] + height))
             edges[kind] = (min(low, location[1]), max(high, location[1] + height))
-    if set(edges) != {"SRAMs", "partitions"}:
+    return edges if set(edges) == {"SRAMs", "partitions"} else None
+
+
+# Share of the SRAM row's logic channel rows taken by cells other than fill, taps
+# included: the rows whose bottom lies within the SRAMs' height, and the cells whose
+# origin lies on them.
+def channel_fill(components, classes, sizes, rows):
+    edges = block_edges(components, classes, sizes)
+    if edges is None:
+        return None
+    low, high = edges["SRAMs"]
+    segments = []
+    area = 0.0
+    for site, x, y, width in rows:
+        if low <= y < high:
+            height = sizes[site][1]
+            segments.append((x, x + width, y))
+            area += width * height
+    if not segments:
+        raise SystemExit("no rows between the SRAMs")
+    used = 0.0
+    for name, master, location in components:
+        kind = classes.get(name)
+        if kind in ("fill", "SRAMs", "partitions", None) or not location:
+            continue
+        x, y = location[0], location[1]
+        if any(left <= x < right and abs(y - bottom) < 1e-6 for left, right, bottom in segments):
+            width, height = sizes[master]
+            used += width * height
+    return 100.0 * used / area, used, area
+
+
+def bands(components, classes, sizes):
+    edges = block_edges(components, classes, sizes)
+    if edges is None:
         return None
     counts = collections.Counter()
     for name, master, location in components:
@@ -248,13 +291,21 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--holds", action="store_true", help="also count hold cells by the endpoints that they delay and the rows that they sit in")
+    parser.add_argument("--bar", action="append", default=[], metavar="FIGURE=LIMIT",
+                        help="fail above the limit: hold, placed, ties or channel_fill (percent)")
     args = parser.parse_args()
+    bars = {}
+    for bar in args.bar:
+        key, _, limit = bar.rpartition("=")
+        if key not in BAR_FIGURES:
+            raise SystemExit(f"unknown figure in --bar {bar}, one of {' '.join(BAR_FIGURES)}")
+        bars[BAR_FIGURES[key]] = float(limit)
 
     sizes, kinds, directions = read_lef(args.lef)
     netlist = read_netlist(args.netlist)
     if not netlist:
         raise SystemExit(f"{args.netlist}: no instances")
-    components, nets = read_def(args.def_file, args.holds)
+    components, nets, rows = read_def(args.def_file, args.holds)
 
     gate_names = {name for name, master, location in components if name in netlist and master.startswith("ICG")}
     counts = collections.Counter()
@@ -302,8 +353,26 @@ def main():
             print("FAIL: hold cells not traced")
             sys.exit(1)
 
+    figures = dict(counts)
+    figures["placed cells"] = placed
+    if "SRAM channel fill %" in bars:
+        fill = channel_fill(components, classes, sizes, rows)
+        if fill is None:
+            print("FAIL: no SRAM row to measure the channel fill in")
+            sys.exit(1)
+        figures["SRAM channel fill %"] = round(fill[0], 1)
+        print(f"SRAM logic channel rows: {fill[1]:.2f} of {fill[2]:.2f} um2 taken by cells and taps, {fill[0]:.1f}%")
+    over = []
+    for figure, limit in bars.items():
+        print(f"bar: {figure} {figures.get(figure, 0):g}, at most {limit:g}")
+        if figures.get(figure, 0) > limit:
+            over.append(f"{figure} {figures.get(figure, 0):g} over {limit:g}")
+
     if counts["other"]:
         print(f"FAIL: {counts['other']} cells fit no class")
+        sys.exit(1)
+    if over:
+        print(f"FAIL: {', '.join(over)}")
         sys.exit(1)
     print(f"PASS: {placed} placed cells in {sum(1 for kind in CLASSES if counts[kind])} classes")
 
