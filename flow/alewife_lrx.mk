@@ -36,6 +36,7 @@ TOP_scan_swap_INPUTS = flow/common/scan.tcl
 TOP_place_INPUTS = $(PARTITION_LIBS) $(TOP_SDC) $(TOP_SDC_DEPS) flow/common/power.tcl
 TOP_scan_stitch_INPUTS = $(PARTITION_LIBS) $(TOP_SDC) $(TOP_SDC_DEPS) flow/common/scan.tcl $(TOP_SCRIPTS)/clocks.tcl
 TOP_cts_INPUTS = $(PARTITION_LIBS) $(PARTITION_ARRIVALS) $(TOP_SDC) $(TOP_SDC_DEPS) $(TOP_SCRIPTS)/clocks.tcl $(TOP_SCRIPTS)/modes.tcl
+TOP_scan_order_INPUTS = $(PARTITION_LIBS) flow/common/scan.tcl $(TOP_SCRIPTS)/clocks.tcl
 TOP_repair_INPUTS = $(PARTITION_CORNER_LIBS) $(TOP_SDC) $(TOP_SDC_DEPS) $(TOP_SCRIPTS)/clocks.tcl $(TOP_SCRIPTS)/modes.tcl
 TOP_route_INPUTS = $(TOP_repair_INPUTS)
 TOP_finish_INPUTS = $(TOP_repair_INPUTS) $(PARTITION_ARRIVALS)
@@ -48,7 +49,8 @@ $(eval $(call top_stage,scan_swap,floorplan))
 $(eval $(call top_stage,place,scan_swap))
 $(eval $(call top_stage,scan_stitch,place))
 $(eval $(call top_stage,cts,scan_stitch))
-$(eval $(call top_stage,repair,cts))
+$(eval $(call top_stage,scan_order,cts))
+$(eval $(call top_stage,repair,scan_order))
 $(eval $(call top_stage,route,repair))
 $(eval $(call top_stage,eco,route))
 $(eval $(call top_stage,finish,eco))
@@ -95,8 +97,8 @@ check-clocks-top: $(TOP_BUILD)/finish.odb
 	$(call check_result,clocks_top,$(PYTHON) scripts/top_clocks.py $(wildcard $(TOP_BUILD)/reports/final_clocks_*.txt) \
 	  --fabric-skew $(TOP_FABRIC_SKEW_PS) --fabric-insertion $(TOP_FABRIC_INSERTION_PS) --write-offset $(TOP_WRITE_OFFSET_PS))
 
-check-chains-top: $(TOP_BUILD)/scan_stitch.odb
-	$(call check_result,chains_top,$(PYTHON) scripts/top_chains.py $(TOP_BUILD)/scan_chains.txt --count 8 --partitions 8)
+check-chains-top: $(TOP_BUILD)/scan_order.odb
+	$(call check_result,chains_top,$(PYTHON) scripts/top_chains.py $(TOP_BUILD)/scan_order_chains.txt --count 8 --partitions 8)
 
 TOP_SLVT_PERCENT := 28
 check-vt-top: $(TOP_BUILD)/final.v
@@ -131,3 +133,27 @@ case-floorplan-top: $(TOP_BUILD)/final.def
 TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 signoff-top-layout: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(TOP_LAYOUT_CHECKS) --out $(BUILD)/signoff/$(TOP)_layout
+
+# hold endpoints by class on the database that hold repair starts from, with the worst
+# and the median path of each class at both repair corners
+HOLD_CAUSES_STAGE ?= scan_order
+.PHONY: hold-causes-top
+hold-causes-top: $(TOP_BUILD)/reports/hold_causes.txt
+$(TOP_BUILD)/reports/hold_causes.txt: $(TOP_BUILD)/$(HOLD_CAUSES_STAGE).odb $(TOP_SCRIPTS)/hold_causes.tcl $(TOP_repair_INPUTS)
+	@$(TOP_STAGE_ENV) CAUSES_STAGE=$(HOLD_CAUSES_STAGE) CAUSES_OUT=$@.new \
+	  $(call layout_session,$(TOP_SCRIPTS)/hold_causes.tcl,$(TOP_BUILD)/logs/hold_causes.log)
+	@mv $@.new $@
+	@sed -n '1,/^$$/p;/^scene/,/^$$/p' $@
+
+# hold slack of the routed top with the repair's placement estimate against sign-off's
+# extraction, at each repair corner: sign-off's parasitics of the run in GAP_RUN, or the
+# file named by GAP_SPEF
+GAP_RUN ?= $(BUILD)/signoff/$(TOP)
+GAP_SPEF ?= $(GAP_RUN)/parasitics
+.PHONY: hold-gap-top
+hold-gap-top: $(foreach corner,slow fast,$(TOP_BUILD)/reports/hold_gap_$(corner).txt)
+$(TOP_BUILD)/reports/hold_gap_%.txt: $(TOP_BUILD)/finish.odb $(TOP_SCRIPTS)/hold_gap.tcl
+	@$(TOP_STAGE_ENV) GAP_STAGE=finish GAP_SPEF_DIR=$(GAP_SPEF) GAP_CORNER=$* GAP_OUT=$@.new \
+	  $(call layout_session,$(TOP_SCRIPTS)/hold_gap.tcl,$(TOP_BUILD)/logs/hold_gap_$*.log)
+	@mv $@.new $@
+	@cat $@

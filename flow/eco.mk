@@ -79,7 +79,7 @@ eco-port: $(ECO_PORT)/finish.odb $(ECO_PORT)/synth.v $(ECO_PORT)/scan_chains.txt
 # top: the routed database of the release, finished again with the ECO partition's views
 $(ECO_TOP)/eco.odb: $(TOP_BUILD)/finish.odb
 	@mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs
-	cp $(TOP_BUILD)/eco.odb $(TOP_BUILD)/synth.v $(TOP_BUILD)/scan_chains.txt $(ECO_TOP)/
+	cp $(TOP_BUILD)/eco.odb $(TOP_BUILD)/synth.v $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/scan_order_chains.txt $(ECO_TOP)/
 	cp $(TOP_BUILD)/reports/*.txt $(ECO_TOP)/reports/
 
 eco-top: $(ECO_TOP)/eco.odb eco-port

@@ -177,6 +177,8 @@ foreach inst [$block getInsts] {
 # by about two buffers. Only buffers beside the pin load qw_clk, so that the
 # partition's own driver sees a short net. A root buffer in each of the two SRAM
 # channels feeds a gate or leaf buffer for each cluster of the write stage there.
+# A later write stage would hold its data at the SRAM pins with fewer delay cells, but
+# the partition's data and the neighbor outputs, which count from it, then need more.
 # A buffer for each facing pair of SRAMs runs straight to their write clocks, ahead of
 # the registers that launch the write data, so that these keep their hold time at the
 # SRAM with few or no delay cells.
@@ -394,6 +396,29 @@ foreach root [list $fabric_clock_root $ring_clock_root] {
     [$mux getName] $stages $mean $target]
 }
 set_mode [lindex $modes 0]
+
+# clock nets typed as clocks
+# Nets made by buffer insertion are signal nets, and the estimate prices those on the
+# signal layers' mean, about twice the resistance of the clock layers that the router
+# gives them. The SRAM write clocks' nets then took 95 ps at FF in the repair's estimate
+# against 49 ps once routed, and hold repair delayed every write pin.
+set clock_roots [list [driven_net $fabric_clock_root] [driven_net $ring_clock_root]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {fclk rclk scan_clk} || [string match pclk_* [$bterm getName]]} {
+    lappend clock_roots [$bterm getNet]
+  }
+}
+set clock_roots [concat $clock_roots [dict values $write_nets]]
+set typed 0
+foreach root $clock_roots {
+  foreach net [dict get [clock_network $root] nets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr typed
+    }
+  }
+}
+puts "clock nets typed as clocks: $typed"
 
 # legalize
 detailed_placement

@@ -3,54 +3,25 @@ source [file join [file dirname [info script]] settings.tcl]
 # design
 read_db $results/route.odb
 set block [ord::get_db_block]
-set db [ord::get_db]
 
-# fclk trunk and taps in the low threshold voltage
-# The new master must have the old one's size and pins, so that no wire moves. The
-# trunk is kept from repairs, and is released only for the swap.
-set swapped {}
+# fclk trunk and taps
+# The repair stage gave them the low threshold voltage. Nothing is changed here, but the
+# stage fails if a later stage has put another master in their place.
+set checked 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set chosen 0
-  foreach pattern $eco_fast_clock_cells {
-    if {[string match $pattern $name]} {
-      set chosen 1
+  foreach pattern $fast_clock_cells {
+    if {[string match $pattern [$inst getName]]} {
+      if {![string match *$fast_flavor [[$inst getMaster] getName]]} {
+        error "[$inst getName] is [[$inst getMaster] getName], not of the flavor $fast_flavor"
+      }
+      incr checked
     }
   }
-  if {!$chosen} {
-    continue
-  }
-  set master [$inst getMaster]
-  if {![regsub {_[A-Z]+$} [$master getName] $eco_fast_flavor new_name]} {
-    error "$name: no flavor in [$master getName]"
-  }
-  set new_master [$db findMaster $new_name]
-  if {$new_master eq "NULL"} {
-    error "$name: no master $new_name"
-  }
-  if {[$new_master getWidth] != [$master getWidth] || [$new_master getHeight] != [$master getHeight]} {
-    error "$name: $new_name differs in size from [$master getName]"
-  }
-  foreach mterm [$master getMTerms] {
-    if {[$new_master findMTerm [$mterm getName]] eq "NULL"} {
-      error "$name: $new_name has no pin [$mterm getName]"
-    }
-  }
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  if {![$inst swapMaster $new_master]} {
-    error "$name: swap to $new_name refused"
-  }
-  $inst setDoNotTouch $kept
-  lappend swapped "$name $new_name"
 }
-if {![llength $swapped]} {
-  error "no cell matches $eco_fast_clock_cells"
+if {!$checked} {
+  error "no cell matches $fast_clock_cells"
 }
-puts "fclk cells swapped: [llength $swapped]"
-foreach entry $swapped {
-  puts "  $entry"
-}
+puts "fclk cells of the flavor $fast_flavor: $checked"
 
 # results
 write_db $results/eco.odb

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/clocks.tcl
 
 # design
 read_db $results/scan_swap.odb
@@ -63,6 +64,91 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# shared tie cells
+# Synthesis leaves one tie cell of each kind for the whole top, and repair would give
+# every tied pin its own, over 2,000 of them along the SRAMs' mask pins. Instead the tied
+# pins are grouped by place, a group in a strip of the given width and at most the given
+# count of pins within the given span, and each group gets one tie cell in its middle.
+# The nets are kept from repair, so that it does not split them again.
+proc share_ties {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set old_cells {}
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+      lappend old_cells $inst
+      foreach iterm [[[lindex [$inst getITerms] 0] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+    }
+  }
+  foreach inst $old_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        foreach load [$net getITerms] {
+          $load disconnect
+        }
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  set step [ord::microns_to_dbu $::tie_span]
+  set keyed {}
+  foreach iterm $loads {
+    lassign [iterm_location $iterm] x y
+    lappend keyed [list [expr {$x / $step}] $y $x $iterm]
+  }
+  set groups {}
+  set group {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lassign $item strip y x iterm
+    if {[llength $group] && ([llength $group] >= $::tie_fanout || $strip != $group_strip || $y - $group_y > $step)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set group_strip $strip
+      set group_y $y
+    }
+    lappend group [list $x $y $iterm]
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  set index 0
+  set nets {}
+  foreach group $groups {
+    set name tie_[string tolower [string range $master_name 3 4]][incr index]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        [$inst findITerm [$mterm getName]] connect $net
+      }
+    }
+    foreach entry $group {
+      [lindex $entry 2] connect $net
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend nets ${name}_net
+  }
+  puts "tie cells $master_name: [llength $loads] pins on [llength $groups] cells, [llength $old_cells] before"
+  return $nets
+}
+set tie_nets {}
+foreach master $tie_cells {
+  lappend tie_nets {*}[share_ties $master]
+}
+set_dont_touch [get_nets $tie_nets]
 estimate_parasitics -placement
 repair_design
 detailed_placement

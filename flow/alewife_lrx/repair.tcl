@@ -3,13 +3,63 @@ source $flow_dir/clocks.tcl
 source $flow_dir/modes.tcl
 
 # design
-read_db $results/cts.odb
+read_db $results/scan_order.odb
 read_corner_libs [corner_libs slow]
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# fclk trunk and taps in the low threshold voltage
+# The swap comes before repair, so that hold is repaired on the clocks as they will be.
+# Made after the route, it moved every fclk register 37 ps earlier at FF and left scan
+# inputs behind fabric flip-flops short of hold. The new master must have the old one's
+# size and pins. The trunk is kept from repairs, and is released only for the swap.
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set chosen 0
+  foreach pattern $fast_clock_cells {
+    if {[string match $pattern $name]} {
+      set chosen 1
+    }
+  }
+  if {!$chosen} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {![regsub {_[A-Z]+$} [$master getName] $fast_flavor new_name]} {
+    error "$name: no flavor in [$master getName]"
+  }
+  set new_master [$db findMaster $new_name]
+  if {$new_master eq "NULL"} {
+    error "$name: no master $new_name"
+  }
+  if {[$new_master getWidth] != [$master getWidth] || [$new_master getHeight] != [$master getHeight]} {
+    error "$name: $new_name differs in size from [$master getName]"
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$new_master findMTerm [$mterm getName]] eq "NULL"} {
+      error "$name: $new_name has no pin [$mterm getName]"
+    }
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {![$inst swapMaster $new_master]} {
+    error "$name: swap to $new_name refused"
+  }
+  $inst setDoNotTouch $kept
+  lappend swapped "$name $new_name"
+}
+if {![llength $swapped]} {
+  error "no cell matches $fast_clock_cells"
+}
+puts "fclk cells swapped: [llength $swapped]"
+foreach entry $swapped {
+  puts "  $entry"
+}
 
 # clock networks kept
 # The trees are built by hand or by the tree builder with a skew limit; repairs leave
@@ -86,7 +136,9 @@ if {$buffered} {
 # setup, then hold in every mode at both corners
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
+if {"repair" in $hold_repair_stages} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
+}
 
 # legalize
 detailed_placement

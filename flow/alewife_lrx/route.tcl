@@ -49,6 +49,21 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_scenes $modes $repair_corners $reports/route_global_repaired.txt
 
+# hold slack of the ends near the margin on global routes, to compare with extraction
+set handle [open $reports/route_hold_ends.tsv w]
+foreach corner $repair_corners {
+  foreach mode $modes {
+    with_output_to_variable text [list report_checks -scenes ${mode}_$corner -path_delay min \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 40 -format end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+) \([^)]+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> name slack]} {
+        puts $handle "${mode}_$corner\t$name\t$slack"
+      }
+    }
+  }
+}
+close $handle
+
 # antennas
 set antennas [check_antennas -report_file $reports/route_antennas_global.txt]
 puts "antennas on global routes: $antennas"

@@ -92,7 +92,18 @@ set static_ports {scan_en test_mode}
 
 # placement
 set place_density 0.55
-set dont_use_cells $::env(KIT_DONT_USE)
+set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set tie_fanout 16
+set tie_span 12.0
+
+# cells that the layout stages must not use
+# The kit's hold cells are free for hold repair. Flip-flops, clock gates and latches
+# belong to the RTL's wrappers and the scan swap, and DFFHQx4 and DFFLQx4 have no scan
+# twin. The weak logic sizes (xp2 to xp75 and x1p5) stay barred as in synthesis. The
+# router left an M1 corner-spacing marker at the same place in 18 copies of HB4xp67 and
+# in no other cell, so it is barred too.
+set dont_use_cells {SDF* ICG* DFF* DHL* DLL* *xp2_* *xp25_* *xp33_* *xp5_* *xp75_* *x1p5_*
+  INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* HB4xp67*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set port_logic_pattern {^u_queue(\d+)\.}
@@ -132,17 +143,27 @@ set scan_balance_step 20
 # arrival, where the PCS inputs and the neighbor outputs miss hold about equally.
 set scan_balance_offset 45
 set scan_balance_limit 30
-set tree_stages {cts repair route eco finish}
+set tree_stages {cts scan_order repair route eco finish}
 
 # repair
 # Hold is repaired at the slow and the fast corner in every mode, shift paths
-# included, with a margin for the change from estimated to extracted wires.
+# included, with a margin for the change from estimated to extracted wires. The
+# placement estimate was up to 15.5 ps optimistic against sign-off's extraction at
+# the hold ends of the routed top of release 1.2 (FF, scan shift).
 set repair_corners {slow fast}
 set setup_margin 20
-set hold_margin 15
+set hold_margin 16
+set hold_repair_stages {repair route}
 set hold_buffer_percent 30
 set slew_margin 20
 set port_buffer BUFx2_ASAP7_75t_R
+
+# The fclk trunk and taps take the kit's low threshold voltage at the start of repair,
+# after the scan clock has been balanced. Both flavors of a cell share one layout. At the
+# tree stage the same swap moved the scan clock's balance, and with it hold repair, and
+# the route no longer closed.
+set fast_clock_cells {fclk_trunk* fclk_tap*}
+set fast_flavor _L
 
 # route
 set route_bottom_layer M1
@@ -150,13 +171,6 @@ set route_top_layer M7
 set sram_pin_via_layer V4
 set sram_pin_reach 0.2
 
-# eco
-# The fclk trunk and taps take the kit's low threshold voltage once the top is routed.
-# Both flavors of a cell share one layout, so the routed wiring stays as it is. At the
-# tree stage the same swap moved the scan clock's balance, and with it hold repair, and
-# the route no longer closed.
-set eco_fast_clock_cells {fclk_trunk* fclk_tap*}
-set eco_fast_flavor _L
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
