@@ -137,7 +137,9 @@ if {$buffered} {
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 if {"repair" in $hold_repair_stages} {
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
+  set_dont_use $hold_cells
 }
 
 # legalize

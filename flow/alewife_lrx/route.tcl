@@ -41,7 +41,9 @@ report_scenes $modes $repair_corners $reports/route_global.txt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
+set_dont_use $hold_cells
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt

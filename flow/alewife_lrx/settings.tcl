@@ -97,13 +97,16 @@ set tie_fanout 16
 set tie_span 12.0
 
 # cells that the layout stages must not use
-# The kit's hold cells are free for hold repair. Flip-flops, clock gates and latches
-# belong to the RTL's wrappers and the scan swap, and DFFHQx4 and DFFLQx4 have no scan
-# twin. The weak logic sizes (xp2 to xp75 and x1p5) stay barred as in synthesis. The
-# router left an M1 corner-spacing marker at the same place in 18 copies of HB4xp67 and
-# in no other cell, so it is barred too.
-set dont_use_cells {SDF* ICG* DFF* DHL* DLL* *xp2_* *xp25_* *xp33_* *xp5_* *xp75_* *x1p5_*
-  INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* HB4xp67*}
+# The kit's hold cells serve hold repair alone, which lifts them from this list. Taken
+# as buffers by slew repair, HB1xp67 drove the scan enables of a port's write-stage
+# clock gates with 465 ps of slew. HB4xp67 left an M1 corner-spacing marker at the same
+# place in 18 of its copies and in no other cell, so hold repair does without it.
+# Flip-flops, clock gates and latches belong to the RTL's wrappers and the scan swap,
+# and DFFHQx4 and DFFLQx4 have no scan twin. The weak logic sizes (xp2 to xp75 and
+# x1p5) stay barred as in synthesis.
+set hold_cells {HB1xp67* HB2xp67* HB3xp67*}
+set dont_use_cells {SDF* ICG* DFF* DHL* DLL* HB* *xp2_* *xp25_* *xp33_* *xp5_* *xp75_* *x1p5_*
+  INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set port_logic_pattern {^u_queue(\d+)\.}
@@ -166,7 +169,9 @@ set fast_clock_cells {fclk_trunk* fclk_tap*}
 set fast_flavor _L
 
 # route
-set route_bottom_layer M1
+# Signal wires start on M2, as in the partition and the kit's own flow. With M1 open
+# to the router, a jog on M1 inside a buffer's pin broke V0.M1.AUX.3 (record 025).
+set route_bottom_layer M2
 set route_top_layer M7
 set sram_pin_via_layer V4
 set sram_pin_reach 0.2
