@@ -11,15 +11,11 @@ AREA_alewife_lrx_BARS := hold=8000 placed=57000 ties=200 channel_fill=85
 
 .PHONY: area $(addprefix area-,$(AREA_LEVELS))
 area: $(addprefix area-,$(AREA_LEVELS))
-$(addprefix area-,$(AREA_LEVELS)): area-%: $(BUILD)/checks/area_%.txt
-
-$(BUILD)/checks/area_%.txt: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/synth.v flow/common/cell_area.py
-	@mkdir -p $(@D)
-	@$(PYTHON) flow/common/cell_area.py --def $< --netlist $(LAYOUT_BUILD)/$*/synth.v --holds \
-	  $(foreach lef,$(AREA_LEFS) $(AREA_$*_LEFS),--lef $(lef)) $(foreach bar,$(AREA_$*_BARS),--bar $(bar)) > $@.new \
-	  || { cat $@.new; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-	@cat $@
+# The table is made again on every call, so that a failing bar is never taken for a
+# table that is up to date.
+$(addprefix area-,$(AREA_LEVELS)): area-%: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/synth.v flow/common/cell_area.py
+	$(call check_result,area_$*,$(PYTHON) flow/common/cell_area.py --def $< --netlist $(LAYOUT_BUILD)/$*/synth.v --holds \
+	  $(foreach lef,$(AREA_LEFS) $(AREA_$*_LEFS),--lef $(lef)) $(foreach bar,$(AREA_$*_BARS),--bar $(bar)))
 
 # pictures of the routed partition and top
 PORT_PICTURE := doc/images/lrx_port_routed.png

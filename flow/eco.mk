@@ -36,7 +36,7 @@ eco-sources: $(ECO_SOURCES)/rtl/lrx_port.f
 # made again there.
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) lrx_port_FILES=$(ECO_SOURCES)/rtl/lrx_port.f \
   CHECK_PORT_RTL=$(ECO_SOURCES)/rtl/lrx_port.f CHECK_TOP_RTL=$(ECO_SOURCES)/rtl/alewife_lrx.f \
-  -o $(ECO_PORT)/finish.odb -o $(ECO_TOP)/eco.odb -o $(ECO_TOP)/scan_stitch.odb -o $(ECO_TOP)/synth.v
+  -o $(ECO_PORT)/finish.odb -o $(ECO_TOP)/eco.odb -o $(ECO_TOP)/scan_stitch.odb -o $(ECO_TOP)/scan_order.odb -o $(ECO_TOP)/synth.v
 
 # patched RTL synthesized again, which the ECO netlist is proved equal to
 $(ECO_PORT)/synth.v: $(ECO_SOURCES)/rtl/lrx_port.f FORCE

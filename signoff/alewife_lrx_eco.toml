@@ -7,7 +7,7 @@ synth = "build/alewife_lrx/synth.v"
 def = "build/eco/alewife_lrx/final.def"
 gds = "build/eco/alewife_lrx/final.gds"
 
-# the routed top of release 1.1 with the ECO partition
+# the routed top of the release with the ECO partition
 # Target: nothing of the top's own layout changes, so no cell, wire or via moves and no
 # hold cell is added. Its netlist holds the partitions as blocks, so it is the release's.
 # The start is the release's routed top before its finishing stage, which the ECO runs
