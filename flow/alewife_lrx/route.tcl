@@ -83,13 +83,13 @@ proc router_markers {file_name} {
 
 # detailed route
 # Over the partitions only M6 and M7 are free: their views block M1 to M5.
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+detailed_route -bottom_routing_layer $signal_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $reports/route_drc.rpt -verbose 1
 set markers [router_markers $reports/route_drc.rpt]
 
 # A second call goes on from the wires that stand and clears most of what is left.
 if {$markers > 0} {
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  detailed_route -bottom_routing_layer $signal_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $reports/route_drc.rpt -verbose 1
   set markers [router_markers $reports/route_drc.rpt]
 }

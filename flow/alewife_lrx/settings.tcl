@@ -169,9 +169,11 @@ set fast_clock_cells {fclk_trunk* fclk_tap*}
 set fast_flavor _L
 
 # route
-# Signal wires start on M2, as in the partition and the kit's own flow. With M1 open
-# to the router, a jog on M1 inside a buffer's pin broke V0.M1.AUX.3 (record 025).
-set route_bottom_layer M2
+# The top's wiring may use M1 to M7, but the router's signal wires start on M2, as in
+# the partition and the kit's own flow. With M1 open to the router, a jog on M1 inside
+# a buffer's pin broke V0.M1.AUX.3 (record 025).
+set route_bottom_layer M1
+set signal_bottom_layer M2
 set route_top_layer M7
 set sram_pin_via_layer V4
 set sram_pin_reach 0.2
