@@ -203,6 +203,34 @@ def grounded(line, pins):
     return line
 
 
+def internal(partition_net, joined):
+    """The coupling lines of a partition net to another partition net of the same
+    instance that the join puts on the same top net. Both ends then lie on one net,
+    so the capacitance loads neither and is left out."""
+    found = []
+    for line in partition_net.cap:
+        words = line.split()
+        if len(words) != 4:
+            continue
+        for node in words[1:3]:
+            number, suffix = split_node(node)
+            if number is not None and f"*{number}" != partition_net.name and f"*{number}" in joined:
+                found.append(line)
+                break
+    return found
+
+
+def joined_nets(join, top_name):
+    """For each instance, the names of the partition nets behind the pins that one top
+    net meets."""
+    nets = {}
+    for instance, pin in join.meets.get(top_name, []):
+        partition_net = join.port_net.get(pin)
+        if partition_net is not None:
+            nets.setdefault(instance, set()).add(partition_net.name)
+    return nets
+
+
 def write(top, partition, join, out):
     def net(name, total, conn, caps, resistors):
         out.write(f"\n*D_NET {name} {total:.6g}\n*CONN\n")
@@ -214,7 +242,7 @@ def write(top, partition, join, out):
             out.writelines(f"{number} {line}\n" for number, line in enumerate(resistors, 1))
         out.write("*END\n")
 
-    def inside(instance, partition_net):
+    def inside(instance, partition_net, skipped=()):
         rename = lambda node: join.partition_node(instance, node)
         conn, pins = [], set()
         for line in partition_net.conn:
@@ -222,7 +250,7 @@ def write(top, partition, join, out):
             if words[0] == "*I":
                 conn.append(" ".join([words[0], rename(words[1])] + words[2:]))
                 pins.add(words[1])
-        caps = partition_net.cap
+        caps = [line for line in partition_net.cap if line not in skipped]
         if (instance, partition_net.name) in join.moved:
             caps = [grounded(line, pins) for line in caps]
         return conn, renamed(caps, rename), renamed(partition_net.res, rename)
@@ -242,14 +270,16 @@ def write(top, partition, join, out):
         caps = renamed(top_net.cap, join.top_node)
         resistors = renamed(top_net.res, join.top_node)
         total = top_net.total
+        joined = joined_nets(join, top_net.name)
         for instance, pin in join.meets.get(top_net.name, []):
             partition_net = join.port_net.get(pin)
             if partition_net is not None:
-                more = inside(instance, partition_net)
+                skipped = internal(partition_net, joined[instance])
+                more = inside(instance, partition_net, skipped)
                 conn += more[0]
                 caps += more[1]
                 resistors += more[2]
-                total += partition_net.total
+                total += partition_net.total - sum(float(line.split()[3]) for line in skipped)
         net(top_net.name, total, conn, caps, resistors)
 
     # the partition's other nets in every instance
@@ -261,12 +291,18 @@ def write(top, partition, join, out):
 
 def boundary(top, join, out):
     """One line for each top net at a partition pin: its name, the top's total and
-    the partition nets' total in fF as each level's own file gives them, the number
+    the partition nets' total in fF as each level's own file gives them, less the
+    couplings between partition nets that the join puts on one top net, the number
     of its partition pins without a partition net, and those pins."""
     unit = {"1 PF": 1e3, "1 FF": 1.0}[top.setting("*C_UNIT")]
     for name, pins in join.meets.items():
         inside = [join.port_net.get(pin) for instance, pin in pins]
-        partition_total = sum(net.total for net in inside if net is not None)
+        joined = joined_nets(join, name)
+        partition_total = 0.0
+        for (instance, pin), net in zip(pins, inside):
+            if net is not None:
+                skipped = internal(net, joined[instance])
+                partition_total += net.total - sum(float(line.split()[3]) for line in skipped)
         paths = [f"{join.instances[instance]}/{pin}" for instance, pin in pins]
         out.write(f"{top.names[int(name[1:])]}\t{top.nets[name].total * unit:.9g}\t{partition_total * unit:.9g}\t"
                   f"{inside.count(None)}\t{' '.join(paths)}\n")
