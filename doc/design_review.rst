@@ -189,3 +189,42 @@ E7    minor    A neighbor may send a word with                The neighbor sends
                arrives after the reset and ends the restart
                early.
 ===== ======== ============================================== ================================================ ==================================
+
+Top hold repair
+---------------
+
+The area recovery of release 1.3 changed the top's clock plan and its hold
+strategy. A reviewer who had no part in it worked a rate switch with the SRAM
+write clocks, scan shift at SS and FF, the fast corner with the SRAM's
+typical-only view and the worst write path in rate A at SS. The rate switch
+held (the port is in reset while the clocks change, and the write stage and the
+SRAMs share ``qw_clk``), and so did the write path's setup (about 640 ps in
+rate A at SS).
+
+===== ======== ============================================== ================================================ ==================================
+Id    Severity Failing case                                   Fix                                              Test or run
+===== ======== ============================================== ================================================ ==================================
+H1    serious  A draft dropped the hold check on the D pins   The exception is taken out. The shift            route of record 025, sign-off of
+               of the 216 synchronizer first stages in scan   constraints keep the hold check on every D pin,  the top in ``scan_shift`` at SS
+               shift. In a capture cycle (``test_mode`` high, which stands in for capture, and hold repair     and FF
+               ``scan_en`` low) the write stage launches      pads those pins again.
+               about 200 ps ahead of the fabric's flip-flops,
+               so a changed write pointer bit reaches its
+               first stage 110 to 130 ps before the same edge
+               captures it.
+H2    serious  The plan said the SRAM write clocks lead the   The plan gives the arrivals as measured and the  ``make hold-causes-top`` (record
+               write stage by one buffer. The write-data      delay that remains at the write-data pins. A     025), open item ``top_hold_cells``
+               registers hang off clock gates, as deep as the tree that narrows the write stage's spread is
+               SRAM clock's buffer and net, and at FF the     left for a later release.
+               worst one launches 16 ps before its SRAM
+               clock, so 2,039 of 2,048 write-data pins still
+               need delay.
+H3    minor    The hold margin of 15 ps was called the        The margin is 16 ps. Ends at SRAM pins are       ``make hold-gap-top`` on the
+               largest error measured, but the worst end in   marked as estimates.                             routed top of record 025
+               scan shift was 15.5 ps optimistic. The SRAM's
+               hold time gets no derate.
+H4    minor    The plan still said that the top's hold cells  Both statements name the release they describe.  ``make area`` (record 025)
+               are buffers because the don't-use list bars
+               every ``xp`` cell, and that every tied pin has
+               its own tie cell.
+===== ======== ============================================== ================================================ ==================================

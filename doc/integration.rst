@@ -20,8 +20,30 @@ the SRAMs, and the ring, reset and test pins moved up the west edge beside
 the egress band. The pins of the south and north edges did not move.
 Release 1.1 (commit 6cf6067, record 022) rebuilt the same layouts byte for
 byte and signed them off under ``--release``. Release 1.2 (commit 50df3c3,
-record 024) is release 1.1 with the tag drop ECO (below). Figures that rest on the SRAM's typical-only timing
-and power view are marked as estimates.
+record 024) is release 1.1 with the tag drop ECO (below). Release 1.3 builds
+the top's own layout again with fewer hold, delay and tie cells (below), and
+the top's clock, power and timing figures name record 025. Figures that rest
+on the SRAM's typical-only timing and power view are marked as estimates.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is release 1.2 with the top's own layout built again to recover
+area (``plan.rst``, Hold timing at the top, and record 025). The partition,
+its tag drop ECO and every pin are those of release 1.2. For the chip this
+changes the following.
+
+* The pins, the abstract (LEF) and the outline of both levels are unchanged.
+  The top places 55,847 cells of its own where release 1.2 placed 69,356,
+  most of the difference in hold and delay cells and tie cells.
+* The scan chains run through the same flip-flops in the same eight chains,
+  but the top's flip-flops are ordered anew within each clock domain by
+  clock leaf. Test patterns must be generated from this release's chain list
+  (``build/alewife_lrx/scan_order_chains.txt``, or the hand-off netlist).
+* The ``fclk`` trunk and taps take the low threshold voltage before hold
+  repair instead of after the route. The clock arrivals below are this
+  release's.
+* The top's timing views and power figures are rebuilt from the new layout.
 
 Changes in release 1.2
 ----------------------
@@ -221,23 +243,24 @@ on the far side of a budgeted port at the pin arrival plus the insertion
 below. A difference between the two shortens the budget of either the inputs
 or the outputs. The references are port K's write-stage registers for the
 ``pcs_`` and ``nbr_`` pins, the egress registers for ``eg_`` and the top's
-ring node for ``ring_``. Sign-off gives these mean arrivals (record 021):
+ring node for ``ring_``. Sign-off gives these mean arrivals (record 025):
 
 ============ ============== ======================= ============== ============== ===
 Clock        Mode           Reference registers     SS mean (ps)   FF mean (ps)   Run
 ============ ============== ======================= ============== ============== ===
-``fclk``     rate modes     at ``eg_`` pins (2,200) 265.4          158.2          021
-``pclk_aK``  ``rate_a``     port K's write stage    368.0 to 369.5 212.6 to 213.6 021
-``pclk_bK``  ``rate_b``     port K's write stage    365.6 to 367.3 211.2 to 212.2 021
-``rclk``     rate modes     at ``ring_`` pins (15)  355.6          204.0          021
-``scan_clk`` ``scan_shift`` at data pins (2,319)    681.1          388.6          021
+``fclk``     rate modes     at ``eg_`` pins (2,200) 267.1          158.8          025
+``pclk_aK``  ``rate_a``     port K's write stage    367.0 to 369.5 212.6 to 213.9 025
+``pclk_bK``  ``rate_b``     port K's write stage    364.9 to 367.4 211.1 to 212.5 025
+``rclk``     rate modes     at ``ring_`` pins (15)  346.1          202.3          025
+``scan_clk`` ``scan_shift`` at data pins (2,319)    690.5          393.4          025
 ============ ============== ======================= ============== ============== ===
 
-The swap of record 014 moved every ``fclk`` sink 34.9 ps earlier at SS, and
-``scan_clk`` passes the same trunk in ``scan_shift``. The port clock and ring
-clock trees were not changed.
+The swap of the ``fclk`` trunk to the low threshold voltage (record 014)
+moved every ``fclk`` sink 34.9 ps earlier at SS, and ``scan_clk`` passes the
+same trunk in ``scan_shift``. Since release 1.3 the swap is made before hold
+repair (record 025).
 
-The flow's clock report of the layout of record 021 (``make final-top``,
+The flow's clock report of release 1.3's top (record 025, ``make final-top``,
 ``build/alewife_lrx/reports/final_clocks_MODE_CORNER.txt``) gives every
 sink, in ps. Spread is the difference between the earliest and latest sink,
 each taken at the mean of its early and late arrival. Ranges run over the
@@ -247,21 +270,21 @@ eight ports.
 Sinks                          Count  SS             SS     SS           FF             FF     FF
                                       mean           latest spread       mean           latest spread
 ============================== ====== ============== ====== ============ ============== ====== ============
-``fclk``, registers            11,802 263.0          313.3  48.5         156.3          185.7  28.1
-``fclk``, SRAM read clocks     32     238.0          262.8  11.8         141.7          157.8  9.4
-``pclk_aK``, write stage       316    368.0 to 370.1 438.5  30.7 to 39.2 212.4 to 213.7 257.6  23.8 to 29.0
-``pclk_aK``, SRAM write clocks 4      344.2 to 345.1 382.8  11.2 to 13.1 206.3 to 206.9 231.1  12.2 to 13.6
+``fclk``, registers            11,802 262.8          313.3  45.4         155.8          185.5  28.2
+``fclk``, SRAM read clocks     32     236.6          261.5  11.6         140.3          156.9  9.8
+``pclk_aK``, write stage       316    368.0 to 369.9 437.0  33.3 to 38.6 213.0 to 214.1 257.0  23.3 to 28.6
+``pclk_aK``, SRAM write clocks 4      343.4 to 345.2 382.3  11.6 to 13.0 205.7 to 207.1 231.1  12.4 to 13.7
 ``pclk_aK``, partition K       \-     420.1 to 420.3 \-     \-           223.0 to 223.1 \-     \-
-``pclk_bK``, write stage       316    365.8 to 367.9 436.8  30.7 to 39.1 211.0 to 212.2 256.4  23.8 to 29.0
-``rclk``, top's registers      33     351.0          375.3  0.8          200.6          214.6  1.1
+``pclk_bK``, write stage       316    365.8 to 367.7 435.3  33.3 to 38.6 211.6 to 212.7 255.9  23.3 to 28.6
+``rclk``, top's registers      33     339.7          364.0  0.9          197.4          211.4  1.0
 ============================== ====== ============== ====== ============ ============== ====== ============
 
 The SRAM clock rows rest on the SRAM's typical-only view for the pin loads
 and are estimates. Inside each partition, the port clock reaches its latest
 register 465.3 ps after the partition's pin at SS, against the 595 ps target,
 with a skew of 35.0 ps against 80 ps (partition clock check, record 021). The
-write stage runs 50.0 to 52.3 ps and the SRAM write clocks 75.0 to 75.9 ps
-ahead of the partition's registers at SS (top clock check, record 021). Flat
+write stage runs 50.3 to 52.3 ps and the SRAM write clocks 75.0 to 76.8 ps
+ahead of the partition's registers at SS (top clock check, record 025). Flat
 timing across both levels put the write stage at most 90.4 ps from the
 partition's registers, against 100 ps (record 021).
 
@@ -312,11 +335,10 @@ derated by 10% either way instead, because its view is typical only. In the
 rate modes the arcs of the idle port clock are disabled at the partition pins
 and stopped at the write stage's clock gates and the SRAM write clocks.
 
-All port checks passed in the sign-off run of record 021. The tightest port
-paths are the ``nbr_`` outputs in ``rate_a``, with 20.6 to 24.6 ps of setup
-slack at SS over the eight ports, and about 490 ps in ``rate_b`` (``make
-final-top``, ``final_MODE_slow_setup.txt`` of the layout of record 021, on the
-flow's extraction).
+All port checks passed in the sign-off run of record 025. The tightest port
+paths are the ``eg_ready`` inputs, with 15.9 ps of setup slack at SS in both
+rate modes, and the ``nbr_`` outputs follow with 97.6 ps in ``rate_a``
+(``build/signoff/alewife_lrx/report.json``, check ``slack``).
 
 Resets
 ------
@@ -452,9 +474,12 @@ Chain  ``scan_in``   ``scan_out``   Cells     Each         Top's own    Output
 
 Lengths and inversions come from the scan shift simulation through every
 chain on the routed netlists (``make check-scan-top``,
-``build/checks/scan_shift_top.txt``, record 021) and agree with the chain
-files ``build/alewife_lrx/scan_chains.txt`` and
-``build/lrx_port/scan_chains.txt``.
+``build/checks/scan_shift_top.txt``, record 025) and agree with the chain
+files ``build/alewife_lrx/scan_order_chains.txt`` and
+``build/lrx_port/scan_chains.txt``. The top's flip-flops are stitched by place
+after placement and ordered again by clock leaf within each clock domain once
+the clock trees are built, so the order inside the top's part of a chain is
+that of ``scan_order_chains.txt``.
 
 Power
 -----
@@ -467,8 +492,8 @@ the same bench.
 ============================== ========== ===============================================
 Part                           Power      Run
 ============================== ========== ===============================================
-macro, ``rate_a``, TT          347.2 mW   021, estimate
-top's own cells                38.1 mW    021
+macro, ``rate_a``, TT          343.0 mW   025, estimate
+top's own cells                33.9 mW    025
 32 SRAMs                       230.9 mW   021, estimate (182.9 mW from the view and
                                           1.5 mW added for each SRAM)
 8 partitions                   78.2 mW    9.77 mW each (021)
@@ -479,7 +504,9 @@ macro, ``scan_shift``          not run
 ============================== ========== ===============================================
 
 The split of the macro's power comes from sign-off's power of each instance
-in record 021 (``build/signoff/alewife_lrx/power/instances.tsv``). The
+in records 021 and 025 (``build/signoff/alewife_lrx/power/instances.tsv``).
+Release 1.3's own cells take 33.9 mW against release 1.2's 38.1 mW, with
+fewer hold, delay and tie cells. The
 309.1 mW that sign-off reports as macro power holds both the SRAMs and the
 partitions. The SRAM figures rest on the SRAM's typical-only view and are
 estimates.
@@ -543,8 +570,8 @@ Known limits
 
 * Timing at the SRAM pins, the SRAM clock arrivals, the SRAMs' power and the
   top's IR drop rest on the SRAM's typical-only view and are estimates. So
-  does the number of hold cells on the SRAM pins (9,006 in ``make area`` on
-  the layout of record 021), which that view's 50 ps hold at every corner put
+  does the number of hold cells on the SRAM pins (3,503 in ``make area`` on
+  the layout of record 025), which that view's 50 ps hold at every corner put
   there.
 * The top's GDS holds no SRAM layout (see Hand-off views).
 * The link round trip must stay within 64 ns. Release 1.1, without the ECO,
@@ -565,7 +592,7 @@ Known limits
 * In partitions 1 to 7, ``ring_in_data[0]`` and ``scan_in[2]`` carry one
   signal and its complement, because chain 2 ends on the ``ring_out_data[0]``
   register. The models time each pin on its own.
-* The SRAM channels are full, so the routing of the SRAM pins has little
-  room to spare. Three different builds of the present floorplan routed
-  without a marker (record 021).
+* The SRAM channels are 91.8% full, so the routing of the SRAM pins has
+  little room to spare. Three of the eight routed builds of record 025 left no
+  marker.
 * Power was measured in ``rate_a`` only.

@@ -181,75 +181,177 @@ its place is freed one cycle after it is taken.
 Placed cells
 ~~~~~~~~~~~~
 
-The routed layouts of record 021 hold the cells below, counted by ``make
-area`` (``flow/common/cell_area.py``) from each level's final DEF and its
-synthesized netlist. Areas are the cells' LEF
+The routed layouts hold the cells below, counted by ``make area``
+(``flow/common/cell_area.py``) from each level's final DEF and its synthesized
+netlist: the partition of release 1.1 (record 021) and the top of release 1.3
+(record 025), with release 1.2's top beside it. Areas are the cells' LEF
 outlines. Flip-flops are all scan flip-flops after the scan swap. Taps include
 the end caps, and fill is filler cells only, because the flow places no decap
 cells. A cell that fits no class would be counted as other and fail the table.
 
-============================== ========= ========== ========= ==========
-Class                          Partition            Top
------------------------------- -------------------- --------------------
-\                              Cells     Area (um2) Cells     Area (um2)
-============================== ========= ========== ========= ==========
-logic                          11,838    1,266.4    16,400    1,340.1
-flip-flops (scan)              4,669     1,706.2    14,363    5,235.3
-clock gates                    78        26.8       598       418.5
-tie cells                      14        0.6        2,072     90.6
-clock tree buffers             239       56.6       332       80.0
-hold and delay cells           2,916     186.9      20,513    1,659.5
-repair buffers (setup, slew)   1,782     153.7      12,825    1,145.7
-port buffers                   334       22.1       2,253     165.8
-**placed cells**               21,870    3,419.4    69,356    10,135.5
-taps                           1,141     33.3       11,764    343.0
-fill                           58,156    1,606.8    193,639   5,498.6
-SRAMs                          0         0          32        8,988.7
-partitions                     0         0          8         43,350.9
-other                          0         0          0         0
-============================== ========= ========== ========= ==========
+============================== ========= ========== ========= ========== ========= ==========
+Class                          Partition            Top                  Top, release 1.2
+------------------------------ -------------------- -------------------- --------------------
+\                              Cells     Area (um2) Cells     Area (um2) Cells     Area (um2)
+============================== ========= ========== ========= ========== ========= ==========
+logic                          11,838    1,266.4    16,399    1,342.6    16,400    1,340.1
+flip-flops (scan)              4,669     1,706.2    14,363    5,235.3    14,363    5,235.3
+clock gates                    78        26.8       596       417.1      598       418.5
+tie cells                      14        0.6        142       6.2        2,072     90.6
+clock tree buffers             239       56.6       329       79.4       332       80.0
+hold and delay cells           2,916     186.9      9,061     620.1      20,513    1,659.5
+repair buffers (setup, slew)   1,782     153.7      12,704    1,129.3    12,825    1,145.7
+port buffers                   334       22.1       2,253     165.8      2,253     165.8
+**placed cells**               21,870    3,419.4    55,847    8,995.7    69,356    10,135.5
+taps                           1,141     33.3       11,764    343.0      11,764    343.0
+fill                           58,156    1,606.8    233,676   6,638.5    193,639   5,498.6
+SRAMs                          0         0          32        8,988.7    32        8,988.7
+partitions                     0         0          8         43,350.9   8         43,350.9
+other                          0         0          0         0          0         0
+============================== ========= ========== ========= ========== ========= ==========
 
-The block places 244,316 cells (eight partitions of 21,870 and the top's
-69,356), against the estimate of about 224,000 (eight partitions of 26,000
+The block places 230,807 cells (eight partitions of 21,870 and the top's
+55,847), against the estimate of about 224,000 (eight partitions of 26,000
 and 16,000 at the top). Synthesis gave 166,860 (17,002 a partition and 30,844
-at the top). The partition grows by 29% in layout and the top by 125%.
+at the top). The partition grows by 29% in layout and the top by 81%.
 
-Hold cells are the top's largest class, 30% of its placed cells and 16% of
-their area. The top's repair times hold in every mode at the slow and the fast
-corner with a 15 ps margin, and before it ran the fast corner missed hold at
-3,083 endpoints in ``rate_a`` and 3,707 in ``scan_shift`` (repair log of
-record 013). Each hold cell is counted below by the endpoints that its output
-reaches through buffers and logic, and by the rows it is placed in.
+The top's area check holds it to 8,000 hold and delay cells, 57,000 placed
+cells, 200 tie cells and 85% of the rows of the SRAM logic channels filled by
+cells and taps, and fails above any of them. Release 1.3 meets the placed and
+tie cells and misses the other two (``signoff/pending``).
 
-=========================================== ===== ==================================== ======
-Endpoints delayed (top)                     Cells Rows (top)                           Cells
-=========================================== ===== ==================================== ======
-SRAM ``wdata_in``                           8,527 logic channels of the SRAM row       11,933
-SRAM ``waddr_in``, ``wen_in``, ``raddr_in`` 479   egress band                          4,612
-flip-flop data inputs                       5,770 between the partitions and the SRAMs 3,015
-flip-flop scan inputs (SI)                  3,549 port buffer band                     949
-output ports                                1,552 channels between the partitions      4
-several kinds, or a clock gate              636
-=========================================== ===== ==================================== ======
+Each hold cell is counted below by the endpoints that its output reaches
+through buffers and logic, and by the rows it is placed in.
 
-Most of them sit in the SRAM channels on the write side. The SRAM's timing
-view is a typical one, used unchanged at every corner, and asks for 50 ps of
-hold on every write pin. At FF the write-stage registers' clock-to-output is
-far shorter, so each of the 2,048 write-data pins gets about four buffers.
-The 9,006 cells on SRAM pins rest on the SRAM's typical-only view and are an
-estimate. The data inputs are mostly the write-stage registers fed from
-partition pins and the first stage of the write-pointer synchronizers, and the
-scan inputs are mostly the chains through the read side's row buffers. At the
-top the hold cells are BUFx2 and BUFx4 buffers, not the kit's HB delay cells,
-because the top's stages keep the don't-use list, which names every ``xp``
-cell, while the partition's repair uses HB1xp67 to HB4xp67.
+=========================================== ====== ====== ==================================== ====== ======
+Endpoints delayed (top)                     1.3    1.2    Rows (top)                           1.3    1.2
+=========================================== ====== ====== ==================================== ====== ======
+SRAM ``wdata_in``                           3,288  8,527  logic channels of the SRAM row       5,853  11,933
+SRAM ``waddr_in``, ``wen_in``, ``raddr_in`` 215    479    egress band                          1,468  4,612
+flip-flop data inputs                       3,748  5,770  between the partitions and the SRAMs 1,116  3,015
+flip-flop scan inputs (SI)                  644    3,549  port buffer band                     624    949
+output ports                                900    1,552  channels between the partitions      0      4
+several kinds, a clock gate or a partition  266    636
+=========================================== ====== ====== ==================================== ====== ======
+
+The cells on SRAM pins rest on the SRAM's typical-only view and are an
+estimate. Of the data inputs, 2,076 cells delay the write stage's data from the
+partitions, 687 its early copy of the write pointers and 487 the write
+pointers' synchronizers, which need delay in scan shift. The SRAM logic
+channel rows are 91.8% filled, against 99.1% in release 1.2.
 
 The partition's hold cells are 13.3% of its cells. 2,144 of them delay scan
-inputs and 716 data inputs. The top's 2,072 tie cells come from placement's
-repair, which gives each tied pin of the SRAMs and partitions a tie cell of its
-own. Its repair buffers come from timing-driven placement, setup repair (1,833
-inserted and 455 removed) and the route stage's slew repair (3,458), as the
-repair and route logs of record 021 count them.
+inputs and 716 data inputs. Its layout is release 1.1's, and its hold cells
+are the kit's HB1xp67 to HB4xp67.
+
+Hold timing at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top repairs hold after its clock trees are built, with the placement's wire
+estimate, and again on global routes, in every mode at SS and FF with a margin
+of 16 ps over the 8 ps hold uncertainty. ``make hold-causes-top`` lists the
+endpoints below the margin on the database that hold repair starts from, by
+class, with the worst and the median path of each (record 025).
+
+Release 1.2 delayed every SRAM write-data pin by about four buffers. Nets that
+buffer insertion makes are signal nets, and the estimate prices those on the
+signal layers, at about twice the resistance of the clock layers that the
+router gives clock nets. The SRAM write clocks' nets (one buffer beside
+``qw_clk`` driving the ``wclk`` pins of a facing pair, 50 fF of pins about
+40 um away) were then 95 ps long at FF in the repair's estimate against 49 ps
+once routed, and the 2,048 write-data pins needed 47 ps each on average. The
+tree stage now marks every net of every clock network as a clock net before it
+saves the database, so the repair sees the clocks as the router will build
+them, and the pins need 24 ps on average.
+
+The hold margin covers the estimate's error. On the routed top of release 1.2
+the placement estimate was compared with sign-off's extraction at every end
+whose estimated hold slack was under 40 ps (``make hold-gap-top``). At FF the
+estimate was optimistic by at most 3.3 ps at 99% of the ends in the rate modes
+and 5.1 ps in scan shift, and by 10.8 and 15.5 ps at the worst end. The margin
+is 16 ps, above the largest error measured. The flow's own extraction differs
+from sign-off's by about 1 ps at these ends, so the comparison can be repeated
+on a new layout before its sign-off run. The SRAM's hold time comes from its
+typical-only view and gets no derate, so the ends at SRAM pins are estimates.
+
+The top's stages use a don't-use list of their own. The kit's hold cells
+HB1xp67 to HB3xp67 are allowed, and a delay then takes one or two cells where
+the stock list built it from about four BUFx2 and BUFx4. HB4xp67 is barred:
+in a run that allowed it the router left an M1 corner-spacing marker at the
+same place in 18 of its copies and in no other cell. Flip-flops, clock gates and
+latches stay barred, because they belong to the RTL's wrappers and the scan
+swap, and DFFHQx4 and DFFLQx4 have no scan twin. The weak logic sizes (``xp2``
+to ``xp75`` and ``x1p5``, other than the hold cells) stay barred as in
+synthesis, so that the layout stages size within the cells that the netlist was
+mapped and proven with. No run has shown them to hurt pin access.
+
+The ``fclk`` trunk and taps take the kit's low threshold voltage at the start
+of the repair stage, after the scan clock has been balanced, so that hold is
+repaired on the clocks as they will be. Swapped after the route, as in earlier
+releases, they moved every ``fclk`` register 37 ps earlier at FF, and scan
+inputs behind fabric flip-flops missed hold by up to 3.6 ps (record 025).
+
+Scan chains are stitched by location after placement, and after the clock trees
+are built each chain is ordered again within each run of one clock domain. The
+flip-flops of one clock leaf (a clock gate's copy or a leaf buffer) are taken
+together, leaves in the order in which the chain first meets them. Neighbors in
+a chain then share a leaf, apart from about 1,800 steps between leaves in all
+eight chains, and the scan inputs needing delay at FF fell from 2,840 to 541.
+
+In scan shift the write stage runs on ``qw_clk`` from the partitions, about
+200 ps ahead of the fabric's flip-flops, which ``scan_clk`` reaches level with
+the partitions' registers. The write pointers and levels that cross to ``fclk``
+in the rate modes then miss hold at the synchronizers' first stages by up to
+130 ps at SS. In shift the flip-flops load their scan inputs, but in a capture
+cycle (``test_mode`` high, ``scan_en`` low) they load D with the same skew, and
+no constraint set times capture. The shift constraints therefore keep the hold
+check on every D pin, and those pins keep their delay cells (review row H1).
+
+The tied pins of the top (2,048 SRAM mask pins and 24 partition pins) share tie
+cells. After global placement they are grouped in strips of 12 um, at most 16
+pins within 12 um, and each group gets one tie cell in its middle, 142 in all.
+The nets are kept from repair, which would give each pin its own cell.
+
+Output ports take 900 delay cells, most of them for scan shift, where
+every output is held against the mean ``scan_clk`` arrival at the top's
+registers. That reference sits 45 ps behind the partitions' mean arrival, where
+the PCS inputs and the neighbor outputs miss hold about equally, so moving it
+would move the delay cells from the outputs to the inputs.
+
+SRAM write clocks
+~~~~~~~~~~~~~~~~~
+
+The write stage launches into the SRAM pins one cycle after it captures the
+partition's data, so its clock sits between two hold windows. It must come no
+later than the partition's earliest outputs to hold the partition's data, and
+each SRAM write clock must come no later than the earliest write-stage register
+that launches into it, with 50 ps of SRAM hold time in the typical-only view.
+The SRAM clocks are one buffer beside ``qw_clk`` per facing pair with a 40 um
+net, and the write-data registers hang off clock-gate copies fed from a root
+buffer beside the same pin, so the SRAM clock's buffer and long net take about
+as long as the registers' root buffer and clock gate. On the
+means the SRAM clocks lead the write stage by about 25 ps at SS and 7 ps at FF
+in the routed top, but at FF the worst write-data register launches 16 ps
+before its SRAM clock once early and late arrivals are taken (review row H2),
+and 2,044 of the 2,048 write-data pins need delay before repair (24 ps on
+average).
+
+Setup on the write path does not bound a lead. At the worst pairing at SS the
+path keeps about 640 ps in rate A and 1,580 ps in rate B. The bound is the
+100 ps skew target of the SRAM write pins against the partition's registers.
+The SRAM clocks sit 75.0 to 76.8 ps ahead of them at SS on the means in the
+routed top (``build/alewife_lrx/reports/final_clocks_rate_a_slow.txt``), so
+they can move only about 23 ps earlier, and a later write stage moves towards
+its own hold window at the partition's outputs. A buffer stage in the middle of
+each channel put the write stage 17 ps later at SS and spread it less, and
+the SRAM pins needed 18 ps instead of 24 on average, but the write stage's
+data inputs and the neighbor outputs, which count from it, took 1,400 more
+delay cells (record 025). The write stage's clock spreads over about 70 ps at FF
+from its earliest early arrival to its latest late one, more than that window.
+Roots in the middle of each channel spread the write stage less, but the longer
+``qw_clk`` net delayed the SRAM clocks with it, and hold at the SRAM pins got
+worse. A tree that narrows the write stage's spread without moving its mean or
+``qw_clk`` is left for a later release.
 
 Floorplan
 ---------
@@ -307,6 +409,7 @@ SRAM quad           47.464 um
 egress band         20.130 um
 =================== ========================
 
-The top routes on M1 to M7 and crosses the partitions on M6 and M7 only. Its
+The top routes its signal wires on M2 to M7, with M1 left to the cells' pins
+and rails, and crosses the partitions on M6 and M7 only. Its
 grid has M5 straps at 2.7 um, M6 at 5.4 um and M7 at 10.8 um, and joins the
 partitions' M5 pins from M6 and the SRAMs' M4 supply stripes from M5.

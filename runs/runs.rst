@@ -54,6 +54,14 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 024 release 1.2 at 1e3833f      top       ECO, SIGNOFF FAIL     +31.4     0        +11.4 (scan) 0        0   power record
 024 release 1.2, --release      partition ECO, SIGNOFF PASS     +121.7    0        +13.0        0        0   1 cell added
 024 release 1.2, --release      top       ECO, SIGNOFF PASS     +31.4     0        +11.4 (scan) 0        0   none changed
+025 a: clock nets typed, HB     top       detailed route        -         -        -            0        29  9,601 hold
+025 c: shift hold dropped       top       GDS (flow)            +2.8      0        +2.6 (scan)  0        5   8,643 hold
+025 e: channel buffer stage     top       GDS (flow)            +14.0     0        -4.7 (scan)  0        18  10,067 hold
+025 f: HB4xp67 barred           top       GDS (flow)            +5.7      0        -3.6 (scan)  0        1   9,888 hold
+025 g: hold on global routes    top       GDS (flow)            -4.6      -4.6     +2.1 (scan)  0        3   9,645 hold
+025 h: trunk swap before repair top       GDS, electrical FAIL  +14.7     0        +11.8 (scan) 0        0   9,377 hold
+025 i: hold cells for hold only top       GDS, DRC FAIL         +8.5      0        +8.3 (scan)  0        1   9,061 hold
+025 j: signal wires from M2     top       GDS (flow)            +10.6     0        +10.3 (scan) 0        0   9,061 hold
 === =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
