@@ -20,19 +20,19 @@ alewife_lrx_eco,bench_rate_a_gbps,256
 alewife_lrx_eco,bench_rate_a_payload_gbps,226.005
 alewife_lrx_eco,bench_rate_b_gbps,128
 alewife_lrx_eco,bench_rate_b_payload_gbps,112.366
-alewife_lrx_eco,cell_area_um2,10135.5
+alewife_lrx_eco,cell_area_um2,8995.71
 alewife_lrx_eco,core_area_um2,74012.2
 alewife_lrx_eco,die_area_um2,76545.3
-alewife_lrx_eco,excepted_endpoints,4894
+alewife_lrx_eco,excepted_endpoints,4644
 alewife_lrx_eco,exceptions,25
-alewife_lrx_eco,hold_slack_ns,0.004935
+alewife_lrx_eco,hold_slack_ns,0.012368
 alewife_lrx_eco,max_delays_ns,0.9
 alewife_lrx_eco,period_ns,0.9412
-alewife_lrx_eco,power_mw,325.795
-alewife_lrx_eco,setup_slack_ns,0.031369
+alewife_lrx_eco,power_mw,322.869
+alewife_lrx_eco,setup_slack_ns,0.015872
 alewife_lrx_eco,synth_cells,30844
-alewife_lrx_eco,timed_endpoints,110326
-alewife_lrx_eco,wire_length_um,432979
+alewife_lrx_eco,timed_endpoints,110320
+alewife_lrx_eco,wire_length_um,412556
 lrx_port,bench_rate_a_gbps,256
 lrx_port,bench_rate_a_payload_gbps,225.728
 lrx_port,bench_rate_b_gbps,128
