@@ -260,7 +260,7 @@ moved every ``fclk`` sink 34.9 ps earlier at SS, and ``scan_clk`` passes the
 same trunk in ``scan_shift``. Since release 1.3 the swap is made before hold
 repair (record 025).
 
-The flow's clock report of release 1.3's top (record 025, ``make final-top``,
+The flow's clock report of release 1.3's top (record 026, ``make final-top``,
 ``build/alewife_lrx/reports/final_clocks_MODE_CORNER.txt``) gives every
 sink, in ps. Spread is the difference between the earliest and latest sink,
 each taken at the mean of its early and late arrival. Ranges run over the
@@ -270,27 +270,27 @@ eight ports.
 Sinks                          Count  SS             SS     SS           FF             FF     FF
                                       mean           latest spread       mean           latest spread
 ============================== ====== ============== ====== ============ ============== ====== ============
-``fclk``, registers            11,802 262.8          313.3  45.4         155.8          185.5  28.2
-``fclk``, SRAM read clocks     32     236.6          261.5  11.6         140.3          156.9  9.8
-``pclk_aK``, write stage       316    368.0 to 369.9 437.0  33.3 to 38.6 213.0 to 214.1 257.0  23.3 to 28.6
-``pclk_aK``, SRAM write clocks 4      343.4 to 345.2 382.3  11.6 to 13.0 205.7 to 207.1 231.1  12.4 to 13.7
+``fclk``, registers            11,802 262.7          311.4  43.9         155.6          185.2  28.1
+``fclk``, SRAM read clocks     32     236.5          260.9  11.2         140.2          156.3  9.3
+``pclk_aK``, write stage       316    367.7 to 369.9 437.8  32.4 to 39.1 212.7 to 214.1 257.4  23.0 to 28.7
+``pclk_aK``, SRAM write clocks 4      343.3 to 345.1 382.3  12.0 to 13.5 205.5 to 207.0 231.0  12.8 to 14.1
 ``pclk_aK``, partition K       \-     420.1 to 420.3 \-     \-           223.0 to 223.1 \-     \-
-``pclk_bK``, write stage       316    365.8 to 367.7 435.3  33.3 to 38.6 211.6 to 212.7 255.9  23.3 to 28.6
-``rclk``, top's registers      33     339.7          364.0  0.9          197.4          211.4  1.0
+``pclk_bK``, write stage       316    365.7 to 367.8 436.1  32.4 to 39.1 211.3 to 212.7 256.3  23.0 to 28.7
+``rclk``, top's registers      33     340.4          364.8  0.9          197.7          211.8  1.3
 ============================== ====== ============== ====== ============ ============== ====== ============
 
 The SRAM clock rows rest on the SRAM's typical-only view for the pin loads
 and are estimates. Inside each partition, the port clock reaches its latest
 register 465.3 ps after the partition's pin at SS, against the 595 ps target,
 with a skew of 35.0 ps against 80 ps (partition clock check, record 021). The
-write stage runs 50.3 to 52.3 ps and the SRAM write clocks 75.0 to 76.8 ps
-ahead of the partition's registers at SS (top clock check, record 025). Flat
-timing across both levels put the write stage at most 90.4 ps from the
-partition's registers, against 100 ps (record 021).
+write stage runs 50.2 to 52.4 ps and the SRAM write clocks 74.8 to 76.9 ps
+ahead of the partition's registers at SS in both rates (top clock check,
+record 026). Flat timing across both levels put the write stage at most 91.5
+ps from the partition's registers, against 100 ps (record 026).
 
-``fclk`` reaches its latest register 317.1 ps after the pin at SS in flat
-timing with sign-off's parasitics, with a skew of 53.0 ps (record 021). The
-flow's own extraction gives 313.3 ps at the latest register and 262.8 ps at
+``fclk`` reaches its latest register 317.2 ps after the pin at SS in flat
+timing with sign-off's parasitics, with a skew of 52.3 ps (record 026). The
+flow's own extraction gives 311.4 ps at the latest register and 260.9 ps at
 the latest SRAM read clock.
 
 Port budgets

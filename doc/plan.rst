@@ -339,7 +339,7 @@ average).
 Setup on the write path does not bound a lead. At the worst pairing at SS the
 path keeps about 640 ps in rate A and 1,580 ps in rate B. The bound is the
 100 ps skew target of the SRAM write pins against the partition's registers.
-The SRAM clocks sit 75.0 to 76.8 ps ahead of them at SS on the means in the
+The SRAM clocks sit 75.1 to 76.9 ps ahead of them at SS on the means in the
 routed top (``build/alewife_lrx/reports/final_clocks_rate_a_slow.txt``), so
 they can move only about 23 ps earlier, and a later write stage moves towards
 its own hold window at the partition's outputs. A buffer stage in the middle of

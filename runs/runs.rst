@@ -62,6 +62,10 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 025 h: trunk swap before repair top       GDS, electrical FAIL  +14.7     0        +11.8 (scan) 0        0   9,377 hold
 025 i: hold cells for hold only top       GDS, DRC FAIL         +8.5      0        +8.3 (scan)  0        1   9,061 hold
 025 j: signal wires from M2     top       GDS (flow)            +10.6     0        +10.3 (scan) 0        0   9,061 hold
+026 release 1.3 at e23a0ec      top       ECO, SIGNOFF FAIL     -         -        -            -        -   record
+026 clean make signoff, record  partition GDS, SIGNOFF PASS     +121.8    0        +13.0        0        0   21,870 cells
+026 clean make signoff, record  top       GDS, SIGNOFF PASS     +15.9     0        +12.4 (scan) 0        0   55,847 cells
+026 same, ECO                   top       ECO, SIGNOFF PASS     +15.9     0        +12.4 (scan) 0        0   none changed
 === =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
