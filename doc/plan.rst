@@ -264,6 +264,16 @@ tree stage now marks every net of every clock network as a clock net before it
 saves the database, so the repair sees the clocks as the router will build
 them, and the pins need 24 ps on average.
 
+The wire from that buffer to the pins takes 48 ps at FF and 53 ps at SS, so the
+SRAM clock keeps its delay at the fast corner, where the SRAM's 50 ps hold
+time binds. It cannot be shortened at no cost. A buffer in the channel behind
+the one beside ``qw_clk`` makes the SRAM clock later at both corners, one fed
+straight from ``qw_clk`` loads the partition's driver and moves the write stage
+about 30 ps later, and one on the write stage's own root nets brings the SRAM
+clock after the write stage. An earlier SRAM clock at SS is also bounded by
+flat timing's skew between the partition's latest register and the earliest
+SRAM pin, 90.4 ps against 100 ps (record 027).
+
 The hold margin covers the estimate's error. On the routed top of release 1.2
 the placement estimate was compared with sign-off's extraction at every end
 whose estimated hold slack was under 40 ps (``make hold-gap-top``). At FF the

@@ -66,6 +66,18 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 026 clean make signoff, record  partition GDS, SIGNOFF PASS     +121.8    0        +13.0        0        0   21,870 cells
 026 clean make signoff, record  top       GDS, SIGNOFF PASS     +15.9     0        +12.4 (scan) 0        0   55,847 cells
 026 same, ECO                   top       ECO, SIGNOFF PASS     +15.9     0        +12.4 (scan) 0        0   none changed
+027 make signoff, new machine   partition GDS, SIGNOFF PASS     +121.8    0        +13.0        0        0   21,870 cells
+027 make signoff, new machine   top       GDS, SIGNOFF PASS     +15.9     0        +12.4 (scan) 0        0   55,847 cells
+027 a: HB1xp67 out of hold      top       GDS (flow)            -         -        -            0        -   9,020 hold
+027 b: no edge repair at blocks top       global route          +23.0     0        +16.0        0        -   10,630 hold
+027 c: HB3xp67 alone for hold   top       GDS (flow)            -0.5      -        -19.0        0        -   5,684 hold
+027 d: HB2, HB3, no buffers     top       GDS (flow)            -5.2      -        -18.7        0        -   6,266 hold
+027 e: buffers out of hold      top       GDS (flow)            +17.4     0        -18.7        0        -   9,540 hold
+027 h: SRAM clock on qw_clk     top       GDS (flow)            +8.3      0        +14.2        0        0   10,303 hold
+027 i: same, BUFx12f            top       GDS (flow)            +10.8     0        +12.8 (scan) 0        0   10,038 hold
+027 l: two hold passes          top       GDS (flow)            -5.2      -        -18.1        0        0   9,135 hold
+027 m: l, no edge repair        top       GDS (flow)            +17.3     0        +13.8 (scan) 0        0   9,172 hold
+027 n: HB3xp67 ahead of INV     top       GDS (flow)            +17.0     0        +8.5 (scan)  0        0   8,790 hold
 === =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
