@@ -8,16 +8,21 @@ TOP_STAGE_ENV = TOP_RESULTS=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TO
   PARTITION_CLOCKS="$(PARTITION_CLOCKS)" \
   KIT_DIR=$(KIT_DIR) KIT_DONT_USE="$(KIT_DONT_USE)" \
   CTS_SKEW_OPTION="$(TOP_CTS_SKEW_OPTION)" HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" \
-  ROUTE_FINISH="$(TOP_ROUTE_FINISH)" WIRING_CHECK="$(TOP_WIRING_CHECK)"
+  ROUTE_FINISH="$(TOP_ROUTE_FINISH)" WIRING_CHECK="$(TOP_WIRING_CHECK)" \
+  ROUTE_REPAIR_SETTING="$(TOP_ROUTE_REPAIR_SETTING)"
 
 # the layout tool's own commands and options that the top's stages use where given:
 # the tree builder's skew limit, hold repair that ends at its buffer limit with a
 # warning, the command that mends the router's last markers and returns the count
-# left, and the wiring check that returns the faults
+# left, the wiring check that returns the faults, and the setting that keeps the
+# repair on global routes from buffering nets near blocks for sharper edges
 TOP_CTS_SKEW_OPTION := -max_skew
 TOP_HOLD_OPTIONS := -warn_on_max_buffer_count
 TOP_ROUTE_FINISH := finish_route
 TOP_WIRING_CHECK := check_wiring
+TOP_ROUTE_REPAIR_SETTING := set_signoff_parts -noise_cures 0
+TOP_TOOL_SETTINGS = $(TOP_CTS_SKEW_OPTION) $(TOP_HOLD_OPTIONS) $(TOP_ROUTE_FINISH) $(TOP_WIRING_CHECK) \
+  $(TOP_ROUTE_REPAIR_SETTING)
 
 # synthesis of the top, partitions as black boxes
 # The stamp hashes the sources that this checkout has, so that a top-only checkout
@@ -57,7 +62,7 @@ $(TOP_BUILD)/lrx_port_abstract.lef: $(TOP_BUILD)/stamp/abstract
 # never for a date alone.
 define top_stage
 $(TOP_BUILD)/stamp/$(1): $(TOP_BUILD)/stamp/$(2) $$(TOP_$(1)_INPUTS) FORCE
-	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(KIT_VTS) $$(KIT_DONT_USE) $$(TOP_MODE)" \
+	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(KIT_VTS) $$(KIT_DONT_USE) $$(TOP_MODE) $$(TOP_TOOL_SETTINGS)" \
 	  $(TOP_BUILD)/stamp/$(2) $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/$(1).tcl $$(TOP_$(1)_INPUTS)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamp/$(1) | $(TOP_BUILD)/$(if $(filter synth,$(2)),synth.v,$(2).odb)
