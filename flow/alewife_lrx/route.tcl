@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/clocks.tcl
 source $flow_dir/modes.tcl
+source $flow_dir/hold_ends.tcl
 
 # design
 read_db $results/repair.odb
@@ -39,9 +40,13 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes $modes $repair_corners $reports/route_global.txt
 global_route -start_incremental
+if {$route_repair_setting ne ""} {
+  eval $route_repair_setting
+}
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+pad_hold_ends [scene_names $modes $repair_corners] [scene_names $modes slow] $hold_margin $hold_setup_room $hold_end_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
 set_dont_use $hold_cells
 detailed_placement

@@ -26,6 +26,7 @@ set cts_skew_option [tool_setting CTS_SKEW_OPTION]
 set hold_options [tool_setting HOLD_OPTIONS]
 set route_finish [tool_setting ROUTE_FINISH]
 set wiring_check [tool_setting WIRING_CHECK]
+set route_repair_setting [tool_setting ROUTE_REPAIR_SETTING]
 
 # floorplan
 set partition_master lrx_port
@@ -105,6 +106,11 @@ set tie_span 12.0
 # and DFFHQx4 and DFFLQx4 have no scan twin. The weak logic sizes (xp2 to xp75 and
 # x1p5) stay barred as in synthesis.
 set hold_cells {HB1xp67* HB2xp67* HB3xp67*}
+# Ahead of the hold repair each end below the margin gets one delay cell, the
+# smallest of these that reaches it. HB3xp67 adds up to 121 ps at SS, so ends with
+# less setup slack than the room are left to the repair.
+set hold_end_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set hold_setup_room 150
 set dont_use_cells {SDF* ICG* DFF* DHL* DLL* HB* *xp2_* *xp25_* *xp33_* *xp5_* *xp75_* *x1p5_*
   INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67*}
 set signal_layers M2-M7

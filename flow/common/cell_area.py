@@ -36,7 +36,7 @@ FLOW_NAMES = (
     ("clock tree buffers", r"scan_balance\d*"),
     ("clock tree buffers", r"(clock_mend|port_clock_delay)\d*"),
     ("clock tree buffers", r"forwarded_clock_buffer"),
-    ("hold and delay cells", r"hold\d+"),
+    ("hold and delay cells", r"hold(_end)?\d+"),
     ("repair buffers (setup, slew)", r"(rebuffer|split|load_slew|wire|max_length|max_cap|remap)\d+"),
     ("repair buffers (setup, slew)", r"clone_\d+_.*"),
     ("port buffers", r"port_buffer\d*"),
