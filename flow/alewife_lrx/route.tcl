@@ -11,6 +11,13 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# scan enable and test mode trees
+# Case analysis holds their nets in every mode, so no repair under the constraints
+# sees them. Cells have moved since the scan stitch buffered them, and at SS the last
+# buffers of one port drove 47 clock gates' SE pins with up to 335 ps of slew. They are
+# repaired on the library limits before the constraints are read.
+repair_design -slew_margin $slew_margin
 read_built_modes $modes $repair_corners
 
 # SRAM pin edges
