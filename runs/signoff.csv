@@ -3,36 +3,36 @@ alewife_lrx,bench_rate_a_gbps,256
 alewife_lrx,bench_rate_a_payload_gbps,226.475
 alewife_lrx,bench_rate_b_gbps,128
 alewife_lrx,bench_rate_b_payload_gbps,112.091
-alewife_lrx,cell_area_um2,8995.71
+alewife_lrx,cell_area_um2,8396.45
 alewife_lrx,core_area_um2,74012.2
 alewife_lrx,die_area_um2,76545.3
 alewife_lrx,excepted_endpoints,4644
 alewife_lrx,exceptions,25
-alewife_lrx,hold_slack_ns,0.012368
+alewife_lrx,hold_slack_ns,0.012577
 alewife_lrx,max_delays_ns,0.9
 alewife_lrx,period_ns,0.9412
-alewife_lrx,power_mw,343.001
-alewife_lrx,setup_slack_ns,0.015872
+alewife_lrx,power_mw,340.859
+alewife_lrx,setup_slack_ns,0.014147
 alewife_lrx,synth_cells,30844
 alewife_lrx,timed_endpoints,110320
-alewife_lrx,wire_length_um,412556
+alewife_lrx,wire_length_um,390209
 alewife_lrx_eco,bench_rate_a_gbps,256
 alewife_lrx_eco,bench_rate_a_payload_gbps,226.005
 alewife_lrx_eco,bench_rate_b_gbps,128
 alewife_lrx_eco,bench_rate_b_payload_gbps,112.366
-alewife_lrx_eco,cell_area_um2,8995.71
+alewife_lrx_eco,cell_area_um2,8396.45
 alewife_lrx_eco,core_area_um2,74012.2
 alewife_lrx_eco,die_area_um2,76545.3
 alewife_lrx_eco,excepted_endpoints,4644
 alewife_lrx_eco,exceptions,25
-alewife_lrx_eco,hold_slack_ns,0.012368
+alewife_lrx_eco,hold_slack_ns,0.012577
 alewife_lrx_eco,max_delays_ns,0.9
 alewife_lrx_eco,period_ns,0.9412
-alewife_lrx_eco,power_mw,322.869
-alewife_lrx_eco,setup_slack_ns,0.015872
+alewife_lrx_eco,power_mw,321.364
+alewife_lrx_eco,setup_slack_ns,0.014147
 alewife_lrx_eco,synth_cells,30844
 alewife_lrx_eco,timed_endpoints,110320
-alewife_lrx_eco,wire_length_um,412556
+alewife_lrx_eco,wire_length_um,390209
 lrx_port,bench_rate_a_gbps,256
 lrx_port,bench_rate_a_payload_gbps,225.728
 lrx_port,bench_rate_b_gbps,128
