@@ -183,62 +183,60 @@ Placed cells
 
 The routed layouts hold the cells below, counted by ``make area``
 (``flow/common/cell_area.py``) from each level's final DEF and its synthesized
-netlist: the partition of release 1.1 (record 021) and the top of release 1.3
-(record 025), with release 1.2's top beside it. Areas are the cells' LEF
+netlist: the partition of release 1.1 (record 021) and the top of the current
+flow (record 028), with release 1.3's top beside it. Areas are the cells' LEF
 outlines. Flip-flops are all scan flip-flops after the scan swap. Taps include
 the end caps, and fill is filler cells only, because the flow places no decap
 cells. A cell that fits no class would be counted as other and fail the table.
 
 ============================== ========= ========== ========= ========== ========= ==========
-Class                          Partition            Top                  Top, release 1.2
+Class                          Partition            Top                  Top, release 1.3
 ------------------------------ -------------------- -------------------- --------------------
 \                              Cells     Area (um2) Cells     Area (um2) Cells     Area (um2)
 ============================== ========= ========== ========= ========== ========= ==========
-logic                          11,838    1,266.4    16,399    1,342.6    16,400    1,340.1
+logic                          11,838    1,266.4    16,401    1,340.2    16,399    1,342.6
 flip-flops (scan)              4,669     1,706.2    14,363    5,235.3    14,363    5,235.3
-clock gates                    78        26.8       596       417.1      598       418.5
-tie cells                      14        0.6        142       6.2        2,072     90.6
-clock tree buffers             239       56.6       329       79.4       332       80.0
-hold and delay cells           2,916     186.9      9,061     620.1      20,513    1,659.5
-repair buffers (setup, slew)   1,782     153.7      12,704    1,129.3    12,825    1,145.7
+clock gates                    78        26.8       596       417.1      596       417.1
+tie cells                      14        0.6        142       6.2        142       6.2
+clock tree buffers             239       56.6       329       79.4       329       79.4
+hold and delay cells           2,916     186.9      5,693     383.9      9,061     620.1
+repair buffers (setup, slew)   1,782     153.7      9,160     768.6      12,704    1,129.3
 port buffers                   334       22.1       2,253     165.8      2,253     165.8
-**placed cells**               21,870    3,419.4    55,847    8,995.7    69,356    10,135.5
+**placed cells**               21,870    3,419.4    48,937    8,396.5    55,847    8,995.7
 taps                           1,141     33.3       11,764    343.0      11,764    343.0
-fill                           58,156    1,606.8    233,676   6,638.5    193,639   5,498.6
+fill                           58,156    1,606.8    254,195   7,237.7    233,676   6,638.5
 SRAMs                          0         0          32        8,988.7    32        8,988.7
 partitions                     0         0          8         43,350.9   8         43,350.9
 other                          0         0          0         0          0         0
 ============================== ========= ========== ========= ========== ========= ==========
 
-The block places 230,807 cells (eight partitions of 21,870 and the top's
-55,847), against the estimate of about 224,000 (eight partitions of 26,000
+The block places 223,897 cells (eight partitions of 21,870 and the top's
+48,937), against the estimate of about 224,000 (eight partitions of 26,000
 and 16,000 at the top). Synthesis gave 166,860 (17,002 a partition and 30,844
-at the top). The partition grows by 29% in layout and the top by 81%.
+at the top). The partition grows by 29% in layout and the top by 59%.
 
 The top's area check holds it to 8,000 hold and delay cells, 57,000 placed
 cells, 200 tie cells and 85% of the rows of the SRAM logic channels filled by
-cells and taps, and fails above any of them. Release 1.3 meets the placed and
-tie cells and misses the other two (``signoff/pending``).
+cells and taps, and fails above any of them. The current top meets the first
+three and misses the channel fill (``signoff/pending``).
 
 Each hold cell is counted below by the endpoints that its output reaches
 through buffers and logic, and by the rows it is placed in.
 
 =========================================== ====== ====== ==================================== ====== ======
-Endpoints delayed (top)                     1.3    1.2    Rows (top)                           1.3    1.2
+Endpoints delayed (top)                     now    1.3    Rows (top)                           now    1.3
 =========================================== ====== ====== ==================================== ====== ======
-SRAM ``wdata_in``                           3,288  8,527  logic channels of the SRAM row       5,853  11,933
-SRAM ``waddr_in``, ``wen_in``, ``raddr_in`` 215    479    egress band                          1,468  4,612
-flip-flop data inputs                       3,748  5,770  between the partitions and the SRAMs 1,116  3,015
-flip-flop scan inputs (SI)                  644    3,549  port buffer band                     624    949
-output ports                                900    1,552  channels between the partitions      0      4
-several kinds, a clock gate or a partition  266    636
+SRAM ``wdata_in``                           3,172  3,288  logic channels of the SRAM row       4,148  5,853
+SRAM address and enable pins                306    215    egress band                          1,090  1,468
+flip-flop data inputs                       1,037  3,748  between the partitions and the SRAMs 87     1,116
+flip-flop scan inputs (SI)                  707    644    port buffer band                     368    624
+output ports                                454    900    channels between the partitions      0      0
+several kinds, a clock gate or a partition  17     266
 =========================================== ====== ====== ==================================== ====== ======
 
 The cells on SRAM pins rest on the SRAM's typical-only view and are an
-estimate. Of the data inputs, 2,076 cells delay the write stage's data from the
-partitions, 687 its early copy of the write pointers and 487 the write
-pointers' synchronizers, which need delay in scan shift. The SRAM logic
-channel rows are 91.8% filled, against 99.1% in release 1.2.
+estimate. The SRAM logic channel rows are 86.8% filled, against 91.8% in
+release 1.3 and 99.1% in release 1.2. Flip-flops take half of them.
 
 The partition's hold cells are 13.3% of its cells. 2,144 of them delay scan
 inputs and 716 data inputs. Its layout is release 1.1's, and its hold cells
@@ -252,6 +250,26 @@ estimate, and again on global routes, in every mode at SS and FF with a margin
 of 16 ps over the 8 ps hold uncertainty. ``make hold-causes-top`` lists the
 endpoints below the margin on the database that hold repair starts from, by
 class, with the worst and the median path of each (record 025).
+
+Ahead of each hold repair, every end below the margin gets one delay cell at
+its pin, the smallest of HB1xp67, HB2xp67 and HB3xp67 that brings it to the
+margin (``flow/alewife_lrx/hold_ends.tcl``). Left to itself, the repair built
+each delay from the smallest cell and chained it, 9,061 cells in 5,602 chains
+in release 1.3, and at about 1,100 SRAM write-data pins it refused the single
+larger cell that met hold there with hundreds of picoseconds of setup slack to
+spare. An end with less than 150 ps of setup slack at SS is left to the
+repair, because HB3xp67 adds up to 121 ps there. The repair then pads what is
+left, and still adds a cell behind about half of the SRAM write-data pins
+(record 028).
+
+The repair on global routes buffers no net near the partitions and SRAMs for
+sharper edges. Those buffers answer coupling, which the sign-off timing does
+not model and no limit asks for, and in release 1.3 they stood between the
+delay cells and the SRAM write-data pins, where the hold repair then padded
+again (3,424 buffers and 3,365 hold cells, record 027). The scan enable and
+test mode trees, which case analysis hides from every repair under the
+constraints, are repaired on the library slew limits at the route stage
+before the constraints are read.
 
 Release 1.2 delayed every SRAM write-data pin by about four buffers. Nets that
 buffer insertion makes are signal nets, and the estimate prices those on the

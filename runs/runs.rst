@@ -78,6 +78,15 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 027 l: two hold passes          top       GDS (flow)            -5.2      -        -18.1        0        0   9,135 hold
 027 m: l, no edge repair        top       GDS (flow)            +17.3     0        +13.8 (scan) 0        0   9,172 hold
 027 n: HB3xp67 ahead of INV     top       GDS (flow)            +17.0     0        +8.5 (scan)  0        0   8,790 hold
+028 a: one delay cell per end   top       GDS (flow)            +21.6     0        +7.6 (scan)  0        -   9,936 hold
+028 b: a, no edge repair        top       GDS, electrical FAIL  +3.9      0        +13.3        0        0   5,689 hold
+028 c: cells aimed 4 ps past    top       GDS (flow)            +0.8      0        +13.0 (scan) 0        0   5,716 hold
+028 d: own repair to 0 ps       top       GDS (flow)            +7.9      0        +6.7 (scan)  0        -   4,767 hold
+028 e: c and d                  top       GDS (flow)            +8.3      0        +6.2 (scan)  0        -   5,341 hold
+028 f: b, scan enable trees     top       GDS, electrical PASS  +13.9     0        +13.3        0        0   5,693 hold
+028 make signoff, record        partition GDS, SIGNOFF PASS     +121.8    0        +13.0        0        0   21,870 cells
+028 make signoff, record        top       GDS, SIGNOFF PASS     +14.1     0        +12.6 (scan) 0        0   48,937 cells
+028 same, ECO                   top       ECO, SIGNOFF PASS     +14.1     0        +12.6 (scan) 0        0   none changed
 === =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
