@@ -229,6 +229,11 @@ package lrx_model_pkg;
     realtime restart_done_time;
     bit restart_done_known;
 
+    // A link delays the words, so their response tags are kept and compared
+    // when the word reaches the pins.
+    bit compare_at_pins;
+    logic [7:0] word_responses[$];
+
     int type_count[16];
     int header_position_count[8];
     int reserved_position_count[8];
@@ -259,6 +264,7 @@ package lrx_model_pkg;
       reset_time = 0;
       restart_done_time = 0;
       restart_done_known = 0;
+      compare_at_pins = 0;
       for (int i = 0; i < 16; i++)
         type_count[i] = 0;
       for (int i = 0; i < 8; i++) begin
@@ -335,7 +341,9 @@ package lrx_model_pkg;
           end
           if (length_field(slot) > MAX_DATA_SLOTS)
             bad_length_seen = 1;
-          if (is_response(packet_type) && matcher.compare(slot[TAG_MSB:TAG_LSB], hits > 0)) begin
+          if (is_response(packet_type) && compare_at_pins)
+            word_responses.push_back(slot[TAG_MSB:TAG_LSB]);
+          else if (is_response(packet_type) && matcher.compare(slot[TAG_MSB:TAG_LSB], hits > 0)) begin
             hits++;
             if (hits == 2)
               pair_count++;
@@ -368,6 +376,18 @@ package lrx_model_pkg;
       end
       if (headers > 1)
         two_header_words++;
+    endfunction
+
+    // response headers of one word at the pins, in slot order
+    function void compare_responses(logic [1:0] valid, logic [1:0][7:0] tags);
+      int hits;
+      hits = 0;
+      for (int i = 0; i < 2; i++)
+        if (valid[i] && matcher.compare(tags[i], hits > 0)) begin
+          hits++;
+          if (hits == 2)
+            pair_count++;
+        end
     endfunction
 
     // port reset seen by the neighbor

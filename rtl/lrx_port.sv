@@ -352,6 +352,7 @@ module lrx_port
     .reset               (port_reset),
     .scan_en             (scan_en),
     .tag_valid_pin       (nbr_tag_valid),
+    .credit_restart      (waiting),
     .tag_pin             (nbr_tag),
     .response_valid      (response_valid),
     .response_tag        (response_tag),

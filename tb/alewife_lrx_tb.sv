@@ -15,11 +15,11 @@ module alewife_lrx_tb;
   localparam real MIN_RESET = 16.0;
   localparam real WATCHDOG = 20000.0;
 
-  // the longest link round trip, 16 ns, in port cycles out and back
-  localparam int LINK_OUT_A = 8;
-  localparam int LINK_IN_A = 7;
-  localparam int LINK_OUT_B = 4;
-  localparam int LINK_IN_B = 3;
+  // the longest link round trip, 64 ns, in port cycles out and back
+  localparam int LINK_OUT_A = 32;
+  localparam int LINK_IN_A = 31;
+  localparam int LINK_OUT_B = 16;
+  localparam int LINK_IN_B = 15;
 
   localparam logic [7:0] SPLIT_EVEN [3] = '{8'h00, 8'h04, 8'h08};
   localparam logic [7:0] SPLIT_A [3] = '{8'h02, 8'h11, 8'h19};
@@ -88,6 +88,8 @@ module alewife_lrx_tb;
   logic [7:0] tag_value [PORTS] = '{default: '0};
 
   realtime restart_fall [PORTS] = '{default: 0.0};
+  realtime reset_start [PORTS] = '{default: 0.0};
+  realtime reset_length [PORTS] = '{default: 0.0};
 
   // egress in test mode
   bit test_egress = 0;
@@ -390,28 +392,46 @@ module alewife_lrx_tb;
     return real'(agent[port].round_trip_cycles()) * (phy_rate_b[port] ? PCLK_B_PERIOD : PCLK_A_PERIOD);
   endfunction
 
+  // A reset shorter than the link round trip ends while tags entered before
+  // the neighbor saw the rise are still on the link, and the port must drop
+  // them. Four port cycles cover the rise of nbr_credit_restart.
+  function automatic void expect_stale_tags(int port);
+    real cycle_ns;
+    cycle_ns = phy_rate_b[port] ? PCLK_B_PERIOD : PCLK_A_PERIOD;
+    if (agent[port].stale_tags == 0 && round_trip_ns(port) > reset_length[port] + 4.0 * cycle_ns)
+      agent[port].error($sformatf({"no tag reached nbr_tag between the end of its %0.1f ns reset ",
+                                   "and the fall of nbr_credit_restart"}, reset_length[port]));
+    $display("port %0d: %0d tags dropped at the pins after its %0.1f ns reset ended", port, agent[port].stale_tags,
+             reset_length[port]);
+    agent[port].stale_tags = 0;
+  endfunction
+
   // reset pins move between clock edges
   task automatic assert_port_reset(int port);
     #0.013;
-    // Restart words stay on the link until the neighbor has seen the fall of
-    // nbr_credit_restart, and one of them would end the new restart.
-    if (rst_port_n[port] && nbr_credit_restart[port] === 1'b0 &&
-        (agent[port].restarting || $realtime - restart_fall[port] < round_trip_ns(port)))
-      fail($sformatf("rst_port_n[%0d] asserted %0.3f ns after nbr_credit_restart[%0d] fell, within one link round trip",
-                     port, $realtime - restart_fall[port], port));
     rst_port_n[port] = 1'b0;
+    reset_start[port] = $realtime;
     agent[port].port_reset_asserted($realtime);
   endtask
 
+  // Restart words sent before the neighbor saw the last fall of
+  // nbr_credit_restart must reach the port while it is in reset, so the
+  // release waits one link round trip after that fall. A fall in the first
+  // cycles of the reset, before it reaches the port, counts too.
   task automatic release_port_reset(int port);
     #0.013;
+    if ($realtime - restart_fall[port] < round_trip_ns(port))
+      fail({$sformatf("rst_port_n[%0d] released %0.3f ns after nbr_credit_restart[%0d] fell, ", port,
+                      $realtime - restart_fall[port], port),
+            $sformatf("within one link round trip of %0.3f ns", round_trip_ns(port))});
     rst_port_n[port] = 1'b1;
+    reset_length[port] = $realtime - reset_start[port];
   endtask
 
   // Assert the reset again for exactly the minimum time as soon as the first
   // credit after a restart shows on the pins, the earliest sign there that
-  // port_halt has fallen, and no earlier than one link round trip after
-  // nbr_credit_restart fell. The pins are polled every 10 ps.
+  // port_halt has fallen, but late enough that its release comes one link
+  // round trip after nbr_credit_restart fell. The pins are polled every 10 ps.
   task automatic reset_after_restart(int port);
     realtime limit;
     realtime asserted;
@@ -423,7 +443,7 @@ module alewife_lrx_tb;
       agent[port].error("no credit 1000 ns after the reset was released");
       return;
     end
-    while ($realtime - restart_fall[port] < round_trip_ns(port))
+    while ($realtime - restart_fall[port] < round_trip_ns(port) - MIN_RESET)
       #0.01;
     $display("port %0d reset again %0.3f ns after nbr_credit_restart fell, link round trip %0.3f ns", port,
              $realtime - restart_fall[port], round_trip_ns(port));
@@ -799,13 +819,16 @@ module alewife_lrx_tb;
     for (int k = 0; k < PORTS; k++) begin
       traffic(k, 100, 0, 0, 100);
       agent[k].tag_percent = 60;
+      agent[k].tags_to_restart = 1;
     end
     // shortest port reset after a restart, under load
     if (rate_b) begin
       wait_ns(50.0);
       reset_ports(8'h01, MIN_RESET);
+      agent[0].stale_tags = 0;
       reset_after_restart(0);
       wait_ports_ready(8'h01, 0, 1000.0);
+      expect_stale_tags(0);
     end
     wait_ns(rate_b ? 400.0 : 300.0);
     if (rate_b)
@@ -820,6 +843,12 @@ module alewife_lrx_tb;
     for (int k = 0; k < PORTS; k++)
       agent[k].window_open = 0;
     drain_and_check();
+    for (int k = 0; k < PORTS; k++) begin
+      ring_read(k, ADDR_STATUS);
+      ring_read(k, ADDR_MISMATCH_COUNT);
+      ring_read(k, ADDR_ORPHAN_COUNT);
+    end
+    ring_wait();
     lowest = 1.0e9;
     lowest_payload = 1.0e9;
     for (int k = 0; k < PORTS; k++) begin
@@ -886,7 +915,8 @@ module alewife_lrx_tb;
 
   // Tags entered in the last cycle before a port reset and in its first cycle
   // are dropped with it, so a response to a tag entered after the restart
-  // retires that tag.
+  // retires that tag. On a long link both reach the pins after the reset has
+  // ended, and neither may count as an overflow.
   task automatic tags_around_reset(int port);
     lrx_ring_request request;
     realtime limit;
@@ -899,11 +929,13 @@ module alewife_lrx_tb;
     @(posedge port_clock[port]);
     agent[port].enter_tag(8'h11);
     @(posedge port_clock[port]);
+    agent[port].stale_tags = 0;
     assert_port_reset(port);
     agent[port].enter_tag(8'h22);
     wait_ns(MIN_RESET);
     release_port_reset(port);
     wait_ports_ready(8'(1 << port), 0, 1000.0);
+    expect_stale_tags(port);
 
     agent[port].enter_tag(8'h33);
     agent[port].send(4, 0, 8'h33);
@@ -913,8 +945,8 @@ module alewife_lrx_tb;
     if (agent[port].script.size() > 0 || agent[port].model.matcher.retired.size() > 0)
       agent[port].error("tag 33 entered after the restart was not returned on nbr_match_tag within 200 ns");
     request = ring.post(0, port, ADDR_STATUS, 8'h00);
-    request.expect_data[1:0] = 2'b00;
-    request.expect_mask[1:0] = 2'b11;
+    request.expect_data[2:0] = 3'b000;
+    request.expect_mask[2:0] = 3'b111;
     for (int a = ADDR_MISMATCH_COUNT; a <= ADDR_ORPHAN_COUNT; a++) begin
       request = ring.post(0, port, 8'(a), 8'h00);
       request.expect_data = 8'h00;
@@ -934,6 +966,7 @@ module alewife_lrx_tb;
       agent[k].zero_percent = 5;
       agent[k].full_percent = 30;
       agent[k].tag_on_restart_exit = 1;
+      agent[k].tags_to_restart = 1;
     end
     wait_ns(200.0);
     for (int k = 0; k < PORTS; k++) begin
@@ -946,6 +979,7 @@ module alewife_lrx_tb;
       $display("port %0d reset with %0d slots of a packet to send and %s", k,
                agent[k].active ? agent[k].total - agent[k].index : 0,
                (eg_valid[k] === 1'b1) ? "a row held on the egress" : "no row on the egress");
+      agent[k].stale_tags = 0;
       assert_port_reset(k);
       asserted = $realtime;
       if (k == 0) begin
@@ -964,6 +998,8 @@ module alewife_lrx_tb;
       wait_ns(20.0);
       agent[k].ready_percent = 70;
       wait_ports_ready(8'(1 << k), 0, 1000.0);
+      if (k > 0)
+        expect_stale_tags(k);
       wait_ns(120.0);
     end
     ring_read(int'(TOP_NODE), ADDR_QUEUE_RUN);
@@ -994,8 +1030,10 @@ module alewife_lrx_tb;
     // The first row of each channel after the restart is taken before the
     // next reset, so that the bench can tell the restarts apart.
     reset_ports(8'h01, MIN_RESET);
+    agent[0].stale_tags = 0;
     reset_after_restart(0);
     wait_ports_ready(8'h01, 0, 1000.0);
+    expect_stale_tags(0);
     limit = $realtime + 300.0;
     while (!(agent[0].fresh_row_seen[0] && agent[0].fresh_row_seen[1] && agent[0].fresh_row_seen[2]) &&
            $realtime < limit)
@@ -1637,7 +1675,7 @@ module alewife_lrx_tb;
     for (int k = 0; k < PORTS; k++) begin
       agent[k] = new(k, seed);
       agent[k].egress_credit = 1;
-      if (test == "port_reset")
+      if (test == "port_reset" || test == "workload")
         agent[k].set_link(LINK_OUT_A, LINK_IN_A);
       if (test == "rate_b")
         agent[k].set_link(LINK_OUT_B, LINK_IN_B);

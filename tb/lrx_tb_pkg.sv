@@ -166,6 +166,7 @@ package lrx_tb_pkg;
     int tag_limit;
     int idle_data_percent;
     bit tag_on_restart_exit;
+    bit tags_to_restart;
     lrx_packet_spec script[$];
     logic [7:0] tag_script[$];
 
@@ -202,6 +203,10 @@ package lrx_tb_pkg;
     int max_excess;
     longint cycle;
 
+    // tags at the pins while nbr_credit_restart is high
+    int dropped_tags;
+    int stale_tags;
+
     // neighbor link, port cycles each way
     int link_out;
     int link_in;
@@ -214,6 +219,8 @@ package lrx_tb_pkg;
     logic [255:0] link_word[$];
     logic link_tag_valid[$];
     logic [7:0] link_tag[$];
+    logic [1:0] link_response_valid[$];
+    logic [1:0][7:0] link_response_tag[$];
     logic pin_restart_last;
     bit pin_restart_words[2];
 
@@ -253,6 +260,7 @@ package lrx_tb_pkg;
     function new(int port_index, int seed);
       port = port_index;
       model = new(port_index);
+      model.compare_at_pins = 1;
       random = new(seed * 7919 + port_index * 104729 + 17);
       sending = 0;
       load_percent = 100;
@@ -271,6 +279,7 @@ package lrx_tb_pkg;
       tag_limit = 24;
       idle_data_percent = 12;
       tag_on_restart_exit = 0;
+      tags_to_restart = 0;
       trace = 0;
       ready_percent = 100;
       flush_deadline = 0;
@@ -300,6 +309,8 @@ package lrx_tb_pkg;
       word_payload = 0;
       max_excess = -1000;
       cycle = 0;
+      dropped_tags = 0;
+      stale_tags = 0;
       link_out = 0;
       link_in = 0;
       pin_restart_last = 1;
@@ -348,7 +359,21 @@ package lrx_tb_pkg;
         link_word.push_back('0);
         link_tag_valid.push_back(1'b0);
         link_tag.push_back('0);
+        link_response_valid.push_back('0);
+        link_response_tag.push_back('0);
       end
+    endfunction
+
+    function bit link_delayed();
+      return link_out > 0 || link_in > 0;
+    endfunction
+
+    function int tags_on_link();
+      int count;
+      count = 0;
+      foreach (link_tag_valid[i])
+        count += int'(link_tag_valid[i] === 1'b1);
+      return count;
     endfunction
 
     // port cycles from an output at the pins to the neighbor's answer at the pins
@@ -445,8 +470,10 @@ package lrx_tb_pkg;
       return !active && script.size() == 0 && gap_remaining == 0 && tag_script.size() == 0;
     endfunction
 
+    // On a long link the neighbor sees a short reset's restart only after the
+    // reset has ended, so a port reset counts until it sees that restart end.
     function bit ready_to_send();
-      return !restarting && !awaiting_first_credit;
+      return !restarting && !reset_since_exit && !awaiting_first_credit;
     endfunction
 
     function bit credit_full();
@@ -740,6 +767,10 @@ package lrx_tb_pkg;
       logic [255:0] word;
       logic tag_valid;
       logic [7:0] tag;
+      logic [1:0] response_valid;
+      logic [1:0][7:0] response_tag;
+      logic [1:0] response_valid_pin;
+      logic [1:0][7:0] response_tag_pin;
       sender_cycle(reset_n, restart_pin, credit_pin, now);
       link_restart.push_back(restart_pin);
       link_credit.push_back(credit_pin);
@@ -749,18 +780,47 @@ package lrx_tb_pkg;
       credit_out = link_credit.pop_front();
       match_valid = link_match_valid.pop_front();
       match_tag = link_match_tag.pop_front();
+      model.word_responses.delete();
       neighbor_cycle(reset_n, restart_out, credit_out, match_valid, match_tag, now, word_valid, word_restart, word,
                      tag_valid, tag);
+      response_valid = '0;
+      response_tag = '0;
+      foreach (model.word_responses[i])
+        if (i < 2) begin
+          response_valid[i] = 1'b1;
+          response_tag[i] = model.word_responses[i];
+        end
       link_word_valid.push_back(word_valid);
       link_word_restart.push_back(word_restart);
       link_word.push_back(word);
       link_tag_valid.push_back(tag_valid);
       link_tag.push_back(tag);
+      link_response_valid.push_back(response_valid);
+      link_response_tag.push_back(response_tag);
       word_valid_pin = link_word_valid.pop_front();
       word_restart_pin = link_word_restart.pop_front();
       word_pin = link_word.pop_front();
       tag_valid_pin = link_tag_valid.pop_front();
       tag_pin = link_tag.pop_front();
+      response_valid_pin = link_response_valid.pop_front();
+      response_tag_pin = link_response_tag.pop_front();
+
+      // The port takes the tag and word of this cycle at the next rising
+      // edge, and drops both while the restart flag it drives now is high.
+      if (tag_valid_pin === 1'b1) begin
+        if (reset_n && restart_pin === 1'b0) begin
+          model.matcher.enter(tag_pin);
+        end else begin
+          dropped_tags++;
+          if (reset_n)
+            stale_tags++;
+          if (trace)
+            $display("%0.3f ns %s tag %02h dropped at the pins, rst_port_n %b nbr_credit_restart %b", now, name(),
+                     tag_pin, reset_n, restart_pin);
+        end
+      end
+      if (word_valid_pin === 1'b1 && word_restart_pin !== 1'b1 && reset_n && restart_pin === 1'b0)
+        model.compare_responses(response_valid_pin, response_tag_pin);
       pin_restart_words[1] = pin_restart_words[0];
       pin_restart_words[0] = word_valid_pin && word_restart_pin;
     endfunction
@@ -813,9 +873,12 @@ package lrx_tb_pkg;
       if (judging) begin
         if ($isunknown(match_valid))
           error($sformatf("unknown value on nbr_match_valid %b", match_valid));
+        // A reset may be asserted within a link delay after a fall. The
+        // neighbor still ends its restart when it sees that fall, because it
+        // must not send restart words while it sees the flag low.
         if (restart_out === 1'b1 && !restarting)
           enter_restart(now);
-        else if (restarting && reset_n && restart_out === 1'b0)
+        else if (restarting && restart_out === 1'b0)
           exit_restart(now);
         if (restarting && reset_n && restart_words > RESTART_WORDS_TO_END + round_trip_cycles())
           error($sformatf("nbr_credit_restart still high after %0d restart words", restart_words));
@@ -889,9 +952,13 @@ package lrx_tb_pkg;
       end
 
       // next word
+      // A restart word sent before the neighbor sees a rise would end that
+      // restart early on a delayed link, so idle restart words are sent only
+      // on an undelayed one.
       if (random.chance(invalid_percent)) begin
         word_valid = 0;
-      end else if (!active && gap_remaining == 0 && script.size() == 0 && random.chance(restart_word_percent)) begin
+      end else if (!active && gap_remaining == 0 && script.size() == 0 && !link_delayed() &&
+                   random.chance(restart_word_percent)) begin
         word_valid = 1;
         word_restart = 1;
         word = '0;
@@ -912,13 +979,21 @@ package lrx_tb_pkg;
       end
 
       // neighbor tags
+      // With tags_to_restart the neighbor enters a tag in every cycle from a
+      // port reset until it sees the rise, so that tags are still in flight
+      // when a short reset ends.
       if (tag_claimed) begin
         tag_valid = 1;
         tag = claimed_tag;
       end else if (tag_script.size() > 0) begin
         tag_valid = 1;
         tag = tag_script.pop_front();
-      end else if ((tag_due || (sending && random.chance(tag_percent))) && model.matcher.entries.size() < tag_limit) begin
+      end else if ((tag_due || (sending && random.chance(tag_percent))) &&
+                   model.matcher.entries.size() + tags_on_link() < tag_limit) begin
+        tag_valid = 1;
+        tags_waiting.push_back(tag);
+      end else if (tags_to_restart && reset_since_exit &&
+                   model.matcher.entries.size() + tags_on_link() < MATCH_ENTRIES) begin
         tag_valid = 1;
         tags_waiting.push_back(tag);
       end
@@ -926,8 +1001,6 @@ package lrx_tb_pkg;
       if (trace)
         $display("%0.3f ns %s word: valid %b restart %b tag %b %h credit %0d %0d %0d data %h", now, name(), word_valid,
                  word_restart, tag_valid, tag, credit[0], credit[1], credit[2], word);
-      if (tag_valid)
-        model.matcher.enter(tag);
       if (word_valid && !word_restart)
         model.take_word(word, now);
 
