@@ -8,24 +8,22 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/area.mk
 include flow/views.mk
-include flow/eco.mk
 
 LEVELS := lrx_port alewife_lrx
 
 .PHONY: test bench model signoff-ci early early-lrx_port early-alewife_lrx port top signoff signoff-top picture clean views
 .PHONY: $(addprefix signoff-ci-,$(LEVELS))
 
-# continuous integration: sources, bench and mutants at both levels, the
-# partition's flow through global placement with its checks and equivalence,
-# the early sign-off of both levels, and the ECO's sources and bench at both
-# levels; the six parts run side by side
-CI_JOBS ?= 6
+# continuous integration: sources, bench, coverage and mutants at both levels,
+# the partition's flow through global placement with its checks and equivalence,
+# and the early sign-off of both levels; the five parts run side by side
+CI_JOBS ?= 5
 test:
-	$(MAKE) -j$(CI_JOBS) signoff-ci early ci-port eco-ci
+	$(MAKE) -j$(CI_JOBS) signoff-ci early ci-port
 
 signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$*
 
 early: early-lrx_port early-alewife_lrx
 early-lrx_port: $(PORT_BUILD)/checks.def
@@ -44,25 +42,29 @@ model:
 	bash model/run_models.sh
 
 # every level from a clean checkout to GDS, the sign-off command on each, then
-# the project's own checks, and the same for the ECO on the routed release;
-# a failing step does not stop the ones after it
+# the project's own checks and the hand-off views; a failing step does not stop
+# the ones after it, and the target fails at the end if any step failed, any
+# level is not SIGNOFF PASS or any expected check result failed or is missing
 # The partition's sign-off runs while the top is laid out, and the top's own checks
 # while the top is signed off. The top's run reads the partition's, so it waits for it.
 # Flat timing needs both runs' parasitics, and the hand-off views come last.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_PORT_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_STEPS := $(BUILD)/signoff/failed_steps.txt
+SIGNOFF_RESULTS := scan_shift_port reset_port reset_top_rtl rate_switch_port rate_switch_port_slow \
+  rate_switch_port_fast mux_after_shift_port clocks_port vt_port scan_shift_top reset_top rate_switch_top \
+  rate_switch_top_slow rate_switch_top_fast mux_after_shift_top clocks_top chains_top vt_top floorplan_top \
+  area_lrx_port area_alewife_lrx flat_timing_summary views_timing views_sdc views_router
+signoff_step = $(MAKE) -k $(1) || echo "$(1)" >> $(SIGNOFF_STEPS)
 signoff:
-	-$(MAKE) final-port views-port
-	-$(MAKE) -j4 signoff-port final-top checks-port check-clocks-port check-vt-port
-	-$(MAKE) -j5 signoff-top checks-top check-clocks-top check-chains-top check-vt-top check-floorplan-top area eco-port
-	-$(MAKE) -j5 flat-timing views views-check signoff-eco-port eco-top eco-checks-port eco-arcs
-	-$(MAKE) -j4 signoff-eco-top eco-checks-top
-	-$(MAKE) -j3 eco-flat-timing eco-views eco-views-check eco-paths
-	@for result in $(BUILD)/checks/*.txt $(ECO_BUILD)/checks/*.txt; do echo "$$result: $$(tail -1 $$result)"; done
-	@for run in signoff/lrx_port signoff/alewife_lrx eco/signoff/lrx_port eco/signoff/alewife_lrx; do \
-	  $(PYTHON) -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
-	  $$run $(BUILD)/$$run/report.json || echo "$$run: no sign-off result"; done
+	@mkdir -p $(dir $(SIGNOFF_STEPS)) && rm -f $(SIGNOFF_STEPS)
+	$(call signoff_step,final-port views-port)
+	$(call signoff_step,-j4 signoff-port final-top checks-port check-clocks-port check-vt-port)
+	$(call signoff_step,-j5 signoff-top checks-top check-clocks-top check-chains-top check-vt-top check-floorplan-top area)
+	$(call signoff_step,-j3 flat-timing views views-check)
+	$(PYTHON) scripts/signoff_summary.py --levels $(BUILD)/signoff/lrx_port $(BUILD)/signoff/alewife_lrx \
+	  --checks $(BUILD)/checks --results $(SIGNOFF_RESULTS) --steps $(SIGNOFF_STEPS)
 
 signoff-top: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 	$(SIGNOFF) run signoff/alewife_lrx.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/alewife_lrx

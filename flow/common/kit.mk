@@ -36,7 +36,8 @@ KIT_TRACKS_TCL := $(KIT_DIR)/openRoad/make_tracks.tcl
 KIT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *_SRAM
 
 # a project check whose report is kept under build/checks and shown, with its status
-check_result = @mkdir -p $(BUILD)/checks; $(2) > $(BUILD)/checks/$(1).txt; status=$$?; cat $(BUILD)/checks/$(1).txt; exit $$status
+check_result = @mkdir -p $(BUILD)/checks; $(2) > $(BUILD)/checks/$(1).txt; status=$$?; \
+  echo $$status > $(BUILD)/checks/$(1).status; cat $(BUILD)/checks/$(1).txt; exit $$status
 
 export KIT_TECH_LEF KIT_CELL_LEFS KIT_SRAM_LEF KIT_RC_TCL KIT_RCX_RULES KIT_TRACKS_TCL
 export KIT_SLOW_LIBS KIT_TYPICAL_LIBS KIT_FAST_LIBS
