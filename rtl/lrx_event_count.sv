@@ -1,6 +1,7 @@
 module lrx_event_count (
   input  logic       clk,
   input  logic       reset,
+  input  logic       clear,
   input  logic [1:0] increment,
   output logic [7:0] count_gray
 );
@@ -23,20 +24,23 @@ module lrx_event_count (
     end
   end
 
-  // the gray copy follows one step a cycle, so a reader in another domain
-  // never samples a code that is more than one bit away from a real count
+  // The gray copy follows one step a cycle, down to zero after a reset as well,
+  // so a reader in another domain never samples a code that is more than one bit
+  // away from a count. It clears at once only while the reader is in reset.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       published[i] = ^(count_gray >> i);
     end
     published_next = published;
-    if (published != count) begin
+    if (published < count) begin
       published_next = published + 8'd1;
+    end else if (published > count) begin
+      published_next = published - 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (clear) begin
       count_gray <= '0;
     end else begin
       count_gray <= published_next ^ (published_next >> 1);

@@ -2,7 +2,6 @@ module lrx_event_toggle #(
   parameter int EVENTS = 6
 ) (
   input  logic              clk,
-  input  logic              reset,
   input  logic              toggle_reset,
   input  logic [EVENTS-1:0] event_pulse,
   output logic [EVENTS-1:0] event_toggle
@@ -16,8 +15,10 @@ module lrx_event_toggle #(
   // period, so the ring side never misses a change between two samples
   assign send = holdoff == '0 && pending != '0;
 
+  // Events waiting out the hold-off are kept through a port reset, which
+  // clears only their sources, so they still reach STATUS.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (toggle_reset) begin
       pending <= '0;
       holdoff <= '0;
     end else begin
@@ -36,7 +37,7 @@ module lrx_event_toggle #(
   always_ff @(posedge clk) begin
     if (toggle_reset) begin
       event_toggle <= '0;
-    end else if (send && !reset) begin
+    end else if (send) begin
       event_toggle <= event_toggle ^ pending;
     end
   end

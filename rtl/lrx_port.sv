@@ -120,6 +120,9 @@ module lrx_port
   logic [CHANNELS-1:0][REGION_BITS-1:0]  config_region;
   logic                                  config_valid;
   logic                                  config_stable;
+  logic                                  node_reset;
+  logic                                  node_reset_seen;
+  logic                                  count_clear;
 
   // clocks and resets
   lrx_clock_mux u_clock_mux (
@@ -141,8 +144,9 @@ module lrx_port
     .reset     (port_reset)
   );
 
-  // the status toggles follow the ring reset, not the port reset, so that a port
-  // reset does not show the ring node a toggle edge that no event made
+  // the status toggles and the events that wait for them follow the ring reset,
+  // not the port reset, so that a port reset neither drops an event nor shows the
+  // ring node a toggle edge that no event made
   lrx_reset_sync u_reset_ring_port (
     .clk       (port_clk),
     .rst_n     (rst_ring_n),
@@ -344,12 +348,23 @@ module lrx_port
 
   assign nbr_credit_restart = waiting;
 
+  // The error counts' Gray copies clear at once only at a port reset inside a
+  // ring reset, while the ring node is held in reset and reads none of them.
+  lrx_sync u_sync_node_reset (
+    .clk (port_clk),
+    .d   (node_reset),
+    .q   (node_reset_seen)
+  );
+
+  assign count_clear = port_reset && node_reset_seen;
+
   // response tags
   lrx_response_matcher #(
     .MATCH_ENTRIES (MATCH_ENTRIES)
   ) u_response_matcher (
     .clk                 (port_clk),
     .reset               (port_reset),
+    .count_clear         (count_clear),
     .scan_en             (scan_en),
     .tag_valid_pin       (nbr_tag_valid),
     .credit_restart      (waiting),
@@ -370,7 +385,6 @@ module lrx_port
     .EVENTS (6)
   ) u_event_toggle (
     .clk          (port_clk),
-    .reset        (port_reset),
     .toggle_reset (toggle_reset),
     .event_pulse  ({invalid_event, bad_length_event, bad_type_event, overflow_event, orphan_event, mismatch_event}),
     .event_toggle (event_toggle)
@@ -392,7 +406,8 @@ module lrx_port
     .event_toggle        (event_toggle),
     .config_region       (config_region),
     .config_valid        (config_valid),
-    .config_stable       (config_stable)
+    .config_stable       (config_stable),
+    .node_reset          (node_reset)
   );
 
 endmodule

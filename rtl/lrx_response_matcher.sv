@@ -5,6 +5,7 @@ module lrx_response_matcher
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     count_clear,
   input  logic                     scan_en,
   input  logic                     tag_valid_pin,
   input  logic                     credit_restart,
@@ -147,6 +148,7 @@ module lrx_response_matcher
   lrx_event_count u_mismatch_count (
     .clk        (clk),
     .reset      (reset),
+    .clear      (count_clear),
     .increment  (mismatches),
     .count_gray (mismatch_count_gray)
   );
@@ -154,6 +156,7 @@ module lrx_response_matcher
   lrx_event_count u_orphan_count (
     .clk        (clk),
     .reset      (reset),
+    .clear      (count_clear),
     .increment  (orphans),
     .count_gray (orphan_count_gray)
   );

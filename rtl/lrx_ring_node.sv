@@ -15,7 +15,8 @@ module lrx_ring_node
   input  logic [5:0]                            event_toggle,
   output logic [CHANNELS-1:0][REGION_BITS-1:0]  config_region,
   output logic                                  config_valid,
-  output logic                                  config_stable
+  output logic                                  config_stable,
+  output logic                                  node_reset
 );
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -119,8 +120,14 @@ module lrx_ring_node
   end
 
   // region registers
+  // A ring reset lowers config_stable at its first edge and loads the reset
+  // values one cycle later, so the port never samples the registers mid-change.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    node_reset <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_reset) begin
       config_region[0] <= REGION0_RESET;
       config_region[1] <= REGION1_RESET;
       config_region[2] <= REGION2_RESET;
@@ -161,13 +168,14 @@ module lrx_ring_node
     end
   end
 
-  // the port may take the regions only while config_stable is high. it falls
-  // at the address byte of a region write and rises two cycles after the write.
+  // The port may take the regions only while config_stable is high. It falls a
+  // cycle before a register changes, at the address byte of a region write or the
+  // first edge of a ring reset, and rises after the registers and config_valid
+  // have held for a cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       settle <= 2'd2;
       config_stable <= 1'b0;
-      config_valid <= 1'b0;
     end else begin
       if (address_byte && serve && serve_write && region_address) begin
         settle <= 2'd3;
@@ -175,8 +183,11 @@ module lrx_ring_node
         settle <= settle - 2'd1;
       end
       config_stable <= settle == '0 && !(address_byte && serve && serve_write && region_address);
-      config_valid <= !region_fault;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    config_valid <= !region_fault;
   end
 
   // status flags from the port domain

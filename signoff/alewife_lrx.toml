@@ -82,3 +82,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by location after global placement"
+
+# the matcher without the drop of tags that arrive during a restart, the drop inverted and stuck
+[[fault]]
+patch = "tests/cases/tag_drop_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tag_drop_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tag_drop_always.patch"
+fails = "bench"
+
+# a port reset released within one link round trip of a fall that followed its assertion
+[[fault]]
+patch = "tests/cases/bench_release_inside_round_trip.patch"
+fails = "bench"
+
+# two reset faults: regions loaded at the edge at which config_stable falls, and
+# waiting status events cleared by a port reset
+[[fault]]
+patch = "tests/cases/ring_reset_regions_same_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_event_dropped_at_port_reset.patch"
+fails = "bench"

@@ -115,7 +115,7 @@ reason = "the ring's configuration-stable level, synchronized in two stages on t
 scheme = "qualified"
 from = ["u_ring_node.config_region*", "u_ring_node.config_valid*"]
 gated_by = ["u_queue_port_control.u_sync_config_stable.stage2*"]
-reason = "region registers on rclk, captured by the port clock only while the synchronized stable level shows that no ring write is settling"
+reason = "region registers on rclk, captured by the port clock only while the synchronized stable level is high; the ring node lowers that level one rclk cycle before any region register or the valid flag changes, at a region write and at a ring reset, and raises it one cycle after they have settled, so the port's two-stage synchronizer, at most three port cycles and 0.9 ns behind, never shows the level high while a bit changes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -125,10 +125,43 @@ reason = "status events cross to the ring as toggles, each synchronized in two s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_response_matcher.u_mismatch_count.count_gray*", "u_response_matcher.u_orphan_count.count_gray*"]
-reason = "error counts cross to the ring in Gray code that moves one step a cycle, synchronized in two stages on rclk"
+reason = "error counts cross to the ring in Gray code that moves one bit a port cycle, up with the count and back down to zero after a port reset, synchronized in two stages on rclk; it clears in one step only while the ring node is held in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.node_reset*"]
+reason = "the ring node's reset level, synchronized in two stages on the port clock, lets the error counts' Gray code clear in one step only while the node reads none of it"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by location after global placement"
+
+# the matcher without the drop of tags that arrive during a restart, the drop inverted and stuck
+[[fault]]
+patch = "tests/cases/tag_drop_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tag_drop_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tag_drop_always.patch"
+fails = "bench"
+
+# a port reset released within one link round trip of a fall that followed its assertion
+[[fault]]
+patch = "tests/cases/bench_release_inside_round_trip.patch"
+fails = "bench"
+
+# two reset faults: regions loaded at the edge at which config_stable falls, and
+# waiting status events cleared by a port reset
+[[fault]]
+patch = "tests/cases/ring_reset_regions_same_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_event_dropped_at_port_reset.patch"
+fails = "bench"

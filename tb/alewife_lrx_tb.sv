@@ -14,6 +14,7 @@ module alewife_lrx_tb;
   localparam real POWER_ON_RESET = 60.0;
   localparam real MIN_RESET = 16.0;
   localparam real WATCHDOG = 20000.0;
+  localparam real RING_RESET_LEADS [5] = '{2.0, 4.0, 6.0, 8.0, 10.0};
 
   // the longest link round trip, 64 ns, in port cycles out and back
   localparam int LINK_OUT_A = 32;
@@ -25,6 +26,12 @@ module alewife_lrx_tb;
   localparam logic [7:0] SPLIT_A [3] = '{8'h02, 8'h11, 8'h19};
   localparam logic [7:0] SPLIT_B [3] = '{8'h11, 8'h02, 8'h19};
   localparam logic [7:0] SPLIT_C [3] = '{8'h11, 8'h19, 8'h02};
+  localparam logic [7:0] SPLIT_D [3] = '{8'h02, 8'h10, 8'h14};
+  localparam logic [7:0] SPLIT_E [3] = '{8'h00, 8'h09, 8'h12};
+  localparam logic [7:0] SPLIT_F [3] = '{8'h01, 8'h11, 8'h09};
+  localparam logic [7:0] SPLIT_G [3] = '{8'h00, 8'h11, 8'h09};
+  localparam logic [7:0] SPLIT_RESET [3] = '{{3'b000, REGION0_RESET}, {3'b000, REGION1_RESET},
+                                             {3'b000, REGION2_RESET}};
 
   // One fault each: channels 1 and 2 overlap, 0 and 2 overlap, 0 and 1
   // overlap, size code 3. No overlap is with a 64-row region at row 64,
@@ -1123,6 +1130,90 @@ module alewife_lrx_tb;
     drain_and_check();
   endtask
 
+  // sender holds the initial credit of a split
+  function automatic bit credit_of_split(int port, logic [7:0] regions [3]);
+    for (int c = 0; c < 3; c++)
+      if (agent[port].credit[c] != initial_credit_of(regions[c]))
+        return 0;
+    return 1;
+  endfunction
+
+  // region writes that differ from the registers
+  function automatic void update_regions(int port, logic [7:0] regions [3]);
+    for (int c = 0; c < 3; c++)
+      if (agent[port].model.region_registers[c] != regions[c])
+        ring_write(port, ADDR_REGION0 + 8'(c), regions[c]);
+  endfunction
+
+  // Port K's reset starts RING_RESET_LEADS[K] ns into a ring reset, which
+  // ends 2 ns before port 0's release. A port may take the written split or
+  // the reset values, so its credit bound waits until the bench knows which.
+  // Ports 1 to 4 use splits one register apart, to keep the ring writes few.
+  task automatic regions_across_ring_reset(logic [7:0] ports);
+    lrx_ring_request request;
+    logic [7:0] written [PORTS][3];
+    realtime fall;
+    for (int k = 0; k < PORTS; k++)
+      if (ports[k])
+        update_regions(k, (k == 0) ? SPLIT_D : SPLIT_F);
+    ring_wait();
+    reset_ports(ports, MIN_RESET);
+    wait_ports_ready(ports, 0, 1000.0);
+    for (int k = 0; k < PORTS; k++) begin
+      written[k] = (k == 0) ? SPLIT_E : SPLIT_G;
+      if (ports[k])
+        update_regions(k, written[k]);
+    end
+    wait_ports_ready(ports, 1, 1000.0);
+    ring_wait();
+
+    for (int k = 0; k < PORTS; k++)
+      for (int c = 0; c < 3; c++)
+        if (ports[k])
+          agent[k].model.channels[c].bound_suspended = 1;
+    @(negedge rclk);
+    #4.3;
+    rst_ring_n = 1'b0;
+    ring.model.ring_reset();
+    fall = $realtime;
+    for (int k = 0; k < PORTS; k++)
+      if (ports[k]) begin
+        wait_ns(fall + RING_RESET_LEADS[k] - 0.013 - $realtime);
+        assert_port_reset(k);
+      end
+    wait_ns(fall + RING_RESET_LEADS[0] + 14.0 - $realtime);
+    rst_ring_n = 1'b1;
+    for (int k = 0; k < PORTS; k++)
+      if (ports[k]) begin
+        wait_ns(reset_start[k] + MIN_RESET - 0.013 - $realtime);
+        release_port_reset(k);
+      end
+    wait_ports_ready(ports, 0, 1000.0);
+    wait_ns(40.0);
+
+    for (int k = 0; k < PORTS; k++) begin
+      if (!ports[k])
+        continue;
+      if (credit_of_split(k, written[k]))
+        agent[k].model.region_in_use = written[k];
+      else if (credit_of_split(k, SPLIT_RESET))
+        agent[k].model.region_in_use = SPLIT_RESET;
+      else
+        agent[k].error($sformatf("initial credit %0d %0d %0d after a ring reset from %0.0f ns before the port reset, expected %0d %0d %0d or %0d %0d %0d",
+                                 agent[k].credit[0], agent[k].credit[1], agent[k].credit[2], RING_RESET_LEADS[k],
+                                 initial_credit_of(written[k][0]), initial_credit_of(written[k][1]),
+                                 initial_credit_of(written[k][2]), initial_credit_of(SPLIT_RESET[0]),
+                                 initial_credit_of(SPLIT_RESET[1]), initial_credit_of(SPLIT_RESET[2])));
+    end
+    for (int k = 0; k < PORTS; k++)
+      if (ports[k]) begin
+        request = ring.post(0, k, ADDR_STATUS, 8'h00);
+        request.expect_data = 8'h00;
+        request.expect_mask = 8'hff;
+      end
+    ring_wait();
+  endtask
+
   // ring reset alone
   task automatic test_ring_reset();
     write_regions(0, SPLIT_A);
@@ -1195,6 +1286,7 @@ module alewife_lrx_tb;
     for (int k = 0; k < PORTS; k++)
       agent[k].ready_percent = 80;
     wait_ports_ready('1, 1, 1000.0);
+    regions_across_ring_reset(8'h1f);
     for (int k = 0; k < PORTS; k++)
       agent[k].sending = 1;
     wait_ns(100.0);
@@ -1203,6 +1295,10 @@ module alewife_lrx_tb;
 
   // matcher cases, one port each
   task automatic test_matcher();
+    lrx_ring_request request;
+    lrx_ring_request count;
+    realtime released;
+    int mismatches;
     for (int k = 0; k < PORTS; k++) begin
       agent[k].sending = 0;
       agent[k].tag_percent = 0;
@@ -1279,12 +1375,46 @@ module alewife_lrx_tb;
     ring_write(5, ADDR_MISMATCH_COUNT, 8'h00);
     ring_read(5, ADDR_MISMATCH_COUNT);
     ring_read(6, ADDR_ORPHAN_COUNT);
+    ring_write(0, ADDR_STATUS, 8'hff);
+    ring_read(0, ADDR_STATUS);
     ring_wait();
-    reset_ports(8'h20, 20.0);
-    wait_ports_ready(8'h20, 1, 1000.0);
-    wait_ns(100.0);
-    ring_read(5, ADDR_MISMATCH_COUNT);
+
+    // An orphan waiting out the status hold-off behind a bad type must still
+    // reach STATUS when a port reset comes before it is sent. Port 5 is reset
+    // with it, and port 0's orphan count then holds 2.
+    mismatches = agent[5].model.matcher.mismatch_count;
+    @(posedge port_clock[0]);
+    #0.1;
+    agent[0].send(13, 0, 0, 0, 1);
+    @(posedge port_clock[0]);
+    #0.1;
+    agent[0].invalid_percent = 100;
+    repeat (2) @(posedge port_clock[0]);
+    #0.1;
+    agent[0].invalid_percent = 0;
+    agent[0].send(4, 0, 8'h5a, 0, 1);
+    repeat (7) @(posedge port_clock[0]);
+    #0.1;
+    reset_ports(8'h21, MIN_RESET);
+    released = $realtime;
+    wait_ports_ready(8'h21, 1, 1000.0);
+
+    // A count read soon after a port reset may still be on its way down.
+    count = ring.post(0, 5, ADDR_MISMATCH_COUNT, 8'h00);
+    count.expect_mask = 8'h00;
     ring_read(5, ADDR_STATUS);
+    request = ring.post(0, 0, ADDR_STATUS, 8'h00);
+    request.expect_data = 8'h0a;
+    request.expect_mask = 8'hff;
+    ring_wait();
+    $display("port 5: MISMATCH_COUNT read %02h soon after its reset, %02h before it", count.result, mismatches);
+    if (count.finished && !count.dropped && count.result > 8'(mismatches))
+      agent[5].error($sformatf("MISMATCH_COUNT read %02h after the port reset, above its %02h before it", count.result,
+                               mismatches));
+    while ($realtime < released + 256.0 * PCLK_A_PERIOD)
+      @(negedge rclk);
+    ring_read(5, ADDR_MISMATCH_COUNT);
+    ring_read(0, ADDR_ORPHAN_COUNT);
     ring_wait();
     drain_and_check();
   endtask
