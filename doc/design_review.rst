@@ -6,11 +6,11 @@ reviewers who had no part in it. Each row gives a case that failed on the plan
 as first written, its severity, the fix that the specification now carries,
 and the testbench run or flow run that covers it. Bench runs are named by
 their plusargs (``+test=NAME``) in ``tb/alewife_lrx_tb.sv``. A second round,
-on the plan and the first specification, added rows S1 to S6. Rows B1 to B10
-are findings on the built design, from its sign-off runs, the benches and the
-layout records. Rows E1 to E6 come from a review of the tag drop ECO
+on the plan and the first specification, added rows S1 to S6. Rows B1 to B13
+are findings on the built design, from its sign-off runs, the benches, the
+layout records and a reading of its reset paths. Rows E1 to E6 come from a review of the tag drop ECO
 (``doc/eco.rst``), by a reviewer who had no part in it and read only the
-specification and the ECO's plan. Row E7 was found while the ECO's bench was
+specification and the ECO's plan. Row E7 was found while the 64 ns bench was
 written.
 
 First round
@@ -141,6 +141,23 @@ B9    minor    ``phy_rate_b`` changed while ``test_mode`` is  ``phy_rate_b`` mus
 B10   minor    The top's channels, pin sides and macro        ``make check-floorplan-top`` judges them on the  top floorplan check and its three
                placement were printed by the flow but judged  routed top.                                      failing cases (record 020)
                by no check.
+B11   serious  A ring reset that starts 2 to 10 ns before a   The ring node lowers the stable level at the     ``ring_reset``: port 0 reset
+               port reset loads the region reset values and   first edge of its reset and loads the reset      inside a ring reset at five
+               clears the valid flag at the rclk edge at      values one rclk cycle later. The port's restart  offsets, initial credit and STATUS
+               which the stable level falls, so the port      waits while the node is in reset.                checked
+               still sees that level high and takes the flag
+               at 0 (STATUS 0x20, old split kept) or, with
+               unequal delays, a mix of old and new bits that
+               overlaps two channels.
+B12   minor    A bad type and then an orphan response eight   Waiting events and the hold-off follow the ring  ``matcher``: the pair on port 1,
+               port cycles before a port reset leave the      reset, as the toggles do, so a port reset clears then a port reset, STATUS read
+               orphan waiting out the status hold-off, and    only their sources.
+               the reset clears it, so STATUS reads 0x08 for
+               0x0a.
+B13   serious  A port reset moves the error counts' Gray code The Gray copy steps down to zero one count a     ``tb/check_gray_step.sv`` bound
+               from 0xac to 0x00 in one step, so the ring     port cycle. It clears at once only at a port     into every count in every run;
+               node can take a mix of bits, such as 0x80, and reset while the ring node is in reset.           ``matcher`` reads a count on its
+               read 255, a count that never existed.                                                           way down
 ===== ======== ============================================== ================================================ ==================================
 
 Tag drop ECO
@@ -150,13 +167,13 @@ Tag drop ECO
 Id    Severity Failing case                                   Fix                                              Test or run
 ===== ======== ============================================== ================================================ ==================================
 E1    serious  The neighbor discards read A's tag at a        Once the neighbor has seen the rise it sends no  ``port_reset`` behind a 64 ns link
-               restart, enters the same tag value for a new   response to a read whose tag it entered before.  in the ECO bench, matches checked
+               restart, enters the same tag value for a new   response to a read whose tag it entered before.  in the bench, matches checked
                read after the fall, then forwards A's late    The timing rule for responses holds for tags     at the pins
                response. It retires the new read's entry and  entered after the last restart ended.
                the new read's own response mismatches. The
                response timing rule also promised the
                dropped tag a place in the table.
-E2    minor    A tag arrives one cycle after ``rst_port_n``   The rule covers every cycle from the first one   ``port_reset`` in the ECO bench
+E2    minor    A tag arrives one cycle after ``rst_port_n``   The rule covers every cycle from the first one   ``port_reset`` in the bench
                falls, before ``nbr_credit_restart`` rises.    with ``rst_port_n`` low until                    (tags up to the neighbor's view
                The pin rule said it is entered, but the port  ``nbr_credit_restart`` is low again.             of the rise)
                drops it or clears it with the reset.
@@ -169,7 +186,7 @@ E3    serious  Reset spacing counted from the assertion       ``rst_port_n`` may
                and a tag entered during the short fall is
                kept after the next restart ends early.
 E4    minor    Credit returned one cycle before the rise      The neighbor sees all ``nbr_`` outputs of a      credit checks of ``port_reset`` in
-               reaches the neighbor after it has seen the     port in pin order.                               the ECO bench, whose neighbor sees
+               reaches the neighbor after it has seen the     port in pin order.                               the bench, whose neighbor sees
                rise and zeroed its credit. It then holds 8                                                     every output with one delay
                slots more than the port counts.
 E5    minor    A fabric reset during a port restart lets the  A port restart takes precedence. The count is    message model (both resets at
@@ -182,7 +199,7 @@ E6    minor    Release 1.1 was said to hold for a 16 ns       The interface give
                cycles late and a 16 ns link in rate B, a tag  and 12 ns in rate B.                             release)
                entered before the neighbor saw the rise
                arrives after the reset ended.
-E7    minor    A neighbor may send a word with                The neighbor sends restart words only while it   ECO bench: the neighbor sends idle
+E7    minor    A neighbor may send a word with                The neighbor sends restart words only while it   bench: the neighbor sends idle
                ``pcs_rx_restart`` high outside a restart,     sees ``nbr_credit_restart`` high. The port still restart words only on runs with an
                which the port takes as idle. On a 64 ns link  takes one at any other time as idle.             undelayed link
                one sent just before a short port reset

@@ -63,8 +63,10 @@ A and 12 ns in rate B. For the chip this changes the following.
   than one link round trip after the last fall of ``nbr_credit_restart[K]``
   (Resets below).
 * A channel needs more credit to run at full rate on a long link. With the
-  default split, traffic spread evenly over the three channels runs at full
-  rate with a 64 ns link, and a single channel carrying all of it in rate A
+  default split and a 64 ns link, traffic spread evenly over the three
+  channels runs at full rate for a sender that starts each packet on any
+  channel whose credit covers it, and below full rate for one that keeps the
+  channels strictly in turn. A single channel carrying all of it in rate A
   runs at 75% at most (plan, Credit round trip).
 * The pins, the abstract (LEF) and the outline of both levels are those of
   release 1.1. The top's own layout is release 1.1's byte for byte, and its
@@ -366,7 +368,8 @@ Resets may be asserted and released in any order. A queue leaves reset only
 when both its port side and its fabric side are out, through the restart
 handshake of the specification, and the bench overlaps port and fabric resets
 in three orders (``fabric_reset``). A row already presented on the egress
-stays until it is taken, whatever reset the port sees, and the first row of
+stays until it is taken, whatever happens to the port's own reset. A fabric
+reset drops it. The first row of
 each channel after a queue restart carries ``eg_restart``.
 
 After ``rst_port_n[K]`` rises, the port waits for the first restart word

@@ -181,9 +181,14 @@ the oldest entry, and the second with the oldest entry left after the first.
 Both may retire an entry in the same cycle, in which case element 0 of the
 match outputs holds the older tag. A tag entered with the table full is
 dropped and flagged as an overflow, even if an entry retires in the same
-cycle.
+cycle. This holds for a tag sampled at the second edge after the one that
+samples the word that holds the retiring response. A tag sampled at the third
+edge is entered.
 A tag that arrives while ``nbr_credit_restart`` is high is dropped without
 a flag (see Port reset).
+
+A retired tag is on ``nbr_match_valid`` and ``nbr_match_tag`` from the
+third edge after the one that samples the word that holds its response.
 
 A tag entered on ``nbr_tag`` after the last port restart has ended, in the
 same port cycle as, or before, the word that holds the first slot of its
@@ -205,7 +210,8 @@ high or low in any cycle.
 
 Channels that hold complete rows are served round robin, one row per
 ``fclk`` cycle at most. Rows of one channel leave in the order in which they
-were written. The order of rows of different channels is free.
+were written. Rows of different channels leave in the order in which the
+read side reads them.
 
 The read side reads a row from the queue memory ahead of the egress. Between
 the memory read and the cycle in which the fabric takes it, a row holds one
@@ -213,6 +219,10 @@ of five places: the capture register, three skid entries and the egress
 register. A row is therefore read at most five rows ahead of the egress
 handshake, and its slots are freed at the read, not at the take. With
 ``eg_ready`` low the read side fills its five places and then stops reading.
+Rows already in the read side's five places when a port's queue restarts
+still leave the egress, ahead of that port's first row with ``eg_restart``.
+A fabric reset drops them. In a fabric reset ``eg_valid`` falls at the third
+edge of ``fclk`` after ``rst_fab_n`` falls, and a presented row is dropped.
 
 ``eg_restart`` is high on the first row of each channel after a queue restart.
 The fabric drops any packet of that channel left open before it. After a
@@ -224,7 +234,12 @@ Restarts and resets
 
 Each domain has its own reset input. Every reset must be asserted at power-up,
 and each must be held for at least 16 ns, which covers a round trip through
-the restart handshake's synchronizers in either rate. No port takes a word, tag or ring
+the restart handshake's synchronizers in either rate. At power-up the clock mux
+settles within 14 ns of both port clocks running (three edges of the clock
+that it leaves and four of the one that it selects, and one more of each for
+a synchronizer that resolves late), and ``nbr_credit_restart[K]`` is high
+from four port cycles after that. The power-up port reset is held low for at
+least that long, 18 ns in rate A and 22 ns in rate B. No port takes a word, tag or ring
 byte while the logic behind it is in reset.
 
 Port reset
@@ -238,10 +253,12 @@ and returns no credit.
 When the neighbor sees ``nbr_credit_restart`` high, it sets the sender's credit
 for every channel to zero, discards its outstanding tags, abandons any packet
 in progress, and sends words with ``pcs_rx_restart`` high and every slot idle
-until ``nbr_credit_restart`` falls. The first such word that arrives after the
-port has left reset ends the restart. ``nbr_credit_restart`` falls in the next
-port cycle, packet framing starts again at slot 0 of the next word, and the
-initial credit is returned once the queue is running. The port takes a word
+until ``nbr_credit_restart`` falls. The reset passes a two-stage synchronizer,
+so the port takes words again from the third edge of the port clock after
+``rst_port_n[K]`` rises. The first restart word that it takes ends the
+restart, and ``nbr_credit_restart`` falls at the next edge. Packet framing
+starts again at slot 0 of the next word, and the initial credit is returned
+once the queue is running. The port takes a word
 with ``pcs_rx_restart`` high at any other time as an idle word, but the
 neighbor must not send one then, because one still in flight when a later
 reset ends would end that restart early.
@@ -329,7 +346,14 @@ Ring reset
 
 ``rst_ring_n`` clears frames on the ring, the status flags, the region
 registers and the top's ring node. The configuration in use by the ports and the fabric is not changed.
-Counters in the port domain are cleared only by a port reset.
+Counters in the port domain are cleared only by a port reset. After
+``rst_ring_n`` rises, the ring takes its first byte at the third edge of
+``rclk``.
+
+A port's queue restart waits while the ring is in reset, because the port
+takes the region registers only from a node out of reset. A ring node enters
+reset once ``rst_ring_n`` has passed its two-stage synchronizer, and a
+restart that takes the registers before that takes them as they were.
 
 Queue restart
 ~~~~~~~~~~~~~
@@ -370,6 +394,12 @@ Each is a level from a register and crosses through a two-stage synchronizer.
    port, and runs.
 
 The first row of each channel read after step 6 carries ``eg_restart``.
+A queue runs again within 100 ns of the last release of the resets that
+restarted it, or of ``rst_ring_n`` rising if a ring reset overlaps it.
+
+The n-th row of a channel since its queue restarted is written at row
+base + (n mod rows) of its region, and the write and read pointers cross as
+8-bit Gray counts of rows.
 
 Rate switch
 ~~~~~~~~~~~
@@ -380,7 +410,8 @@ and the neighbor change to the new clock within that time. The clock mux
 switches without a pulse shorter than either clock's half period, and the
 port's reset is released only on the new clock. Both ``pclk_aK`` and
 ``pclk_bK`` must run through those 40 ns, because each side of the mux stops
-or starts its own gate on its own clock.
+or starts its own gate on its own clock. At other times the port clock that
+``phy_rate_b[K]`` does not select may stop.
 
 Ring
 ----
@@ -420,11 +451,12 @@ Addr   Name             Access Reset      Contents
 0x03   REGION2          RW     0x09       channel 2 region
 0x04   STATUS           W1C    0x00       sticky event flags
 0x05   MISMATCH_COUNT   RO     0x00       tag mismatches, saturating at 255
-0x06   ORPHAN_COUNT     RO     0x00       responses with no outstanding tag, saturating
+0x06   ORPHAN_COUNT     RO     0x00       responses with no outstanding tag, saturating at 255
 ====== ================ ====== ========== ===========================================
 
 A region register holds the size in bits 1:0 (0 for 16 rows, 1 for 32, 2 for
-64) and the base in bits 4:2, in units of 16 rows. The reset values give
+64) and the base in bits 4:2, in units of 16 rows. Bits 7:5 read as 0 and are
+not stored. The reset values give
 channel 0 rows 0 to 31, channel 2 rows 32 to 63 and channel 1 rows 64 to 127.
 
 A configuration is valid when every size code is 0 to 2, every base is a
@@ -435,8 +467,19 @@ the one in use and sets STATUS bit 5. A ring write to a region register takes
 effect only at the next port reset.
 
 STATUS bits: 0 tag mismatch, 1 orphan response, 2 tag overflow, 3 bad type,
-4 bad length, 5 invalid configuration. Writing 1 clears a bit. The counters
-are cleared by a port reset only.
+4 bad length, 5 invalid configuration. Writing 1 clears a bit. A port reset
+leaves STATUS as it is, and an event that the port decoded before the reset
+acts still sets its bit. The counters are cleared by a port reset only.
+
+A STATUS bit is set within 17 port cycles and four ``rclk`` cycles of its
+event. A count's ring copy follows the count one step a port cycle, and a read
+sees each step within three ``rclk`` cycles. After a port reset the copy steps
+down to zero, so a read in the 255 port cycles after the reset can return any
+value between the count before the reset and zero. A port reset that comes
+while the ring node is in reset clears the copy at once, as at a power-up in
+which the port and ring resets overlap. A power-up without that overlap leaves
+the copy at an arbitrary value until it has stepped down to zero.
+QUEUE_RUN follows each queue within three ``rclk`` cycles.
 
 Top node registers
 ~~~~~~~~~~~~~~~~~~

@@ -131,7 +131,9 @@ A channel of ``R`` rows therefore carries at most ``(8R - 8) / 84`` slots a
 port cycle in rate A with the longest link: 1.4 for 16 rows, 2.95 for 32 rows
 and 6.0 for 64 rows. With the default split (32/64/32 rows) traffic spread
 evenly over the three channels (2.67 slots a cycle each) runs at full rate in
-both rates. A single channel that carries all of the traffic in rate A is
+both rates. This holds for a sender that starts each packet on any
+channel whose credit covers it. A sender that keeps the channels strictly in
+turn waits on the channel whose turn it is, and runs below full rate. A single channel that carries all of the traffic in rate A is
 held to 6.0 of 8 slots a cycle (75%) by a 64-row region, and no region
 configuration gives it full rate, because the next power of two is the whole
 queue. In rate B the 64-row channel of the default split carries all of the
