@@ -11,16 +11,16 @@ include flow/views.mk
 
 LEVELS := lrx_port alewife_lrx
 
-.PHONY: test bench bench-gray model signoff-ci early early-lrx_port early-alewife_lrx port top signoff signoff-top picture clean views
+.PHONY: test bench bench-binds model signoff-ci early early-lrx_port early-alewife_lrx port top signoff signoff-top picture clean views
 .PHONY: $(addprefix signoff-ci-,$(LEVELS))
 
 # continuous integration: sources, bench, coverage and mutants at both levels,
 # the partition's flow through global placement with its checks and equivalence,
-# the early sign-off of both levels, and the bench's Gray step check; the six
+# the early sign-off of both levels, and the bench's own crossing checks; the six
 # parts run side by side
 CI_JOBS ?= 6
 test:
-	$(MAKE) -j$(CI_JOBS) signoff-ci early ci-port bench-gray
+	$(MAKE) -j$(CI_JOBS) signoff-ci early ci-port bench-binds
 
 signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
@@ -38,12 +38,15 @@ $(PORT_BUILD)/checks.def: $(PORT_BUILD)/checks.odb ;
 bench:
 	$(PYTHON) tools/run_bench.py
 
-# The error counts' Gray code is held to one bit a port cycle by a bind into
-# lrx_event_count, which the sign-off bench may not hold, since it reaches inside
-# the design. It runs on the project's own bench, and must catch its case.
-bench-gray:
+# Two checks of the port's crossings to the ring are binds into RTL modules,
+# which the sign-off bench may not hold, since they reach inside the design: the
+# error counts' Gray code moves one bit a port cycle, and the status toggles
+# change at least 16 port cycles apart. They run on the project's own bench, and
+# each must catch its case.
+bench-binds:
 	$(PYTHON) tools/run_bench.py --only matcher,port_reset,ring_reset --jobs 3
 	$(PYTHON) tools/run_bench.py --case tests/cases/count_gray_cleared_at_port_reset.patch --only matcher --jobs 3
+	$(PYTHON) tools/run_bench.py --case tests/cases/toggle_holdoff_short.patch --only matcher --jobs 3
 
 # protocol model checks, outside CI
 model:
