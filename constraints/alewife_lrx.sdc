@@ -198,10 +198,7 @@ if {$mode ne "scan_shift"} {
         set_false_path -hold -from $chain_clocks -to $next_clocks
     }
 
-    # A chain leaves the last partition on its port clock or on rclk and goes on through
-    # the top's flip-flops, starting with one on fclk. The port clock's link is a crossing
-    # bounded above. The rclk link is the only path from rclk to fclk, and is bounded the
-    # same way.
-    set_max_delay -ignore_clock_latency 900 -from [get_clocks rclk] -to [get_clocks fclk]
-    set_false_path -hold -from [get_clocks rclk] -to [get_clocks fclk]
+    # A chain leaves the last partition on its port clock and goes on through the top's
+    # flip-flops, starting with one on fclk, over the port clock's crossing above. No
+    # partition chain ends on an rclk flip-flop, so rclk has no path to fclk.
 }

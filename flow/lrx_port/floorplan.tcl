@@ -2,7 +2,7 @@ source flow/common/open.tcl
 source flow/common/scan.tcl
 source flow/common/pins.tcl
 
-# outline from the cell area after the scan swap
+# the outline, held to the specification's die area
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
@@ -14,21 +14,18 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $units}]
 set row_height [expr {double([$site getHeight]) / $units}]
 set cell_area [scan_cell_area $scan_swap]
-set core_area [expr {$cell_area / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect_ratio)}]
+set site_count $core_sites
+set row_count $core_rows
+set core_width [expr {$site_count * $site_width}]
+set core_height [expr {$row_count * $row_height}]
 
 # the north and south pins need their own width
 set pin_pitch [expr {double([[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]) / $units}]
 set edge_pins [expr {max([llength [port_bits $north_pins]], [llength [port_bits $south_pins]] + [llength $south_clock_pins])}]
 set pin_width [expr {($edge_pins + 1) * $pin_min_tracks * $pin_pitch}]
 if {$pin_width > $core_width} {
-    puts [format "outline: core widened from %.3f to %.3f um for %d pins on one edge" $core_width $pin_width $edge_pins]
-    set core_width $pin_width
+    error [format "outline: %d pins on one edge need %.3f um, the core is %.3f um wide" $edge_pins $pin_width $core_width]
 }
-set site_count [expr {int(ceil($core_width / $site_width))}]
-set row_count [expr {int(ceil($core_area / ($site_count * $site_width) / $row_height))}]
-set core_width [expr {$site_count * $site_width}]
-set core_height [expr {$row_count * $row_height}]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

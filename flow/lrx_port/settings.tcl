@@ -5,7 +5,10 @@ set modes {rate_a rate_b scan_shift}
 set site_name asap7sc7p5t
 set core_utilization 0.61
 set utilization_limit 0.70
-set core_aspect_ratio 3.0
+# The outline is the release's, which the specification's die area holds: 761
+# sites by 456 rows of core, 61.2% full after the scan swap.
+set core_sites 761
+set core_rows 456
 set core_margin_sites 20
 set core_margin_rows 4
 set tap_cell TAPCELL_ASAP7_75t_R
