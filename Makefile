@@ -66,7 +66,8 @@ SIGNOFF_STEPS := $(BUILD)/signoff/failed_steps.txt
 SIGNOFF_RESULTS := scan_shift_port reset_port reset_top_rtl rate_switch_port rate_switch_port_slow \
   rate_switch_port_fast mux_after_shift_port clocks_port vt_port scan_shift_top reset_top rate_switch_top \
   rate_switch_top_slow rate_switch_top_fast mux_after_shift_top clocks_top chains_top vt_top floorplan_top \
-  area_lrx_port area_alewife_lrx flat_timing_summary views_timing views_sdc views_router
+  area_lrx_port area_alewife_lrx flat_timing_summary $(foreach mode,rate_a rate_b scan_shift,$(foreach corner,slow fast,flat_timing_$(mode)_$(corner))) \
+  views_timing views_sdc views_router
 signoff_step = $(MAKE) -k $(1) || echo "$(1)" >> $(SIGNOFF_STEPS)
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_STEPS)) && rm -f $(SIGNOFF_STEPS)

@@ -185,8 +185,8 @@ Placed cells
 
 The routed layouts hold the cells below, counted by ``make area``
 (``flow/common/cell_area.py``) from each level's final DEF and its synthesized
-netlist: the partition of release 1.1 (record 021) and the top of the current
-flow (record 028), with release 1.3's top beside it. Areas are the cells' LEF
+netlist: both levels of the current flow (record 029), with release 1.3's top
+beside it. Areas are the cells' LEF
 outlines. Flip-flops are all scan flip-flops after the scan swap. Taps include
 the end caps, and fill is filler cells only, because the flow places no decap
 cells. A cell that fits no class would be counted as other and fail the table.
@@ -196,26 +196,26 @@ Class                          Partition            Top                  Top, re
 ------------------------------ -------------------- -------------------- --------------------
 \                              Cells     Area (um2) Cells     Area (um2) Cells     Area (um2)
 ============================== ========= ========== ========= ========== ========= ==========
-logic                          11,838    1,266.4    16,401    1,340.2    16,399    1,342.6
-flip-flops (scan)              4,669     1,706.2    14,363    5,235.3    14,363    5,235.3
-clock gates                    78        26.8       596       417.1      596       417.1
+logic                          12,048    1,298.0    16,406    1,339.5    16,399    1,342.6
+flip-flops (scan)              4,672     1,707.9    14,363    5,235.3    14,363    5,235.3
+clock gates                    78        27.2       605       423.4      596       417.1
 tie cells                      14        0.6        142       6.2        142       6.2
-clock tree buffers             239       56.6       329       79.4       329       79.4
-hold and delay cells           2,916     186.9      5,693     383.9      9,061     620.1
-repair buffers (setup, slew)   1,782     153.7      9,160     768.6      12,704    1,129.3
-port buffers                   334       22.1       2,253     165.8      2,253     165.8
-**placed cells**               21,870    3,419.4    48,937    8,396.5    55,847    8,995.7
+clock tree buffers             237       57.8       328       79.6       329       79.4
+hold and delay cells           2,973     190.0      5,514     375.8      9,061     620.1
+repair buffers (setup, slew)   1,645     141.1      9,205     764.4      12,704    1,129.3
+port buffers                   306       19.1       2,261     166.3      2,253     165.8
+**placed cells**               21,973    3,441.7    48,824    8,390.5    55,847    8,995.7
 taps                           1,141     33.3       11,764    343.0      11,764    343.0
-fill                           58,156    1,606.8    254,195   7,237.7    233,676   6,638.5
+fill                           57,403    1,584.5    254,572   7,243.7    233,676   6,638.5
 SRAMs                          0         0          32        8,988.7    32        8,988.7
 partitions                     0         0          8         43,350.9   8         43,350.9
 other                          0         0          0         0          0         0
 ============================== ========= ========== ========= ========== ========= ==========
 
-The block places 223,897 cells (eight partitions of 21,870 and the top's
-48,937), against the estimate of about 224,000 (eight partitions of 26,000
-and 16,000 at the top). Synthesis gave 166,860 (17,002 a partition and 30,844
-at the top). The partition grows by 29% in layout and the top by 59%.
+The block places 224,608 cells (eight partitions of 21,973 and the top's
+48,824), against the estimate of about 224,000 (eight partitions of 26,000
+and 16,000 at the top). Synthesis gave 166,956 (17,014 a partition and 30,844
+at the top). The partition grows by 29% in layout and the top by 58%.
 
 The top's area check holds it to 8,000 hold and delay cells, 57,000 placed
 cells, 200 tie cells and 85% of the rows of the SRAM logic channels filled by
@@ -386,10 +386,12 @@ worse. A tree that narrows the write stage's spread without moving its mean or
 Floorplan
 ---------
 
-The partition's outline follows from its cell area after the scan swap
-(3,094 um2) at 61% utilization, in a rectangle of about 1:3. The core is
+The partition's outline was set from its cell area after the scan swap
+(3,094 um2) at 61% utilization, in a rectangle of about 1:3, and is held
+there, since the specification limits the die area. The core is
 41.094 x 123.120 um (761 sites by 456 rows) and the outline 43.254 x 125.280
-um, both on the top's M4 and M5 track pitch. PCS, neighbor, rate, reset and port-clock pins are on the south edge on M5,
+um, both on the top's M4 and M5 track pitch. The cells after the scan swap
+fill 61.2% of the core (3,098 um2). PCS, neighbor, rate, reset and port-clock pins are on the south edge on M5,
 in the order of the die's own pins below them. The queue interface and the
 broadcast test and reset pins are on the north edge on M5, the ring and scan
 inputs on the west edge and the outputs on the east edge on M4. The clock mux
