@@ -22,8 +22,31 @@ Release 1.1 (commit 6cf6067, record 022) rebuilt the same layouts byte for
 byte and signed them off under ``--release``. Release 1.2 (commit 50df3c3,
 record 024) is release 1.1 with the tag drop ECO (below). Release 1.3 builds
 the top's own layout again with fewer hold, delay and tie cells (below), and
-the top's clock, power and timing figures name record 025. Figures that rest
-on the SRAM's typical-only timing and power view are marked as estimates.
+the top's clock, power and timing figures name record 025. The current
+layouts of both levels are record 029's (below). Its sign-off figures are in
+the README and its power here; a figure that names an earlier record was
+measured on release 1.3's layouts and was not measured again. Figures that
+rest on the SRAM's typical-only timing and power view are marked as
+estimates.
+
+Changes since release 1.3
+-------------------------
+
+The tag drop is part of the RTL, three faults at the port's resets are
+mended, and both levels are laid out again from that RTL (record 029). For
+the chip this changes the following.
+
+* A ring reset no longer lets a port restarting at its start take a torn or
+  refused region split. A port's queue restart waits while the ring node is
+  in reset (interface, Ring reset).
+* A port reset keeps the STATUS events that the port decoded before it, and
+  the error counts' ring copies step down to zero after it, one count a port
+  cycle (interface, Port node registers).
+* The pins and the outline of both levels are unchanged. The partition's
+  outline is held at release 1.3's (43.254 x 125.280 um). The cells inside
+  both levels, the scan chains and the timing views are new, so test patterns
+  and timing must come from this layout's views.
+* The top places 48,824 cells of its own, 5,514 of them hold and delay cells.
 
 Changes in release 1.3
 ----------------------
@@ -495,23 +518,20 @@ the same bench.
 ============================== ========== ===============================================
 Part                           Power      Run
 ============================== ========== ===============================================
-macro, ``rate_a``, TT          343.0 mW   025, estimate
-top's own cells                33.9 mW    025
-32 SRAMs                       230.9 mW   021, estimate (182.9 mW from the view and
+macro, ``rate_a``, TT          320.8 mW   029, estimate
+top's own cells                25.2 mW    029
+32 SRAMs                       230.5 mW   029, estimate (182.5 mW from the view and
                                           1.5 mW added for each SRAM)
-8 partitions                   78.2 mW    9.77 mW each (021)
-partition, ``rate_a``, TT      9.77 mW    021 (clock 1.85 mW, sequential 4.60 mW,
-                                          combinational 3.32 mW)
+8 partitions                   65.1 mW    8.14 mW each (029)
+partition, ``rate_a``, TT      8.14 mW    029
 macro, ``rate_b``              not run
 macro, ``scan_shift``          not run
 ============================== ========== ===============================================
 
 The split of the macro's power comes from sign-off's power of each instance
-in records 021 and 025 (``build/signoff/alewife_lrx/power/instances.tsv``).
-Release 1.3's own cells take 33.9 mW against release 1.2's 38.1 mW, with
-fewer hold, delay and tie cells. The
-309.1 mW that sign-off reports as macro power holds both the SRAMs and the
-partitions. The SRAM figures rest on the SRAM's typical-only view and are
+in record 029 (``build/signoff/alewife_lrx/power/instances.tsv``). The
+workload runs behind a 64 ns link, so its activity holds more of the start
+than release 1.3's, whose macro took 343.0 mW (record 025). The SRAM figures rest on the SRAM's typical-only view and are
 estimates.
 
 Hand-off views
@@ -573,8 +593,8 @@ Known limits
 
 * Timing at the SRAM pins, the SRAM clock arrivals, the SRAMs' power and the
   top's IR drop rest on the SRAM's typical-only view and are estimates. So
-  does the number of hold cells on the SRAM pins (3,503 in ``make area`` on
-  the layout of record 025), which that view's 50 ps hold at every corner put
+  does the number of hold cells on the SRAM pins (3,018 in ``make area`` on
+  the layout of record 029), which that view's 50 ps hold at every corner put
   there.
 * The top's GDS holds no SRAM layout (see Hand-off views).
 * The link round trip must stay within 64 ns. Release 1.1, without the ECO,
@@ -592,10 +612,7 @@ Known limits
 * The models and SPEF files carry the flow's extraction. Against sign-off's,
   the models are up to 12 ps optimistic on hold at the ``ring_`` inputs at SS
   (record 016).
-* In partitions 1 to 7, ``ring_in_data[0]`` and ``scan_in[2]`` carry one
-  signal and its complement, because chain 2 ends on the ``ring_out_data[0]``
-  register. The models time each pin on its own.
-* The SRAM channels are 91.8% full, so the routing of the SRAM pins has
-  little room to spare. Three of the eight routed builds of record 025 left no
+* The SRAM channels are 86.0% full (record 029), so the routing of the SRAM
+  pins has little room to spare. Three of the eight routed builds of record 025 left no
   marker.
 * Power was measured in ``rate_a`` only.

@@ -87,6 +87,10 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 028 make signoff, record        partition GDS, SIGNOFF PASS     +121.8    0        +13.0        0        0   21,870 cells
 028 make signoff, record        top       GDS, SIGNOFF PASS     +14.1     0        +12.6 (scan) 0        0   48,937 cells
 028 same, ECO                   top       ECO, SIGNOFF PASS     +14.1     0        +12.6 (scan) 0        0   none changed
+029 reset mends, first run      partition GDS, goals failed     +105.7    0        +12.2        0        0   5,449 um2 die
+029 same                        top       GDS, three failed     +14.3     0        +12.7        0        0   76,833 um2 die
+029 outline held, recorded      partition GDS, SIGNOFF PASS     +72.6     0        +11.4        0        0   21,973 cells
+029 same                        top       GDS, SIGNOFF PASS     +6.5      0        +12.2        0        0   48,824 cells
 === =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
