@@ -222,7 +222,6 @@ package lrx_model_pkg;
     bit bad_length_seen;
     bit bad_config_seen;
     logic [5:0] status_unknown;
-    logic [5:0] raised_since_reset;
     logic [7:0] region_registers[3];
     logic [7:0] region_in_use[3];
     realtime reset_time;
@@ -255,7 +254,6 @@ package lrx_model_pkg;
       bad_length_seen = 0;
       bad_config_seen = 0;
       status_unknown = '0;
-      raised_since_reset = '0;
       region_registers[0] = {3'b000, REGION0_RESET};
       region_registers[1] = {3'b000, REGION1_RESET};
       region_registers[2] = {3'b000, REGION2_RESET};
@@ -300,9 +298,6 @@ package lrx_model_pkg;
     endfunction
 
     function void clear_status(logic [7:0] mask);
-      logic [7:0] current;
-      current = status();
-      raised_since_reset |= current[5:0];
       if (mask[STATUS_MISMATCH])
         matcher.mismatch_seen = 0;
       if (mask[STATUS_ORPHAN])
@@ -393,7 +388,6 @@ package lrx_model_pkg;
     // port reset seen by the neighbor
     function void port_restart(realtime now);
       lrx_channel_record record;
-      logic [7:0] current;
       if (open_packet != null)
         open_packet.abandoned = 1;
       open_packet = null;
@@ -405,12 +399,6 @@ package lrx_model_pkg;
           record.packets[i].old = 1;
         record.outstanding = 0;
       end
-      // The port reset clears the port's side of each flag's crossing, which
-      // raises again any flag that had an event since the previous port reset,
-      // even one cleared since.
-      current = status();
-      status_unknown = current[5:0] | raised_since_reset;
-      raised_since_reset = '0;
     endfunction
 
     // queue restart begins
