@@ -29,8 +29,8 @@ measured on release 1.3's layouts and was not measured again. Figures that
 rest on the SRAM's typical-only timing and power view are marked as
 estimates.
 
-Changes since release 1.3
--------------------------
+Changes in release 1.4
+----------------------
 
 The tag drop is part of the RTL, three faults at the port's resets are
 mended, and both levels are laid out again from that RTL (record 029). For

@@ -49,26 +49,26 @@ at both levels. Every project check passed but ``make area`` on the channel
 fill, and the target exited with status 2, listing that result and the step
 that held it.
 
-=================================== =================== =================
-Figure                              be1a259 (record 028) 9fb9676
-=================================== =================== =================
-partition synthesized cells         17,002              17,014
-partition placed cells              21,870              21,973
-partition setup, SS                 +121.8 ps           +72.6 ps (A), +171.4 ps (B)
-partition hold, FF                  +13.0 ps            +11.4 ps
-partition power, ``rate_a``, TT     9.77 mW             8.14 mW
-top setup, SS                       +14.1 ps            +6.5 ps
-top hold, FF (all modes)            +12.6 ps            +12.2 ps
-top hold, SS, ``scan_shift``        +22.5 ps            +25.0 ps
-top power, ``rate_a``, TT           340.9 mW            320.8 mW
-top hold and delay cells            5,693               5,514
-top placed cells                    48,937              48,824
-SRAM logic channel rows filled      86.8%               86.0%
-flat timing setup / hold            +14.7 / +6.9 ps     +10.7 / +8.9 ps
-port clock skew to write stage      91.1 ps             89.2 ps
-``fclk`` skew / insertion, SS       45.6 / 312.1 ps     48.2 / 315.7 ps
-port clock skew / latest, partition 35.0 / 465.3 ps     19.1 / 466.8 ps
-=================================== =================== =================
+=================================== ===================== ===========================
+Figure                              be1a259 (record 028)  9fb9676
+=================================== ===================== ===========================
+partition synthesized cells         17,002                17,014
+partition placed cells              21,870                21,973
+partition setup, SS                 +121.8 ps             +72.6 ps (A), +171.4 ps (B)
+partition hold, FF                  +13.0 ps              +11.4 ps
+partition power, ``rate_a``, TT     9.77 mW               8.14 mW
+top setup, SS                       +14.1 ps              +6.5 ps
+top hold, FF (all modes)            +12.6 ps              +12.2 ps
+top hold, SS, ``scan_shift``        +22.5 ps              +25.0 ps
+top power, ``rate_a``, TT           340.9 mW              320.8 mW
+top hold and delay cells            5,693                 5,514
+top placed cells                    48,937                48,824
+SRAM logic channel rows filled      86.8%                 86.0%
+flat timing setup / hold            +14.7 / +6.9 ps       +10.7 / +8.9 ps
+port clock skew to write stage      91.1 ps               89.2 ps
+``fclk`` skew / insertion, SS       45.6 / 312.1 ps       48.2 / 315.7 ps
+port clock skew / latest, partition 35.0 / 465.3 ps       19.1 / 466.8 ps
+=================================== ===================== ===========================
 
 The power figures fall because the bench's workload now runs behind the
 64 ns link, which gives the first 2 us of activity more of the start, as the

@@ -91,6 +91,8 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 029 same                        top       GDS, three failed     +14.3     0        +12.7        0        0   76,833 um2 die
 029 outline held, recorded      partition GDS, SIGNOFF PASS     +72.6     0        +11.4        0        0   21,973 cells
 029 same                        top       GDS, SIGNOFF PASS     +6.5      0        +12.2        0        0   48,824 cells
+030 release 1.4, --release      partition GDS, SIGNOFF PASS     +72.6     0        +11.4        0        0   21,973 cells
+030 same                        top       GDS, SIGNOFF PASS     +6.5      0        +12.2        0        0   48,824 cells
 === =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are

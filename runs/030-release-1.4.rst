@@ -1,0 +1,28 @@
+Release 1.4
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
+8614802, with ``build/`` and HOME empty and ``../shared`` beside it, and took
+73 minutes. It synthesized and laid out both levels from the RTL and gave
+SIGNOFF PASS at both, each with its ``record`` check against the rows that
+record 029 wrote::
+
+  SIGNOFF PASS lrx_port: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+  SIGNOFF PASS alewife_lrx: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both final DEFs equal record 029's byte for byte. Of the 31 project check
+results, 30 passed. ``make area`` failed on the SRAM channel fill, as in
+record 029::
+
+  bar: SRAM channel fill % 86, at most 85
+  FAIL: SRAM channel fill % 86 over 85
+
+so the target listed that result and the step that holds it, and ended with
+status 2::
+
+  make signoff: FAIL, 2 of its items failed or are missing
+
+Flat timing passed in every mode, with the figures of record 029. The
+hand-off views were built and their three checks passed. CI on the same
+commit (``.ci/run`` in a clean clone, empty HOME) passed in 8 minutes 29
+seconds, and on commit 107d3fa in 8 minutes 39 seconds.
