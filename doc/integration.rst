@@ -371,14 +371,16 @@ Resets
 Each clock domain has its own active-low reset pin, which passes a two-stage
 synchronizer on that domain's clock inside the macro. The domain's clock must
 therefore run while its reset is low. Every reset must be asserted at
-power-up and held low for at least 16 ns.
+power-up and held low for at least 16 ns, and each ``rst_port_n[K]`` for as
+long as the interface gives for power-up (Restarts and resets).
 
 ================= ============================== ======== =============================================
 Pin               Domain                         Clock    Effect
 ================= ============================== ======== =============================================
 ``rst_port_n[K]`` port K's receive logic         port K   drops framing, credit and tags, drives
                                                           ``nbr_credit_restart[K]`` high within four
-                                                          port cycles, discards words, restarts port K's
+                                                          port cycles (at power-up, once the clock mux
+                                                          has settled), discards words, restarts port K's
                                                           queue and takes its region configuration
 ``rst_fab_n``     read side of every queue and   ``fclk`` restarts every queue. Framing, matchers, credit
                   the egress                              counters and the region configuration in use
