@@ -30,6 +30,24 @@ RUNS = [
     "+test=test_mode",
 ]
 
+# the partition's bench, which also runs in sign-off without the binds
+PORT_RUNS = [
+    "+test=stream",
+    "+test=rate_b",
+    "+test=restart",
+    "+test=credit_latency",
+    "+test=count_clear",
+]
+
+# The project's own checks reach inside the design by bind, which the sign-off
+# bench refuses, so they are listed apart and join every run here.
+BENCHES = {
+    "top": ("alewife_lrx_tb", "rtl/alewife_lrx.f", "tb/alewife_lrx_tb.f", RUNS, [FCLK_PERIOD]),
+    "port": ("lrx_port_tb", "rtl/lrx_port.f", "tb/lrx_port_tb.f", PORT_RUNS, []),
+}
+BINDS = "tb/binds.f"
+BENCH = "top"
+
 VERILATOR_WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                       "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
 
@@ -41,7 +59,7 @@ def read_list(path):
 def design_files(design_list, root=ROOT):
     files = read_list(root / design_list)
     memory = "tb/models/fakeregfile_128x64.sv"
-    if (root / memory).exists() and not any(Path(name).name == Path(memory).name for name in files):
+    if BENCH == "top" and (root / memory).exists() and not any(Path(name).name == Path(memory).name for name in files):
         files.append(memory)
     return files
 
@@ -52,13 +70,14 @@ def cell_models():
 
 
 def file_list(design_list, root=ROOT):
-    return design_files(design_list, root) + read_list(root / "tb" / "alewife_lrx_tb.f")
+    return design_files(design_list, root) + read_list(root / BENCHES[BENCH][2]) + read_list(root / BINDS)
 
 
-def build_verilator(design_list, jobs, root=ROOT, build=BUILD):
+def build_verilator(design_list, jobs, root=ROOT, build=None):
+    build = build or BUILD
     folder = build / "verilator"
     argv = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", *VERILATOR_WARNINGS,
-            "--x-initial", "unique", "--x-assign", "unique", "--top-module", "alewife_lrx_tb",
+            "--x-initial", "unique", "--x-assign", "unique", "--top-module", BENCHES[BENCH][0],
             "--Mdir", str(folder), "-o", "bench", "-j", str(jobs),
             "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
             *[argument for model in cell_models() for argument in ("-v", model)], *file_list(design_list, root)]
@@ -87,10 +106,11 @@ def verdict(output, code):
     return None
 
 
-def run_verilator(program, plusargs, seed, build=BUILD):
+def run_verilator(program, plusargs, seed, build=None):
+    build = build or BUILD
     name = plusargs.replace("+", "").replace(" ", ",")
     log = build / f"verilator.{name}.log"
-    argv = [str(program), f"+verilator+seed+{seed}", *plusargs.split(), f"+seed={seed}", FCLK_PERIOD]
+    argv = [str(program), f"+verilator+seed+{seed}", *plusargs.split(), f"+seed={seed}", *BENCHES[BENCH][4]]
     started = time.time()
     done = subprocess.run(argv, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     log.write_text(done.stdout)
@@ -105,8 +125,8 @@ def run_simulator(design_list, plusargs, seed):
     files.write_text("\n".join(str(ROOT / path) for path in file_list(design_list)) + "\n")
     argv = ["poppy", "sim", "--threads", "1", "--build-threads", "1", "--timescale", "1ns/1ps",
             *[argument for model in cell_models() for argument in ("-v", model)],
-            "-f", str(files), "--top", "alewife_lrx_tb", "--seed", str(seed), *plusargs.split(), f"+seed={seed}",
-            FCLK_PERIOD]
+            "-f", str(files), "--top", BENCHES[BENCH][0], "--seed", str(seed), *plusargs.split(), f"+seed={seed}",
+            *BENCHES[BENCH][4]]
     started = time.time()
     done = subprocess.run(argv, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     log.write_text(done.stdout)
@@ -146,16 +166,23 @@ def main():
     parser.add_argument("--only", help="comma-separated test names")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--design", default="rtl/alewife_lrx.f", help="the design's file list")
+    parser.add_argument("--bench", choices=sorted(BENCHES), default="top", help="the top's bench or the partition's")
+    parser.add_argument("--design", help="the design's file list (default: the bench's level)")
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--case", type=Path, help="a patch under tests/cases that the listed runs must catch")
     arguments = parser.parse_args()
 
+    global BENCH, BUILD
+    BENCH = arguments.bench
+    if BENCH != "top":
+        BUILD = BUILD.parent / f"tb_{BENCH}"
+    if not arguments.design:
+        arguments.design = BENCHES[BENCH][1]
     BUILD.mkdir(parents=True, exist_ok=True)
-    runs = RUNS
+    runs = BENCHES[BENCH][3]
     if arguments.only:
         wanted = arguments.only.split(",")
-        runs = [run for run in RUNS if run.split("=")[1].split()[0] in wanted]
+        runs = [run for run in runs if run.split("=")[1].split()[0] in wanted]
     if arguments.case:
         return run_case(arguments.case, arguments.design, runs, arguments.seed, arguments.jobs)
 
