@@ -38,15 +38,19 @@ $(PORT_BUILD)/checks.def: $(PORT_BUILD)/checks.odb ;
 bench:
 	$(PYTHON) tools/run_bench.py
 
-# Two checks of the port's crossings to the ring are binds into RTL modules,
-# which the sign-off bench may not hold, since they reach inside the design: the
-# error counts' Gray code moves one bit a port cycle, and the status toggles
-# change at least 16 port cycles apart. They run on the project's own bench, and
-# each must catch its case.
+# Three checks of the port's crossings to the ring are binds into RTL modules
+# (tb/binds.f), which the sign-off bench may not hold, since they reach inside
+# the design: the error counts' Gray code moves one bit a port cycle, the status
+# toggles change at least 16 port cycles apart, and a model of the counts'
+# crossing mixes the old and new code into any sample taken within 0.9 ns of a
+# change of more than one bit, so that a read returning it fails. They run on the
+# project's own benches of both levels, and each must catch its case.
 bench-binds:
 	$(PYTHON) tools/run_bench.py --only matcher,port_reset,ring_reset --jobs 3
 	$(PYTHON) tools/run_bench.py --case tests/cases/count_gray_cleared_at_port_reset.patch --only matcher --jobs 3
 	$(PYTHON) tools/run_bench.py --case tests/cases/toggle_holdoff_short.patch --only matcher --jobs 3
+	$(PYTHON) tools/run_bench.py --bench port --jobs 5
+	$(PYTHON) tools/run_bench.py --bench port --case tests/cases/count_read_unheld.patch --only count_clear --jobs 1
 
 # protocol model checks, outside CI
 model:

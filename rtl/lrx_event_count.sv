@@ -26,7 +26,8 @@ module lrx_event_count (
 
   // The gray copy follows one step a cycle, down to zero after a reset as well,
   // so a reader in another domain never samples a code that is more than one bit
-  // away from a count. It clears at once only while the reader is in reset.
+  // away from a count. It clears at once only while the reader reads codes that
+  // it held from before (lrx_ring_node).
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       published[i] = ^(count_gray >> i);

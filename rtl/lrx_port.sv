@@ -120,8 +120,8 @@ module lrx_port
   logic [CHANNELS-1:0][REGION_BITS-1:0]  config_region;
   logic                                  config_valid;
   logic                                  config_stable;
-  logic                                  node_reset;
-  logic                                  node_reset_seen;
+  logic                                  count_request;
+  logic                                  count_request_seen;
   logic                                  count_clear;
 
   // clocks and resets
@@ -348,15 +348,16 @@ module lrx_port
 
   assign nbr_credit_restart = waiting;
 
-  // The error counts' Gray copies clear at once only at a port reset inside a
-  // ring reset, while the ring node is held in reset and reads none of them.
-  lrx_sync u_sync_node_reset (
+  // The error counts' Gray copies clear at once only at a port reset while the
+  // ring node's count request is seen high. The node reads held codes from the
+  // request until it has seen this copy of it fall.
+  lrx_sync u_sync_count_request (
     .clk (port_clk),
-    .d   (node_reset),
-    .q   (node_reset_seen)
+    .d   (count_request),
+    .q   (count_request_seen)
   );
 
-  assign count_clear = port_reset && node_reset_seen;
+  assign count_clear = port_reset && count_request_seen;
 
   // response tags
   lrx_response_matcher #(
@@ -407,7 +408,8 @@ module lrx_port
     .config_region       (config_region),
     .config_valid        (config_valid),
     .config_stable       (config_stable),
-    .node_reset          (node_reset)
+    .count_request       (count_request),
+    .count_ack           (count_request_seen)
   );
 
 endmodule

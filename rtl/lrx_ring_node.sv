@@ -16,7 +16,8 @@ module lrx_ring_node
   output logic [CHANNELS-1:0][REGION_BITS-1:0]  config_region,
   output logic                                  config_valid,
   output logic                                  config_stable,
-  output logic                                  node_reset
+  output logic                                  count_request,
+  input  logic                                  count_ack
 );
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -38,6 +39,7 @@ module lrx_ring_node
   logic [7:0]  read_value;
   logic [7:0]  data_out;
   logic [1:0]  settle;
+  logic        node_reset;
 
   logic [5:0]  status;
   logic [5:0]  toggle_sync;
@@ -45,6 +47,13 @@ module lrx_ring_node
   logic [5:0]  status_set;
   logic [7:0]  mismatch_gray_sync;
   logic [7:0]  orphan_gray_sync;
+  logic [7:0]  mismatch_gray_held;
+  logic [7:0]  orphan_gray_held;
+  logic [7:0]  mismatch_gray_read;
+  logic [7:0]  orphan_gray_read;
+  logic [1:0]  request_age;
+  logic        count_ack_sync;
+  logic        count_hold;
   logic [7:0]  mismatch_count;
   logic [7:0]  orphan_count;
 
@@ -234,10 +243,50 @@ module lrx_ring_node
     .q   (orphan_gray_sync)
   );
 
+  // The port clears a count's Gray code in one step only while it sees
+  // count_request high, and returns what it sees on count_ack. The request rises
+  // at a ring reset and falls once the port's answer, sampled at least two
+  // cycles after the rise, is high and the reset is over; an answer still high
+  // from an earlier request has fallen by then. From the request until the
+  // answer has fallen again and one more sample is in, reads take the codes
+  // held from before the request, so no sample taken while a code may change in
+  // more than one bit reaches a read.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_age <= '0;
+    end else if (request_age != 2'd3) begin
+      request_age <= request_age + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_request <= reset || (count_request && !(count_ack_sync && request_age == 2'd3));
+  end
+
+  lrx_sync u_sync_count_ack (
+    .clk (clk),
+    .d   (count_ack),
+    .q   (count_ack_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    count_hold <= count_request || count_ack_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!count_hold) begin
+      mismatch_gray_held <= mismatch_gray_sync;
+      orphan_gray_held <= orphan_gray_sync;
+    end
+  end
+
+  assign mismatch_gray_read = count_hold ? mismatch_gray_held : mismatch_gray_sync;
+  assign orphan_gray_read = count_hold ? orphan_gray_held : orphan_gray_sync;
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      mismatch_count[i] = ^(mismatch_gray_sync >> i);
-      orphan_count[i] = ^(orphan_gray_sync >> i);
+      mismatch_count[i] = ^(mismatch_gray_read >> i);
+      orphan_count[i] = ^(orphan_gray_read >> i);
     end
   end
 

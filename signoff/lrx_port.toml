@@ -15,7 +15,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top = "lrx_port_tb"
 files = ["model/lrx_model_pkg.sv", "tb/lrx_tb_pkg.sv", "tb/lrx_port_tb_pkg.sv", "tb/lrx_port_tb.sv"]
-plusargs = ["+test=stream", "+test=rate_b", "+test=restart", "+test=credit_latency"]
+plusargs = ["+test=stream", "+test=rate_b", "+test=restart", "+test=credit_latency", "+test=count_clear"]
 
 [[mode]]
 name = "rate_a"
@@ -125,12 +125,17 @@ reason = "status events cross to the ring as toggles, each synchronized in two s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_response_matcher.u_mismatch_count.count_gray*", "u_response_matcher.u_orphan_count.count_gray*"]
-reason = "error counts cross to the ring in Gray code that moves one bit a port cycle, up with the count and back down to zero after a port reset, synchronized in two stages on rclk; it clears in one step only while the ring node is held in reset"
+reason = "error counts cross to the ring in Gray code that moves one bit a port cycle, up with the count and back down to zero after a port reset, synchronized in two stages on rclk; it clears in one step only at a port reset while the port sees the ring node's count request high, and the node's reads take codes held from before the request until the port's copy of the request has been seen low, so no sample taken while a code changes in more than one bit reaches a read"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.node_reset*"]
-reason = "the ring node's reset level, synchronized in two stages on the port clock, lets the error counts' Gray code clear in one step only while the node reads none of it"
+from = ["u_ring_node.count_request*"]
+reason = "the ring node's count request, raised at a ring reset, synchronized in two stages on the port clock; only while the port sees it high may a port reset clear the error counts' Gray code in one step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sync_count_request.stage2*"]
+reason = "the port's copy of the count request, returned to the ring node and synchronized there in two stages on rclk; the node lowers the request only on a copy sampled two cycles after its rise, and takes live count codes again one sample after the copy is seen low, when no one-step clear can still be under way"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,3 @@
 model/lrx_model_pkg.sv
 tb/lrx_tb_pkg.sv
 tb/alewife_lrx_tb.sv
-tb/check_gray_step.sv
-tb/check_toggle_spacing.sv

@@ -12,6 +12,7 @@ module lrx_port_tb;
   localparam real SCAN_CLK_PERIOD = 10.0;
   localparam real POWER_ON_RESET = 60.0;
   localparam real WATCHDOG = 12000.0;
+  localparam real MIN_PORT_RESET = 20.0;
   localparam logic [2:0] NODE = 3'd5;
 
   localparam logic [7:0] SPLIT_A [3] = '{8'h02, 8'h11, 8'h19};
@@ -665,6 +666,81 @@ module lrx_port_tb;
              ring.frames_checked);
   endtask
 
+  // A port reset's one-step clear of an error count against the ring node's
+  // first edge out of a ring reset. The ring reset rises 1.3 ns after an rclk
+  // edge E0, so the node takes its first byte at E3 = E0 + 30 ns. The port
+  // reset falls 2.5 port cycles before the port edge 0.65 ns ahead of E3,
+  // whose synchronizer output then rises one port cycle before that edge, and
+  // the count's code can clear at that edge. Reads whose headers the node takes
+  // at E3, E6, E9 and E12 must return counts that existed: at most the count
+  // before the reset, at least zero, and never rising. (Rate A, whose port
+  // edges lie 0.05 ns after whole nanoseconds and rclk's 1.7 ns after.)
+  task automatic count_clear_round(logic [7:0] address, int events);
+    lrx_ring_request reads [4];
+    lrx_ring_request request;
+    realtime e0;
+    int count_before;
+    int last;
+    agent.sending = 0;
+    agent.tag_percent = 0;
+    wait_sender_idle(1000.0);
+    if (address == ADDR_MISMATCH_COUNT)
+      agent.enter_tag(8'h77);
+    for (int i = 0; i < events; i++)
+      agent.send(4 + i % 4, 0, (address == ADDR_MISMATCH_COUNT) ? 8'h78 : 8'h46, 0);
+    wait_sender_idle(4000.0);
+    wait_ns(2.0 * events + 100.0);
+    count_before = (address == ADDR_MISMATCH_COUNT) ? agent.model.matcher.mismatch_count : agent.model.matcher.orphan_count;
+    if (count_before != events)
+      fail($sformatf("count_clear: the model counts %0d events, expected %0d", count_before, events));
+    request = ring.post(0, NODE, address, 8'h00);
+    ring_wait();
+
+    @(posedge rclk);
+    #1.3;
+    rst_ring_n = 1'b0;
+    agent.model.region_registers[0] = {3'b000, REGION0_RESET};
+    agent.model.region_registers[1] = {3'b000, REGION1_RESET};
+    agent.model.region_registers[2] = {3'b000, REGION2_RESET};
+    agent.model.clear_status(8'hff);
+    repeat (3) @(posedge rclk);
+    e0 = $realtime;
+    #1.3;
+    rst_ring_n = 1'b1;
+    wait_ns(e0 + 21.0 - $realtime);
+    for (int i = 0; i < 4; i++) begin
+      reads[i] = ring.post(0, NODE, address, 8'h00);
+      reads[i].expect_mask = 8'h00;
+    end
+    wait_ns(e0 + 30.0 - 0.65 - 2.5 - 0.013 - $realtime);
+    assert_port_reset();
+    wait_ns(e0 + 26.85 + MIN_PORT_RESET - $realtime);
+    release_port_reset();
+    ring_wait();
+    last = count_before;
+    for (int i = 0; i < 4; i++) begin
+      $display("count_clear: %s header at E%0d returned %0d, %0d before the reset", reads[i].describe(), 3 + 3 * i,
+               reads[i].result, count_before);
+      if (!reads[i].finished)
+        fail($sformatf("count_clear: %s did not return", reads[i].describe()));
+      else if (int'(reads[i].result) > last)
+        fail($sformatf("count_clear: %s with its header at E%0d returned %0d, above %0d (%s)", reads[i].describe(),
+                       3 + 3 * i, reads[i].result, last, i == 0 ? "the count before the reset" : "the read before it"));
+      else
+        last = int'(reads[i].result);
+    end
+    wait_running(1000.0);
+    wait_ns(400.0);
+    void'(ring.post(0, NODE, address, 8'h00));
+    ring_wait();
+  endtask
+
+  task automatic test_count_clear();
+    count_clear_round(ADDR_MISMATCH_COUNT, 200);
+    count_clear_round(ADDR_ORPHAN_COUNT, 150);
+    drain_and_check();
+  endtask
+
   // credit return after single reads
   task automatic latency_phase(real fill_ns, real read_ns);
     feeding = 1;
@@ -737,6 +813,7 @@ module lrx_port_tb;
       "rate_b": test_stream(1);
       "restart": test_restart();
       "credit_latency": test_credit_latency();
+      "count_clear": test_count_clear();
       default: fail({"unknown test ", test});
     endcase
 
