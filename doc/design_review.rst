@@ -155,9 +155,15 @@ B12   minor    A bad type and then an orphan response eight   Waiting events and
                the reset clears it, so STATUS reads 0x08 for
                0x0a.
 B13   serious  A port reset moves the error counts' Gray code The Gray copy steps down to zero one count a     ``tb/check_gray_step.sv`` bound
-               from 0xac to 0x00 in one step, so the ring     port cycle. It clears at once only at a port     into every count in every run;
-               node can take a mix of bits, such as 0x80, and reset while the ring node is in reset.           ``matcher`` reads a count on its
+               from 0xac to 0x00 in one step, so the ring     port cycle. It clears at once only where B14     into every count in every run;
+               node can take a mix of bits, such as 0x80, and allows it.                                       ``matcher`` reads a count on its
                read 255, a count that never existed.                                                           way down
+B14   serious  The one-step clear can land within 0.9 ns of   The node raises a count request at a ring reset  ``count_clear`` in the partition's
+               the ring node's first edge out of a ring       and lowers it only on the port's fresh answer;   bench, with the crossing model
+               reset, whose sample a read with its header at  the port clears at once only while it sees the   ``tb/check_count_crossing.sv``
+               that edge returns: 255 for 200. The clear      request, and reads take counts held from before  (255 read before the mend); case
+               also came up to three port cycles after the    the request until the answer has been seen low.  ``count_read_unheld``
+               node had left its reset.
 ===== ======== ============================================== ================================================ ==================================
 
 Tag drop ECO

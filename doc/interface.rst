@@ -475,10 +475,17 @@ A STATUS bit is set within 17 port cycles and four ``rclk`` cycles of its
 event. A count's ring copy follows the count one step a port cycle, and a read
 sees each step within three ``rclk`` cycles. After a port reset the copy steps
 down to zero, so a read in the 255 port cycles after the reset can return any
-value between the count before the reset and zero. A port reset that comes
-while the ring node is in reset clears the copy at once, as at a power-up in
-which the port and ring resets overlap. A power-up without that overlap leaves
-the copy at an arbitrary value until it has stepped down to zero.
+value between the count before the reset and zero. A port reset inside a ring
+reset, up to the sixth ``rclk`` edge after ``rst_ring_n`` rises, clears the
+copy at once (one near either end of that span may step it down instead), as
+at a power-up in which the port and ring resets overlap. A power-up without
+that overlap leaves the copy at an arbitrary value until it has stepped down to
+zero. A read whose header the node takes from the third to the seventh
+``rclk`` edge after ``rst_ring_n`` rises returns the counts as the node held
+them before the ring reset (an arbitrary value after power-up), and so does
+any read while the port clock stands still after a ring reset, until the port
+has seen that reset and its end. No read returns a code sampled while the copy
+changes in more than one bit.
 QUEUE_RUN follows each queue within three ``rclk`` cycles.
 
 Top node registers
