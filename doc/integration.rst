@@ -23,11 +23,27 @@ byte and signed them off under ``--release``. Release 1.2 (commit 50df3c3,
 record 024) is release 1.1 with the tag drop ECO (below). Release 1.3 builds
 the top's own layout again with fewer hold, delay and tie cells (below), and
 the top's clock, power and timing figures name record 025. The current
-layouts of both levels are record 029's (below). Its sign-off figures are in
+layouts of both levels are record 031's (below). Its sign-off figures are in
 the README and its power here; a figure that names an earlier record was
 measured on release 1.3's layouts and was not measured again. Figures that
 rest on the SRAM's typical-only timing and power view are marked as
 estimates.
+
+Changes in release 1.5
+----------------------
+
+The error counts' ring copies are mended at a ring reset, and both levels are
+laid out again from that RTL (record 031). For the chip this changes the
+following.
+
+* A ring read of MISMATCH_COUNT or ORPHAN_COUNT never returns a count that
+  did not exist. A read whose header the port's ring node takes from the third
+  to the seventh ``rclk`` edge after ``rst_ring_n`` rises returns the counts
+  held from before the ring reset (interface, Port node registers).
+* The pins, the outline and the abstract of both levels are unchanged. The
+  cells inside both levels, the scan chains and the timing views are new, so
+  test patterns and timing must come from this layout's views.
+* The top places 48,999 cells of its own, 5,558 of them hold and delay cells.
 
 Changes in release 1.4
 ----------------------
@@ -520,18 +536,18 @@ the same bench.
 ============================== ========== ===============================================
 Part                           Power      Run
 ============================== ========== ===============================================
-macro, ``rate_a``, TT          320.8 mW   029, estimate
-top's own cells                25.2 mW    029
-32 SRAMs                       230.5 mW   029, estimate (182.5 mW from the view and
+macro, ``rate_a``, TT          321.2 mW   031, estimate
+top's own cells                25.3 mW    031
+32 SRAMs                       230.5 mW   031, estimate (182.5 mW from the view and
                                           1.5 mW added for each SRAM)
-8 partitions                   65.1 mW    8.14 mW each (029)
-partition, ``rate_a``, TT      8.14 mW    029
+8 partitions                   65.4 mW    8.17 mW each (031)
+partition, ``rate_a``, TT      8.17 mW    031
 macro, ``rate_b``              not run
 macro, ``scan_shift``          not run
 ============================== ========== ===============================================
 
 The split of the macro's power comes from sign-off's power of each instance
-in record 029 (``build/signoff/alewife_lrx/power/instances.tsv``). The
+in record 031 (``build/signoff/alewife_lrx/power/instances.tsv``). The
 workload runs behind a 64 ns link, so its activity holds more of the start
 than release 1.3's, whose macro took 343.0 mW (record 025). The SRAM figures rest on the SRAM's typical-only view and are
 estimates.
@@ -595,8 +611,8 @@ Known limits
 
 * Timing at the SRAM pins, the SRAM clock arrivals, the SRAMs' power and the
   top's IR drop rest on the SRAM's typical-only view and are estimates. So
-  does the number of hold cells on the SRAM pins (3,018 in ``make area`` on
-  the layout of record 029), which that view's 50 ps hold at every corner put
+  does the number of hold cells on the SRAM pins (3,014 in ``make area`` on
+  the layout of record 031), which that view's 50 ps hold at every corner put
   there.
 * The top's GDS holds no SRAM layout (see Hand-off views).
 * The link round trip must stay within 64 ns. Release 1.1, without the ECO,
@@ -614,7 +630,7 @@ Known limits
 * The models and SPEF files carry the flow's extraction. Against sign-off's,
   the models are up to 12 ps optimistic on hold at the ``ring_`` inputs at SS
   (record 016).
-* The SRAM channels are 86.0% full (record 029), so the routing of the SRAM
+* The SRAM channels are 85.8% full (record 031), so the routing of the SRAM
   pins has little room to spare. Three of the eight routed builds of record 025 left no
   marker.
 * Power was measured in ``rate_a`` only.

@@ -185,7 +185,7 @@ Placed cells
 
 The routed layouts hold the cells below, counted by ``make area``
 (``flow/common/cell_area.py``) from each level's final DEF and its synthesized
-netlist: both levels of the current flow (record 029), with release 1.3's top
+netlist: both levels of the current flow (record 031), with release 1.3's top
 beside it. Areas are the cells' LEF
 outlines. Flip-flops are all scan flip-flops after the scan swap. Taps include
 the end caps, and fill is filler cells only, because the flow places no decap
@@ -196,26 +196,26 @@ Class                          Partition            Top                  Top, re
 ------------------------------ -------------------- -------------------- --------------------
 \                              Cells     Area (um2) Cells     Area (um2) Cells     Area (um2)
 ============================== ========= ========== ========= ========== ========= ==========
-logic                          12,048    1,298.0    16,406    1,339.5    16,399    1,342.6
-flip-flops (scan)              4,672     1,707.9    14,363    5,235.3    14,363    5,235.3
-clock gates                    78        27.2       605       423.4      596       417.1
+logic                          11,428    1,199.2    16,399    1,339.7    16,399    1,342.6
+flip-flops (scan)              4,694     1,712.9    14,363    5,235.3    14,363    5,235.3
+clock gates                    78        26.9       603       422.0      596       417.1
 tie cells                      14        0.6        142       6.2        142       6.2
-clock tree buffers             237       57.8       328       79.6       329       79.4
-hold and delay cells           2,973     190.0      5,514     375.8      9,061     620.1
-repair buffers (setup, slew)   1,645     141.1      9,205     764.4      12,704    1,129.3
-port buffers                   306       19.1       2,261     166.3      2,253     165.8
-**placed cells**               21,973    3,441.7    48,824    8,390.5    55,847    8,995.7
+clock tree buffers             250       57.3       332       80.5       329       79.4
+hold and delay cells           2,910     191.2      5,558     377.5      9,061     620.1
+repair buffers (setup, slew)   2,893     229.3      9,340     777.7      12,704    1,129.3
+port buffers                   297       19.8       2,262     166.4      2,253     165.8
+**placed cells**               22,564    3,437.2    48,999    8,405.4    55,847    8,995.7
 taps                           1,141     33.3       11,764    343.0      11,764    343.0
-fill                           57,403    1,584.5    254,572   7,243.7    233,676   6,638.5
+fill                           57,662    1,589.0    253,987   7,228.8    233,676   6,638.5
 SRAMs                          0         0          32        8,988.7    32        8,988.7
 partitions                     0         0          8         43,350.9   8         43,350.9
 other                          0         0          0         0          0         0
 ============================== ========= ========== ========= ========== ========= ==========
 
-The block places 224,608 cells (eight partitions of 21,973 and the top's
-48,824), against the estimate of about 224,000 (eight partitions of 26,000
-and 16,000 at the top). Synthesis gave 166,956 (17,014 a partition and 30,844
-at the top). The partition grows by 29% in layout and the top by 58%.
+The block places 229,511 cells (eight partitions of 22,564 and the top's
+48,999), against the estimate of about 224,000 (eight partitions of 26,000
+and 16,000 at the top). Synthesis gave 167,332 (17,061 a partition and 30,844
+at the top). The partition grows by 32% in layout and the top by 59%.
 
 The top's area check holds it to 8,000 hold and delay cells, 57,000 placed
 cells, 200 tie cells and 85% of the rows of the SRAM logic channels filled by
@@ -228,21 +228,22 @@ through buffers and logic, and by the rows it is placed in.
 =========================================== ====== ====== ==================================== ====== ======
 Endpoints delayed (top)                     now    1.3    Rows (top)                           now    1.3
 =========================================== ====== ====== ==================================== ====== ======
-SRAM ``wdata_in``                           3,172  3,288  logic channels of the SRAM row       4,148  5,853
-SRAM address and enable pins                306    215    egress band                          1,090  1,468
-flip-flop data inputs                       1,037  3,748  between the partitions and the SRAMs 87     1,116
-flip-flop scan inputs (SI)                  707    644    port buffer band                     368    624
-output ports                                454    900    channels between the partitions      0      0
-several kinds, a clock gate or a partition  17     266
+SRAM ``wdata_in``                           3,014  3,288  logic channels of the SRAM row       4,005  5,853
+SRAM address and enable pins                267    215    egress band                          1,133  1,468
+flip-flop data inputs                       1,151  3,748  between the partitions and the SRAMs 77     1,116
+flip-flop scan inputs (SI)                  736    644    port buffer band                     343    624
+output ports                                363    900    channels between the partitions      0      0
+several kinds, a clock gate or a partition  27     266
 =========================================== ====== ====== ==================================== ====== ======
 
 The cells on SRAM pins rest on the SRAM's typical-only view and are an
-estimate. The SRAM logic channel rows are 86.8% filled, against 91.8% in
-release 1.3 and 99.1% in release 1.2. Flip-flops take half of them.
+estimate. The SRAM logic channel rows are 85.8% filled (record 031), against
+91.8% in release 1.3 and 99.1% in release 1.2. Flip-flops took half of them
+in record 028.
 
-The partition's hold cells are 13.3% of its cells. 2,144 of them delay scan
-inputs and 716 data inputs. Its layout is release 1.1's, and its hold cells
-are the kit's HB1xp67 to HB4xp67.
+The partition's hold cells are 12.9% of its cells (record 031). 2,208 of them
+delay scan inputs and 686 data inputs, and they are the kit's HB1xp67 to
+HB4xp67.
 
 Hold timing at the top
 ~~~~~~~~~~~~~~~~~~~~~~
