@@ -46,7 +46,10 @@ count_clear`` on commit 35a316e's ``rtl/`` with the new bench)::
     at E3 returned 255, above 200 (the count before the reset)
 
 After it the reads return 200, 200, 0 and 0, and 150, 150, 0 and 0, and the
-run passes. ``make bench-binds`` runs the partition's bench with the binds and
+run passes. Two scratch runs with the reads posted one and two ``rclk``
+cycles later (headers at E4, E7, E10 and E13, and at E5, E8, E11 and E14, not
+kept in the bench) returned 200 up to E7 and 0 from E8, the span that the
+interface gives; they were run in rate A only. ``make bench-binds`` runs the partition's bench with the binds and
 the case ``count_read_unheld`` (reads ignore the hold), which the run catches
 with the same message. Without the binds the run passes before and after the
 mend, since in zero-delay simulation the code is read whole; it is one of the
