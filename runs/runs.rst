@@ -95,6 +95,8 @@ No. Run                         Level     Stage reached         WNS (ps)  TNS (p
 030 same                        top       GDS, SIGNOFF PASS     +6.5      0        +12.2        0        0   48,824 cells
 031 count hold, recorded        partition GDS, SIGNOFF PASS     +82.6     0        +12.6        0        0   22,564 cells
 031 same                        top       GDS, SIGNOFF PASS     +18.2     0        +13.2        0        0   48,999 cells
+032 release 1.5, --release      partition GDS, SIGNOFF PASS     +82.6     0        +12.6        0        0   22,564 cells
+032 same                        top       GDS, SIGNOFF PASS     +18.2     0        +13.2        0        0   48,999 cells
 === =========================== ========= ===================== ========= ======== ============ ======== === ============
 
 Records 006 (mutation check) and 007 (design faults found by the benches) are
