@@ -23,3 +23,7 @@ status 2::
 
 Flat timing passed in every mode, and the hand-off views were built and their
 three checks passed.
+
+CI on commit bde59e3 (``.ci/run`` in a clean clone, empty HOME), which adds
+the partition's bench with the binds and the case ``count_read_unheld`` to
+``make bench-binds``, passed in 8 minutes 10 seconds.
